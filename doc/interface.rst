@@ -383,7 +383,9 @@ cycle per slice. A ready entry stays ready when its SID commits. When the load i
 oldest ready entry and ``fwd<k>_ready`` is high, ``fwd<k>_valid`` rises in the third
 cycle after the store's transfer on ``exe<k>_st``. Forwarded data is the store's data
 from byte 0, cut to the load's size. While ``fwd<k>_ready`` is low, ready entries
-wait in the window.
+wait in the window. The load's allocation leaves the top when its group enters the last
+dispatch stage, so while ``steer_ready`` is low a release on ``fwd<k>`` can come
+before the load's transfer on ``steer``. The core accepts it.
 
 Address check
 ~~~~~~~~~~~~~
@@ -398,7 +400,7 @@ when all of these hold, and replay otherwise:
 * the load's size is no larger than the store's.
 
 With ``rpl<k>_ready`` high and the FIFO empty, ``rpl<k>_valid`` rises no later than
-the fifth cycle after the load's transfer. Each slice holds eight verdict credits,
+the fifth cycle after the load's transfer. Each slice holds ten verdict credits,
 one for each entry of its cluster's verdict FIFO at the top.
 
 Commit and flush
@@ -445,8 +447,9 @@ Flush
 
 A flush in the cycle ending at edge *t* squashes every load younger than
 ``flush_tag`` that was accepted on ``disp`` or on ``exe<k>_ld`` at or before edge *t*.
-From edge *t* + 3 on, no ``fwd<k>`` or ``rpl<k>`` output carries such a load; up to
-then one may still be presented, and the core discards it. Window entries of
+From edge *t* + 3 on, no ``fwd<k>`` or ``rpl<k>`` output carries such a load, and no
+``steer`` output carries an instruction accepted on ``disp`` at or before edge *t*. Up
+to then one may still be presented, and the core discards it. Window entries of
 squashed loads are freed and their credits returned exactly once. Loads accepted
 after edge *t* are never affected by that flush, even with a tag that a squashed
 load had (DR-11). The whole dispatch pipeline is dropped, because every instruction
@@ -719,7 +722,9 @@ Slice ports
 ``mdu_slice`` has ``clk``, a synchronous active-low ``rst_n``, ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]``, its cluster's ports without the number
 (``exe_st_*``, ``exe_ld_*``, ``fwd_*``), the fill stage (``fill_in_*``,
-``fill_out_*``) and the spine. Every spine signal is registered at both ends.
+``fill_out_*``) and the spine. Every spine signal is registered at both ends. The
+slice has no ``test_mode`` input, because it has no reset synchronizer, and
+``scan_en`` reaches it unregistered.
 
 .. list-table::
    :header-rows: 1
@@ -838,5 +843,5 @@ Slice ports
      - no window entry, no SID allocated or written, no load in flight
 
 Within one spine word the slice applies the store allocations in lane order, then the
-load allocation, then the commits, then the flush. A store allocation sets its SID
+store in E1 of that cycle, then the load allocation, then the commits, then the flush. A store allocation sets its SID
 to allocated with the SID's wrap bit.

@@ -1,0 +1,169 @@
+Design review
+=============
+
+The architecture was reviewed before design work, from the requirements and the
+architecture alone, by reviewers who had no part in it. Each fault below was shown
+with a concrete failing case and was accepted. All twelve are fixed in the
+architecture and the specification.
+
+Bench runs are named by their ``+test`` argument. "make model" runs the protocol
+models described in "Protocol model check".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A load's window entry is written at the edge at which its store's E1 marks the
+       SID written. The E1 compare misses the new entry, which starts not ready and
+       nothing wakes it, so retire stalls. A store and load in one dispatch group hit the
+       same case.
+     - high
+     - The new entry takes its state from the table together with the same cycle's
+       allocations, commits and E1 write. Store allocations go before the load
+       allocation. A waiting entry is released without data when its SID commits.
+     - make model (pipeline model), ``same_cycle``
+   * - DR-2
+     - An LFST entry outlives its store. After the SID wraps it names an unrelated
+       store in another cluster, the load waits in a slice that will never see the
+       write, and with a younger store the core deadlocks.
+     - high
+     - LFST entries are cleared at their store's commit and on a flush.
+     - make model (message model), ``wrap``
+   * - DR-3
+     - The fill valid flop is gated by its own valid. After one beat the gate closes
+       with valid high and every slice repeats the beat.
+     - high
+     - The valid flop is on the free clock. Only the data flops are gated, by the
+       incoming valid.
+     - ``fill``
+   * - DR-4
+     - Registers behind a gate that is closed in reset are not reset, and the SSIT
+       holds random rows after power-up, so the first predictions and credits are
+       unknown.
+     - high
+     - Every clock-gate enable includes the reset. An SSIT row-valid vector in flops
+       is cleared by reset and after BIST.
+     - four-state reset check, ``resets``, gate-level runs from random and all-ones
+       starts
+   * - DR-5
+     - With ``rpl<k>_ready`` low the spine keeps delivering verdicts into a single
+       output register and overwrites them. A lost replay lets a wrong forward
+       retire.
+     - high
+     - A verdict FIFO per cluster at the top, with credits owned by the slice and
+       returned over the spine. ``exe<k>_ld_ready`` follows the credit count.
+     - ``backpressure``
+   * - DR-6
+     - A flush drops a predicted load in D4 or D5 after its window credit was taken,
+       and nobody returns the credit. After about sixteen flushes the cluster gets no
+       predictions.
+     - high
+     - Replaced after R2-2. Credits are taken when the allocation enters the spine
+       register and returned only by the slice.
+     - ``flush`` with a credit-count check at the end
+   * - DR-7
+     - The SSIT has no write mask, so writing one field overwrites the three others
+       in the row.
+     - high
+     - Training reads both rows, then writes each merged row to all four copies.
+       Lookups in those cycles miss and ``trn_ready`` falls when the queue is full.
+     - ``training`` (neighbouring fields of one row)
+   * - DR-8
+     - With VDD and VSS bumps alternating at 50 um, one rail's bumps are 70.7 um
+       apart. A grid budget derived from 50 um per rail reads about half the real
+       drop.
+     - high
+     - The power grid and the IR runs model the alternating array, each bump feeding
+       over its pad. The budget is split 1.8% top, 0.6% slice.
+     - sign-off ir at both levels, project script for IR at 1.25 x peak
+   * - DR-9
+     - The hop from each top segment into slice 0 crosses a slice boundary, and for
+       ``hclk`` and ``tck`` segments a clock domain, with no lockup latch.
+     - high
+     - A ``DLLx1`` ends every segment, top and slice, and is placed at every domain
+       change inside a top segment.
+     - scan shift simulation of every chain, slack in ``shift`` mode
+   * - DR-10
+     - ``scan_en`` registered on the spine reaches the slices two cycles late, so
+       the slices shift when they should capture.
+     - high
+     - ``scan_en`` goes to the slices unregistered through a buffer tree and is
+       timed in ``shift``.
+     - slack in ``shift`` mode on the ``scan_en`` tree, scan shift simulation of
+       every chain
+   * - DR-11
+     - A load already past the window (``fwd``, C1 to C3, spine, FIFO) survives a
+       flush, and its forward or verdict goes to the new owner of its tag.
+     - high
+     - The flush's age compare acts on every stage that holds a load after the
+       window. Refined by R2-1.
+     - ``flush`` with ``fwd<k>_ready`` and ``rpl<k>_ready`` held low, then tag
+       reuse
+   * - DR-12
+     - BIST started during traffic loses commits and flushes, and leaves March
+       patterns under live SID states and LFST entries, so later loads forward
+       garbage.
+     - high
+     - A start is accepted only when the unit is idle and is refused otherwise.
+       Commits and flushes act during a run. The run ends by restoring the state after
+       reset.
+     - ``bist_tap``, ``bist_ahb`` (one start during traffic, traffic after the run)
+
+Second review
+-------------
+
+A second review found five more cases. All five are fixed in the interface and the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A squashed load still offered on ``exe<k>_ld`` after the flush is checked, and
+       its verdict goes to a new load that has the same tag.
+     - high
+     - The core withdraws squashed loads from ``exe<k>_ld`` after the flush edge. The
+       slice removes loads accepted up to that edge from C2 on and keeps those
+       accepted later.
+     - ``flush``
+   * - R2-2
+     - A flush returns the window credit of a load held in D5, and the slice returns
+       it again when it frees the entry. The count then exceeds the window.
+     - high
+     - Credits are taken when the allocation enters the spine register and returned
+       only by the slice. The top returns none.
+     - ``flush`` (credit count checked afterwards), make model (message model)
+   * - R2-3
+     - Power activity averaged over the store and load phases of the workload
+       understates the peak, so the IR limit is checked at too low a power.
+     - high
+     - The workload prints the bounds of one full-rate load phase, and the power and
+       IR runs of both levels use only that window.
+     - ``workload``, sign-off power and ir
+   * - R2-4
+     - With ``tck`` stopped the TAP is not reset, and a random start request in it
+       can reach the core.
+     - high
+     - The TAP's start request is masked by the ``trst_n`` synchronizer output, which
+       asserts without ``tck``.
+     - ``resets`` (power-up with ``tck`` stopped), gate-level runs from random
+       starts
+   * - R2-5
+     - Squashed stores stay allocated, so the idle rule refuses every later BIST
+       start until a core reset.
+     - medium
+     - ``flush_sid_valid`` and ``flush_sid`` added. Every SID from ``flush_sid`` to
+       the youngest allocated is set to done.
+     - ``bist_ahb``, ``flush``
