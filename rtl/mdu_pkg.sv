@@ -3,7 +3,7 @@ package mdu_pkg;
 
   // SIZING
   localparam int WINDOW_ENTRIES = 16;     // wakeup window depth, 12 to 24
-  localparam int VERDICT_DEPTH = 8;       // verdict FIFO per cluster at the top
+  localparam int VERDICT_DEPTH = 10;      // verdict FIFO per cluster at the top, covers the credit round trip
 
   // WIDTHS
   localparam int LANES = 4;
