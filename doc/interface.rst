@@ -536,7 +536,7 @@ An AHB-Lite slave on ``hclk`` with 32-bit data and an 8-bit address.
    * - ``ahb_ready_out``
      - 1
      - out
-     - HREADYOUT, always 1 (no wait states)
+     - HREADYOUT, low only in the first cycle of an ERROR response
    * - ``ahb_resp``
      - 1
      - out
@@ -596,7 +596,10 @@ response and changes nothing. Writes to read-only registers are ignored with OKA
      - events of kind 0 accepted on ``trn``
 
 The counters and the status live in the core domain and are copied to the AHB-Lite
-side continuously. A read returns a copy no more than 12 ``hclk`` cycles old. The
+side continuously. A read returns a copy no more than 12 ``hclk`` cycles old, except
+during a core reset and for 16 ``clk`` plus 3 ``hclk`` cycles after it, when reads
+return the last copy taken before the reset. A counter clear and events of the same
+cycle are applied clear first, so that cycle's events are counted. The
 counters wrap at 2\ :sup:`32`. ``pred_en`` reaches the core within four ``clk`` cycles
 plus two ``hclk`` cycles of the write's data phase.
 
@@ -639,7 +642,10 @@ ascending r1 w0; descending r0 w1; descending r1 w0; ascending r0. All macros ru
 parallel on one address sequence of 256 rows, and the 128-row macros take the
 first 128. A run takes under 3,000 ``clk`` cycles.
 
-A start request is accepted only when the unit is idle: no window entry in any
+A start request lowers the functional readies at once and is accepted when the unit
+stays idle for the following 8 cycles. A refused request raises the readies again.
+Requests that arrive within 16 ``clk`` cycles of the end of a core reset wait until
+then. A start request is accepted only when the unit is idle: no window entry in any
 slice, no SID allocated or written, the dispatch pipeline and the training queue
 empty, and no run in progress. Otherwise it is refused and the status says so. If
 requests from the TAP and from AHB-Lite reach the controller in the same cycle, the
