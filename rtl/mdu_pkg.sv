@@ -2,7 +2,7 @@
 package mdu_pkg;
 
   // SIZING
-  localparam int WINDOW_ENTRIES = 16;     // wakeup window depth, 12 to 24
+  localparam int WINDOW_ENTRIES = 24;     // wakeup window depth, 12 to 24; 24 comes nearest the slice estimate
   localparam int VERDICT_DEPTH = 10;      // verdict FIFO per cluster at the top, covers the credit round trip
 
   // WIDTHS
