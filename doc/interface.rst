@@ -457,7 +457,10 @@ in it is younger than any flushed one, and the LFST is cleared.
 
 With ``flush_sid_valid`` set, every SID from ``flush_sid`` up to the youngest
 allocated SID is set to done in every slice (review case 5), and the core reuses
-those SIDs.
+those SIDs. ``flush_tag`` and ``flush_sid`` describe one flush point: every store from
+``flush_sid`` on is younger than ``flush_tag`` and every older store has a SID before
+it. A window entry that survives the flush but waits on a SID set to done is
+released with hit = 0.
 
 The core withdraws a squashed load from ``exe<k>_ld`` and a squashed store from
 ``exe<k>_st`` in the cycle after the flush: it never presents them after edge *t*.
