@@ -186,14 +186,15 @@ Steering rules, applied to the lanes in order:
    set's LFST entry is live (including a store of an older lane of the same group),
    the store's cluster has a window credit, and no older lane of the group already
    has a predicted load for that cluster. It goes to the store's cluster with
-   ``steer_pred_sid`` set to that store's SID.
+   ``steer_pred_sid`` set to that store's SID. Fields of a lane without a result, and
+``steer_pred_sid`` of a lane without a prediction, are 0.
 2. A store whose SSIT entry hits (confidence not used) and whose store set has a
    live LFST entry goes to that entry's cluster. A store whose SSIT entry hits
    then becomes the set's last store, with its SID and cluster, for younger lanes
    and later groups.
 3. Everything else, including a load that rule 1 refuses, goes to cluster
    (lane + *r*) mod 4, where *r* is 0 after reset and counts accepted groups
-   modulo 4.
+   modulo 4, flushed groups included.
 
 An LFST entry is live from its store's dispatch until that SID commits, a flush
 arrives, BIST ends or the core is reset. While ``ctrl.pred_en`` is 0 no load is
@@ -247,7 +248,8 @@ written valid with their own tags and confidence 3. A wrong forward lowers the
 confidence of the load's field by one, to no less than 0, when it hits, and writes
 nothing otherwise. The other three fields of a row keep their values, or read as
 zero when the row had not been written since reset or BIST. When the load and the
-store fall in one row, both fields are updated.
+store fall in one row, both fields are updated. When they fall in one field, the
+store's entry is written.
 
 Each event takes one cycle to read both rows and one cycle per row to write it to
 all four copies. Lookups in those cycles return no hit. A group accepted on
