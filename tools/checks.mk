@@ -1,0 +1,93 @@
+# OWN CHECKS
+CHECK_DIR := $(BUILD_ROOT)/checks
+SIGNOFF_DIR := $(BUILD_ROOT)/signoff
+CHECK_PYTHON := python3
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Flat timing and shift power run in laypnr, which reads the whole hierarchy with its
+# parasitics in well under a minute, where sta takes several.
+CHECK_PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+.PHONY: own-checks check-scan check-slvt check-ir-peak check-flat-timing
+
+# Every check leaves one line in $(CHECK_DIR)/NAME.txt (name, figure, limit, verdict, note), also
+# when its inputs are missing, and own-checks fails if any line says FAIL.
+own-checks:
+	-@$(CHECK_MAKE) check-scan
+	-@$(CHECK_MAKE) check-slvt
+	-@$(CHECK_MAKE) check-ir-peak
+	-@$(CHECK_MAKE) check-flat-timing
+	@cd $(CHECK_DIR) && cat scan.txt slvt.txt ir_peak.txt flat_timing.txt
+	@cd $(CHECK_DIR) && ! grep -q -w FAIL scan.txt slvt.txt ir_peak.txt flat_timing.txt
+
+# SCAN SHIFT
+# The testbench also dumps the activity of its last shift cycles for the shift power.
+SCAN_INPUTS ?=
+SCAN_SIMULATE = poppy sim -nospecify --threads $(THREADS) -f {files} --top {top}
+
+check-scan:
+	@rm -f $(CHECK_DIR)/scan.txt
+	$(CHECK_PYTHON) scripts/scan_shift_sim.py mdu_slice mdu_top --vcd --build $(BUILD_ROOT) $(SCAN_INPUTS) \
+	  --simulate '$(SCAN_SIMULATE)' --out $(CHECK_DIR)/scan --result $(CHECK_DIR)/scan.txt
+
+# SLVT SHARE
+SLVT_TOP ?= $(BUILD_ROOT)/mdu_top/final.def
+SLVT_SLICE ?= $(BUILD_ROOT)/mdu_slice/final.def
+
+check-slvt:
+	@rm -f $(CHECK_DIR)/slvt.txt
+	$(CHECK_PYTHON) scripts/slvt_share.py $(SLVT_TOP) --block mdu_slice=$(SLVT_SLICE) --result $(CHECK_DIR)/slvt.txt
+
+# IR DROP AT PEAK POWER
+# Shift power is measured at the corner of the sign-off power check, on its netlist and parasitics.
+POWER_CORNER ?= TT
+IR_REPORTS ?= $(SIGNOFF_DIR)/LEVEL/report.json
+
+shift_power = mkdir -p $(CHECK_DIR)/shift_power && \
+  LEVEL=$(1) CORNER=$(POWER_CORNER) THREADS=$(THREADS) SDC=constraints/$(1)/shift.sdc \
+  NETLIST=$(SIGNOFF_DIR)/$(1)/layout/final.v SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(POWER_CORNER).spef \
+  BLOCK=$(2) BLOCK_NETLIST=$(if $(2),$(SIGNOFF_DIR)/$(2)/layout/final.v) \
+  BLOCK_SPEF=$(if $(2),$(SIGNOFF_DIR)/$(2)/parasitics/$(POWER_CORNER).spef) \
+  VCD=$(CHECK_DIR)/scan/$(1)/shift.vcd SCOPE=scan_shift_tb/dut REPORT=$(CHECK_DIR)/shift_power/$(1).txt \
+  $(CHECK_PNR) scripts/shift_power.tcl > $(CHECK_DIR)/shift_power/$(1).log 2>&1 || \
+  tail -3 $(CHECK_DIR)/shift_power/$(1).log
+
+check-ir-peak:
+	@rm -rf $(CHECK_DIR)/ir_peak.txt $(CHECK_DIR)/shift_power
+	@$(call shift_power,mdu_slice,)
+	@$(call shift_power,mdu_top,mdu_slice)
+	$(CHECK_PYTHON) scripts/ir_peak.py mdu_top mdu_slice --report $(IR_REPORTS) \
+	  --shift $(CHECK_DIR)/shift_power/LEVEL.txt --result $(CHECK_DIR)/ir_peak.txt
+
+# FLAT TIMING
+FLAT_MODES ?= func shift capture mbist
+FLAT_CORNERS ?= SS FF
+FLAT_SDC_DIR ?= constraints/mdu_top
+FLAT_TOP ?= $(SIGNOFF_DIR)/mdu_top
+FLAT_SLICE ?= $(SIGNOFF_DIR)/mdu_slice
+FLAT_RUNS = $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)))
+
+check-flat-timing:
+	@rm -rf $(CHECK_DIR)/flat_timing.txt $(CHECK_DIR)/flat_timing
+	@mkdir -p $(CHECK_DIR)/flat_timing
+	@for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    echo "flat timing: $$mode $$corner"; \
+	    MODE=$$mode CORNER=$$corner TOP=mdu_top BLOCK=mdu_slice THREADS=$(THREADS) SDC=$(FLAT_SDC_DIR)/$$mode.sdc \
+	      TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef \
+	      BLOCK_NETLIST=$(FLAT_SLICE)/layout/final.v BLOCK_SPEF=$(FLAT_SLICE)/parasitics/$$corner.spef \
+	      REPORT=$(CHECK_DIR)/flat_timing/$${mode}_$$corner.txt \
+	      $(CHECK_PNR) scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing/$${mode}_$$corner.log 2>&1 || \
+	      tail -3 $(CHECK_DIR)/flat_timing/$${mode}_$$corner.log; \
+	  done; \
+	done
+	@cat $(CHECK_DIR)/flat_timing/*_*.txt 2>/dev/null | awk -v runs=$(FLAT_RUNS) ' \
+	  { done++; bare += $$6; \
+	    if (worst == "" || $$3 + 0 < worst) { worst = $$3 + 0; at = "setup " $$1 " " $$2 } \
+	    if ($$4 + 0 < worst) { worst = $$4 + 0; at = "hold " $$1 " " $$2 } } \
+	  END { ok = done == runs && bare == 0 && worst >= 0; \
+	    printf "flat_timing %s 0 %s ps, worst at %s, %d of %d runs, %d nets without parasitics\n", \
+	      done ? worst : "-", ok ? "PASS" : "FAIL", done ? at : "-", done, runs, bare }' \
+	  > $(CHECK_DIR)/flat_timing.txt
+	@cat $(CHECK_DIR)/flat_timing.txt
+	@grep -q -w PASS $(CHECK_DIR)/flat_timing.txt
