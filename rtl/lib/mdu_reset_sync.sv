@@ -29,6 +29,21 @@ module mdu_reset_sync (
   );
 
   // TEST BYPASS
-  assign rst_n = test_mode ? arst_n : stage2_qn;
+  // Built from fixed cells because a synthesized mux can keep a consensus term that
+  // leaves the raw reset in the functional cone even with test_mode low.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .Y (functional_mode),
+    .A (test_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_select (
+    .Y  (rst_n),
+    .A1 (test_mode),
+    .A2 (arst_n),
+    .B1 (functional_mode),
+    .B2 (stage2_qn)
+  );
 
 endmodule
