@@ -1,0 +1,2 @@
+set mode views
+source [file join [file dirname [info script]] mdu_slice.sdc]

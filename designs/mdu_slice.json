@@ -1,0 +1,92 @@
+{
+  "top": "mdu_slice",
+  "files": [
+    "rtl/mdu_pkg.sv",
+    "rtl/lib/mdu_clock_gate.sv",
+    "rtl/lib/mdu_rf_128x64.sv",
+    "rtl/slice/mdu_slice_tag_age.sv",
+    "rtl/slice/mdu_slice_sid_table.sv",
+    "rtl/slice/mdu_slice_window.sv",
+    "rtl/slice/mdu_slice_forward.sv",
+    "rtl/slice/mdu_slice_check.sv",
+    "rtl/slice/mdu_slice_fill.sv",
+    "rtl/slice/mdu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mdu_tb",
+    "files": [
+      "rtl/lib/mdu_sync.sv",
+      "rtl/lib/mdu_reset_sync.sv",
+      "rtl/lib/mdu_handshake_sync.sv",
+      "rtl/lib/mdu_snapshot_sync.sv",
+      "rtl/lib/mdu_sram_256x64.sv",
+      "rtl/top/mdu_ahb_regs.sv",
+      "rtl/top/mdu_tap.sv",
+      "rtl/top/mdu_mbist.sv",
+      "rtl/top/mdu_ctrl.sv",
+      "rtl/top/mdu_lookup.sv",
+      "rtl/top/mdu_ssit.sv",
+      "rtl/top/mdu_train.sv",
+      "rtl/top/mdu_lfst.sv",
+      "rtl/top/mdu_steer.sv",
+      "rtl/top/mdu_window_credit.sv",
+      "rtl/top/mdu_spine_out.sv",
+      "rtl/top/mdu_spine_in.sv",
+      "rtl/top/mdu_verdict_fifo.sv",
+      "rtl/top/mdu_top.sv",
+      "tb/mdu_ref_model.sv",
+      "tb/mdu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=flush",
+      "+test=wrap",
+      "+test=window",
+      "+test=training",
+      "+test=bist_tap",
+      "+test=bist_ahb",
+      "+test=backpressure",
+      "+test=same_cycle",
+      "+test=fill",
+      "+test=random +seed=1"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/mdu_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mdu_slice/design.tcl",
+    "sdc": [
+      "constraints/mdu_slice/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
