@@ -355,7 +355,11 @@ Four clusters, *k* = 0 to 3, each served by slice *k*.
      - the verdict is taken
 
 The core presents on ``exe<k>_st`` only stores that were steered to cluster *k*, once
-each, after their allocation, and never a store that a flush has squashed. Each slice
+each, and never a store that a flush has squashed. A store's allocation reaches the
+slice's SID table six edges after its group is accepted on ``disp``, so the store
+may be presented from the edge after its ``steer`` transfer on, never earlier than
+the sixth edge after its group's acceptance. The core reuses a SID only after its
+commit has been presented on ``cmt``. Each slice
 takes one store and one load per cycle.
 
 Wakeup and forwarding
@@ -381,7 +385,8 @@ predicted SID's state in slice *k*'s SID table:
 The SID's state is taken together with the allocations, commits and store execution
 of the same cycle, so a store that executes in the cycle in which its load's entry
 is written wakes the load (DR-1). Ready entries are granted oldest first, one per
-cycle per slice. A ready entry stays ready when its SID commits. When the load is the
+cycle per slice. A ready entry stays ready when its SID commits. Because of this, the core's own store-queue
+search must cover stores that commit between a forward and its load's check. When the load is the
 oldest ready entry and ``fwd<k>_ready`` is high, ``fwd<k>_valid`` rises in the third
 cycle after the store's transfer on ``exe<k>_st``. Forwarded data is the store's data
 from byte 0, cut to the load's size. While ``fwd<k>_ready`` is low, ready entries
@@ -451,7 +456,8 @@ A flush in the cycle ending at edge *t* squashes every load younger than
 ``flush_tag`` that was accepted on ``disp`` or on ``exe<k>_ld`` at or before edge *t*.
 From edge *t* + 3 on, no ``fwd<k>`` or ``rpl<k>`` output carries such a load, and no
 ``steer`` output carries an instruction accepted on ``disp`` at or before edge *t*. Up
-to then one may still be presented, and the core discards it. Window entries of
+to then one may still be presented, and the core discards it by time, not by tag,
+because it may give the tag to a new load from edge *t* + 1. Window entries of
 squashed loads are freed and their credits returned exactly once. Loads accepted
 after edge *t* are never affected by that flush, even with a tag that a squashed
 load had (DR-11). The whole dispatch pipeline is dropped, because every instruction
@@ -459,7 +465,8 @@ in it is younger than any flushed one, and the LFST is cleared.
 
 With ``flush_sid_valid`` set, every SID from ``flush_sid`` up to the youngest
 allocated SID is set to done in every slice (review case 5), and the core reuses
-those SIDs. ``flush_tag`` and ``flush_sid`` describe one flush point: every store from
+those SIDs. The range is empty when ``flush_sid`` is younger than every allocated SID,
+which happens when the squashed stores were still in the dispatch pipeline. ``flush_tag`` and ``flush_sid`` describe one flush point: every store from
 ``flush_sid`` on is younger than ``flush_tag`` and every older store has a SID before
 it. A window entry that survives the flush but waits on a SID set to done is
 released with hit = 0.
