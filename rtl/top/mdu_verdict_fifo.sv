@@ -39,6 +39,10 @@ module mdu_verdict_fifo
   logic                          out_clk;
 
   logic                          out_squashed;
+  logic                          head_live;
+  logic                          head_squashed;
+  logic [TAG_W-1:0]              head_tag;
+  logic                          head_replay;
   logic                          out_leave;
   logic                          out_free;
   logic                          head_present;
@@ -74,11 +78,28 @@ module mdu_verdict_fifo
       in_dead |= in_valid & flush_valid[age] & younger(in_tag, flush_tag[age]);
   end
 
+  // HEAD SELECT
+  // Read through a decoder, because SLOTS is not a power of two.
+  always_comb begin
+    head_live = 1'b0;
+    head_squashed = 1'b0;
+    head_tag = '0;
+    head_replay = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (read_ptr == PTR_W'(slot)) begin
+        head_live = slot_live[slot];
+        head_squashed = slot_squashed[slot];
+        head_tag = slot_tag[slot];
+        head_replay = slot_replay[slot];
+      end
+    end
+  end
+
   // MOVES
   assign out_leave = rpl_valid & (rpl_ready | out_squashed);
   assign out_free = ~rpl_valid | out_leave;
   assign head_present = count != '0;
-  assign head_dead = ~slot_live[read_ptr] | slot_squashed[read_ptr];
+  assign head_dead = ~head_live | head_squashed;
   assign drop_head = head_present & head_dead;
   assign move_head = head_present & ~head_dead & out_free;
   assign pop = drop_head | move_head;
@@ -153,8 +174,8 @@ module mdu_verdict_fifo
 
   always_ff @(posedge out_clk) begin
     if (move_head) begin
-      rpl_tag <= slot_tag[read_ptr];
-      rpl_replay <= slot_replay[read_ptr];
+      rpl_tag <= head_tag;
+      rpl_replay <= head_replay;
     end else begin
       rpl_tag <= in_tag;
       rpl_replay <= in_replay;
