@@ -501,8 +501,9 @@ Fill bus
      - out
      - its data
 
-The bus has no ready. A beat accepted at edge *n* is on ``fill_out`` from edge
-*n* + 4 for exactly one cycle. ``fill_out_data`` keeps the last beat's data when
+The bus has no ready. A beat taken from ``fill_in`` at edge *n* (by slice 0's flop)
+is on ``fill_out`` after edge *n* + 3 for exactly one cycle, four cycles after it was
+presented. ``fill_out_data`` keeps the last beat's data when
 ``fill_out_valid`` is low. After a core reset ``fill_out_valid`` is 0.
 
 AHB-Lite registers
