@@ -489,9 +489,11 @@ Size
 ----
 
 ``WINDOW_ENTRIES`` is the sizing parameter, planned at 16. After the first synthesis
-it is set within 12 to 24 to bring the slice nearest its estimate. If the slice is
-still far from its estimate, the estimate is corrected here and no logic is added or
-removed to meet it. The flop counts below are estimates from the register widths.
+it is set within 12 to 24 to bring the slice nearest its estimate. A trial synthesis
+gave 10,216 cells at 12 entries and 12,612 at 24, so every accepted size is far below
+the estimate of 24,000 and we set 24, the nearest. The estimates are corrected below
+from the synthesis of the committed RTL at 24 entries (run record "First synthesis and
+sizing"). No logic was added or removed to approach the old figures.
 
 .. list-table::
    :header-rows: 1
@@ -499,39 +501,39 @@ removed to meet it. The flop counts below are estimates from the register widths
 
    * - figure
      - planned
-     - first synthesis
+     - corrected from synthesis
    * - cells per slice
      - 24,000
-     - see the run record of the first synthesis
+     - 12,800 (2,430 registers)
    * - cells of the top's own logic
      - 14,000
-     - see the run record of the first synthesis
+     - 22,200 (4,699 registers), the LFST alone about 9,000
    * - unique cells
      - 38,000
-     - see the run record of the first synthesis
+     - 35,000
    * - placed cells
      - 110,000
-     - see the run record of the first synthesis
+     - about 102,000 (15,500 a slice, 39,600 at the top)
    * - ``WINDOW_ENTRIES``
      - 16
-     - see the run record of the first synthesis
+     - 24
    * - flops per slice
      - 1,900
-     - see the run record of the first synthesis
+     - 2,430
    * - flops of the top
      - 4,000
-     - see the run record of the first synthesis
+     - 4,699
    * - scan chain length
      - 730
-     - see the run record of the first synthesis
+     - about 900 (152 in each slice segment, about 290 in the top segment)
    * - slice outline
      - 52 x 105 um
-     - see the run record of the first synthesis
+     - 52.65 x 105.3 um
 
-The slice estimate of 1,900 flops is made up of the spine registers (148), E1 (123),
+The first estimate of 1,900 flops a slice was made up of the spine registers (148), E1 (123),
 the SID table (384), the window at 16 entries with its age order (456), the forward
 path with its output queue (331), C1 to C3 (149), the fill stage (289), the credit
-counters and the BIST wrappers. The top's 4,000 are
+counters and the BIST wrappers. The top's first estimate of 4,000 was
 mainly the LFST (1,408), the spine registers (592), the verdict FIFOs (440), the
 training queue (388), the row-valid vector (256) and the dispatch stages.
 
