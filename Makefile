@@ -102,6 +102,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 -include flow/backend.mk
+include release.mk
 
 # TARGETS
 .PHONY: synth place views timing equiv check-floorplan scan-report early bench ci clean-level

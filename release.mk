@@ -1,0 +1,31 @@
+# SIGN-OFF
+# Every level from a clean build to GDS, then the sign-off command on each level and the
+# project's own checks. A whole run of a level can take most of the machine's memory,
+# so the levels run one after the other.
+.PHONY: signoff handoff
+
+signoff:
+	$(MAKE) LEVEL=mdu_slice synth place route gds views picture
+	signoff run signoff/mdu_slice.toml -j $(THREADS) --out $(BUILD_ROOT)/signoff/mdu_slice
+	$(MAKE) LEVEL=mdu_top synth place route gds picture
+	signoff run signoff/mdu_top.toml -j $(THREADS) --out $(BUILD_ROOT)/signoff/mdu_top
+	$(MAKE) own-checks
+
+# HAND-OFF VIEWS
+HANDOFF := $(BUILD_ROOT)/handoff
+
+handoff: $(BUILD_ROOT)/mdu_top/final.gds $(BUILD_ROOT)/mdu_slice/final.gds \
+    $(BUILD_ROOT)/mdu_slice/mdu_slice.lef $(VIEW_CORNERS:%=$(BUILD_ROOT)/mdu_slice/mdu_slice_%.lib)
+	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(BUILD_ROOT)/mdu_top/final.gds $(HANDOFF)/gds/mdu_top.gds
+	cp $(BUILD_ROOT)/mdu_slice/final.gds $(HANDOFF)/gds/mdu_slice.gds
+	cp $(BUILD_ROOT)/mdu_slice/mdu_slice.lef $(HANDOFF)/lef/
+	cp $(VIEW_CORNERS:%=$(BUILD_ROOT)/mdu_slice/mdu_slice_%.lib) $(HANDOFF)/lib/
+	cp $(BUILD_ROOT)/mdu_top/final.v $(HANDOFF)/netlist/mdu_top.v
+	cp $(BUILD_ROOT)/mdu_slice/final.v $(HANDOFF)/netlist/mdu_slice.v
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(BUILD_ROOT)/mdu_top/final_$$corner.spef $(HANDOFF)/spef/mdu_top_$$corner.spef; \
+	  cp $(BUILD_ROOT)/mdu_slice/final_$$corner.spef $(HANDOFF)/spef/mdu_slice_$$corner.spef; \
+	done
+	cp -r constraints/mdu_top constraints/mdu_slice $(HANDOFF)/sdc/
+	@echo "hand-off views in $(HANDOFF)"
