@@ -733,7 +733,7 @@ Scan
      - out
      - chain outputs
 
-The chains and their order are given in the scan description.
+The chains and their order are given in "Scan chains" and "Test access".
 
 Slice ports
 -----------
