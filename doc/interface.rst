@@ -387,8 +387,9 @@ of the same cycle, so a store that executes in the cycle in which its load's ent
 is written wakes the load (DR-1). Ready entries are granted oldest first, one per
 cycle per slice. A ready entry stays ready when its SID commits. Because of this, the core's own store-queue
 search must cover stores that commit between a forward and its load's check. When the load is the
-oldest ready entry and ``fwd<k>_ready`` is high, ``fwd<k>_valid`` rises in the third
-cycle after the store's transfer on ``exe<k>_st``. Forwarded data is the store's data
+oldest ready entry and ``fwd<k>_ready`` is high, a store transferred on
+``exe<k>_st`` at edge *e* gives ``fwd<k>_valid`` high after edge *e* + 3, and the
+release transfers at edge *e* + 4. Forwarded data is the store's data
 from byte 0, cut to the load's size. While ``fwd<k>_ready`` is low, ready entries
 wait in the window. The load's allocation leaves the top when its group enters the last
 dispatch stage, so while ``steer_ready`` is low a release on ``fwd<k>`` can come
@@ -408,7 +409,10 @@ when all of these hold, and replay otherwise:
 
 With ``rpl<k>_ready`` high and the FIFO empty, ``rpl<k>_valid`` rises no later than
 the fifth cycle after the load's transfer. Each slice holds ten verdict credits,
-one for each entry of its cluster's verdict FIFO at the top.
+one for each entry of its cluster's verdict FIFO at the top. A credit is taken at the
+load's transfer and comes back when its verdict leaves the FIFO: the credit of a
+verdict transferred on ``rpl<k>`` at edge *e* can raise ``exe<k>_ld_ready`` after edge
+*e* + 2.
 
 Commit and flush
 ~~~~~~~~~~~~~~~~

@@ -557,6 +557,21 @@ module mdu_top
   assign rpl3_replay = rpl_replay[3];
   assign rpl_ready = {rpl3_ready, rpl2_ready, rpl1_ready, rpl0_ready};
 
+  // CLUSTER PORT READIES
+  // The slices leave reset two edges after the top, so the top holds their store and load ports
+  // closed from the moment the core reset asserts.
+  logic [CLUSTERS-1:0]                 slice_st_ready;
+  logic [CLUSTERS-1:0]                 slice_ld_ready;
+
+  assign exe0_st_ready = slice_st_ready[0] & core_rst_n;
+  assign exe0_ld_ready = slice_ld_ready[0] & core_rst_n;
+  assign exe1_st_ready = slice_st_ready[1] & core_rst_n;
+  assign exe1_ld_ready = slice_ld_ready[1] & core_rst_n;
+  assign exe2_st_ready = slice_st_ready[2] & core_rst_n;
+  assign exe2_ld_ready = slice_ld_ready[2] & core_rst_n;
+  assign exe3_st_ready = slice_st_ready[3] & core_rst_n;
+  assign exe3_ld_ready = slice_ld_ready[3] & core_rst_n;
+
   // SLICES, WEST TO EAST
 
   mdu_slice u_slice0 (
@@ -565,18 +580,18 @@ module mdu_top
     .scan_en            (scan_en),
     .scan_in            (scan_in),
     .scan_out           (scan_link[0]),
-    .exe_st_valid       (exe0_st_valid),
+    .exe_st_valid       (exe0_st_valid & core_rst_n),
     .exe_st_sid         (exe0_st_sid),
     .exe_st_addr        (exe0_st_addr),
     .exe_st_size        (exe0_st_size),
     .exe_st_data        (exe0_st_data),
-    .exe_st_ready       (exe0_st_ready),
-    .exe_ld_valid       (exe0_ld_valid),
+    .exe_st_ready       (slice_st_ready[0]),
+    .exe_ld_valid       (exe0_ld_valid & core_rst_n),
     .exe_ld_tag         (exe0_ld_tag),
     .exe_ld_sid         (exe0_ld_sid),
     .exe_ld_addr        (exe0_ld_addr),
     .exe_ld_size        (exe0_ld_size),
-    .exe_ld_ready       (exe0_ld_ready),
+    .exe_ld_ready       (slice_ld_ready[0]),
     .fwd_valid          (fwd0_valid),
     .fwd_tag            (fwd0_tag),
     .fwd_hit            (fwd0_hit),
@@ -621,18 +636,18 @@ module mdu_top
     .scan_en            (scan_en),
     .scan_in            (scan_link[0]),
     .scan_out           (scan_link[1]),
-    .exe_st_valid       (exe1_st_valid),
+    .exe_st_valid       (exe1_st_valid & core_rst_n),
     .exe_st_sid         (exe1_st_sid),
     .exe_st_addr        (exe1_st_addr),
     .exe_st_size        (exe1_st_size),
     .exe_st_data        (exe1_st_data),
-    .exe_st_ready       (exe1_st_ready),
-    .exe_ld_valid       (exe1_ld_valid),
+    .exe_st_ready       (slice_st_ready[1]),
+    .exe_ld_valid       (exe1_ld_valid & core_rst_n),
     .exe_ld_tag         (exe1_ld_tag),
     .exe_ld_sid         (exe1_ld_sid),
     .exe_ld_addr        (exe1_ld_addr),
     .exe_ld_size        (exe1_ld_size),
-    .exe_ld_ready       (exe1_ld_ready),
+    .exe_ld_ready       (slice_ld_ready[1]),
     .fwd_valid          (fwd1_valid),
     .fwd_tag            (fwd1_tag),
     .fwd_hit            (fwd1_hit),
@@ -677,18 +692,18 @@ module mdu_top
     .scan_en            (scan_en),
     .scan_in            (scan_link[1]),
     .scan_out           (scan_link[2]),
-    .exe_st_valid       (exe2_st_valid),
+    .exe_st_valid       (exe2_st_valid & core_rst_n),
     .exe_st_sid         (exe2_st_sid),
     .exe_st_addr        (exe2_st_addr),
     .exe_st_size        (exe2_st_size),
     .exe_st_data        (exe2_st_data),
-    .exe_st_ready       (exe2_st_ready),
-    .exe_ld_valid       (exe2_ld_valid),
+    .exe_st_ready       (slice_st_ready[2]),
+    .exe_ld_valid       (exe2_ld_valid & core_rst_n),
     .exe_ld_tag         (exe2_ld_tag),
     .exe_ld_sid         (exe2_ld_sid),
     .exe_ld_addr        (exe2_ld_addr),
     .exe_ld_size        (exe2_ld_size),
-    .exe_ld_ready       (exe2_ld_ready),
+    .exe_ld_ready       (slice_ld_ready[2]),
     .fwd_valid          (fwd2_valid),
     .fwd_tag            (fwd2_tag),
     .fwd_hit            (fwd2_hit),
@@ -733,18 +748,18 @@ module mdu_top
     .scan_en            (scan_en),
     .scan_in            (scan_link[2]),
     .scan_out           (scan_out),
-    .exe_st_valid       (exe3_st_valid),
+    .exe_st_valid       (exe3_st_valid & core_rst_n),
     .exe_st_sid         (exe3_st_sid),
     .exe_st_addr        (exe3_st_addr),
     .exe_st_size        (exe3_st_size),
     .exe_st_data        (exe3_st_data),
-    .exe_st_ready       (exe3_st_ready),
-    .exe_ld_valid       (exe3_ld_valid),
+    .exe_st_ready       (slice_st_ready[3]),
+    .exe_ld_valid       (exe3_ld_valid & core_rst_n),
     .exe_ld_tag         (exe3_ld_tag),
     .exe_ld_sid         (exe3_ld_sid),
     .exe_ld_addr        (exe3_ld_addr),
     .exe_ld_size        (exe3_ld_size),
-    .exe_ld_ready       (exe3_ld_ready),
+    .exe_ld_ready       (slice_ld_ready[3]),
     .fwd_valid          (fwd3_valid),
     .fwd_tag            (fwd3_tag),
     .fwd_hit            (fwd3_hit),
