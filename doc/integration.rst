@@ -38,12 +38,13 @@ The Makefile builds every view below from a clean checkout.
    * - SDC
      - top
      - one per mode: ``func``, ``shift``, ``capture``, ``mbist``
-   * - chain description
+   * - scan chains
      - top
-     - the 16 chains in shift order, with their segments, lengths and lockup latches
-   * - BIST access
+     - "Scan chains": the 16 chains in shift order, with their segments, lengths and
+       lockup latches
+   * - test access
      - top
-     - the sequences below
+     - "Test access": scan settings and the TAP and AHB-Lite sequences for BIST
    * - run records
      - top and slice
      - the run table and the record of each run that decided something
@@ -165,29 +166,7 @@ Memory BIST
 A run tests all twelve macros and takes under 3,000 ``clk`` cycles. It is accepted
 only when the unit is idle, so dispatch must be stopped and the unit drained first.
 After the run the unit is as after a core reset, and all trained predictions are lost.
-
-Through the TAP (IR four bits, registers shifted least significant bit first):
-
-1. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tms`` high.
-2. Load IR with 1000 (MBIST_CTRL), shift one DR bit of 1 and pass through Update-DR.
-   The run is requested at Update-DR.
-3. Load IR with 1001 (MBIST_STATUS). Repeat Capture-DR and a 32-bit Shift-DR until
-   ``busy`` (bit 0) has been seen at 1 and then at 0.
-4. If ``busy`` is never seen and ``refused_tap`` (bit 4) is 1, the unit was not idle.
-5. ``fail`` (bit 2) gives the result and ``fail_map`` (bits 27:16) the failing macros.
-
-Through AHB-Lite:
-
-1. Write 0x1 to ``bist_ctrl`` at 0x08.
-2. Read ``bist_status`` at 0x0C until ``busy`` (bit 0) has been seen at 1 and then
-   at 0.
-3. If ``busy`` is not seen within 64 ``hclk`` cycles and ``refused_ahb`` (bit 3) is 1,
-   the unit was not idle.
-4. ``fail`` and ``fail_map`` as above.
-
-Both sequences wait for ``busy`` first, because the status read may be a copy taken
-before the request arrived, with ``done`` or the refusal bit still set from an earlier
-request.
+The TAP and AHB-Lite sequences, with the waits before polling, are in "Test access".
 
 Power
 -----
