@@ -697,7 +697,49 @@ slice RTL is written. The models, their sizes and what they leave out are descri
 "Protocol model check". Each finding is entered below with the decision taken and the
 bench test that repeats its counterexample.
 
-No findings have been entered yet.
+Both models pass with the rules of the interface. With each fix of the review turned
+off, they give a counterexample, and the bench run named with it repeats the case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - model
+     - decision
+     - bench run
+   * - a new entry misses the E1 write of its own cycle and waits for ever (DR-1)
+     - pipeline
+     - the entry takes its state together with that cycle's allocations, E1 write
+       and commits
+     - ``same_cycle``
+   * - a stale LFST entry names a reused SID and the load never wakes (DR-2)
+     - messages
+     - entries are cleared when their SID commits and on a flush
+     - ``wrap``
+   * - a window credit is lost, or returned twice, on a flush (DR-6, second review
+       case 2)
+     - messages
+     - the credit is taken when the allocation enters the spine register and only the
+       slice returns it
+     - ``flush``
+   * - a squashed load's release or verdict reaches the new owner of its tag (DR-11,
+       second review case 1)
+     - messages and pipeline
+     - every stage after the window compares the flush tag, C1 excepted, and the core
+       withdraws squashed loads from ``exe<k>_ld``
+     - ``flush``
+   * - squashed SIDs stay allocated (second review case 5)
+     - messages
+     - ``flush_sid`` sets the squashed SIDs to done
+     - ``flush``, ``bist_ahb``
+
+The models also settled four rules that the interface now states: a store may execute
+only once its allocation has reached the SID table, a SID is reused only after its
+commit was presented, the ``flush_sid`` range is empty when the squashed stores never
+left the dispatch pipeline, and the core discards squashed results by time rather than
+by tag until the third edge after the flush. A ready entry stays ready at its SID's
+commit, so the core's own store-queue search must cover stores that commit between a
+forward and its load's check.
 
 References
 ----------
