@@ -133,7 +133,10 @@ $(BUILD_ROOT)/%/scan_report.txt: $(BUILD_ROOT)/%/9_detail_place.odb scripts/scan
 EARLY_INPUT_mdu_slice := $(BUILD_ROOT)/mdu_slice/placed.def
 EARLY_INPUT_mdu_top := $(BUILD_ROOT)/mdu_top/synth.v
 
-early: $(EARLY_INPUT_$(LEVEL))
+# The top's early run times the slice by its views at every corner.
+EARLY_VIEWS_mdu_top := $(BUILD_ROOT)/mdu_slice/mdu_slice.lef $(VIEW_CORNERS:%=$(BUILD_ROOT)/mdu_slice/mdu_slice_%.lib)
+
+early: $(EARLY_INPUT_$(LEVEL)) $(EARLY_VIEWS_$(LEVEL))
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $< --out $(BUILD_ROOT)/signoff/$(LEVEL).early
 
 bench:
