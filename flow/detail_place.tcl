@@ -8,6 +8,25 @@ estimate_parasitics -placement
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
+# A level that sets keep_port_buffers holds them through the later repairs, which otherwise
+# take out the buffer of a port that drives logic close by. The buffer may also be one that
+# the timing-driven placement put there before.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[regexp {^BUF} [[$buffer getMaster] getName]]} {
+      $buffer setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "port buffers: $kept kept through the repairs"
+}
+
 # REPAIR
 # Slew, load and fan-out first, which also builds the scan enable trees, then setup.
 repair_design

@@ -139,13 +139,54 @@ for {set strip 0} {$strip < $scan_chains} {incr strip} {
   set tagged [lmap item $order {list [lindex $item 0] [clock_domain [lindex $item 0]]}]
   set order [lmap item [lsort -index 1 $tagged] {lindex $item 0}]
 
-  # A chain never ends on the first stage of a synchronizer.
-  set tail [expr {[llength $order] - 1}]
-  while {$tail > 0 && [no_end [lindex $order $tail]]} {
-    incr tail -1
+  # A lockup latch never takes its data from the first stage of a synchronizer, at the end
+  # of the segment or at a change of clock domain. A flop of the same domain takes that place.
+  set domains [lmap flop $order {clock_domain $flop}]
+  set count [llength $order]
+  for {set last 0} {$last < $count} {incr last} {
+    set domain [lindex $domains $last]
+    if {($last < $count - 1 && [lindex $domains $last+1] eq $domain) || ![no_end [lindex $order $last]]} {
+      continue
+    }
+    set other $last
+    while {$other > 0 && [lindex $domains $other-1] eq $domain && [no_end [lindex $order $other]]} {
+      incr other -1
+    }
+    if {![no_end [lindex $order $other]]} {
+      set order [linsert [lreplace $order $other $other] $last [lindex $order $other]]
+    }
   }
-  set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
   lappend segments $order
+}
+
+# Where a run of one domain holds nothing but first stages of synchronizers, such a stage
+# trades places with a flop of its domain from another segment that is followed by a flop
+# of the same domain, so that no lockup latch follows it.
+for {set segment 0} {$segment < [llength $segments]} {incr segment} {
+  set order [lindex $segments $segment]
+  set count [llength $order]
+  for {set last 0} {$last < $count} {incr last} {
+    set flop [lindex $order $last]
+    set domain [clock_domain $flop]
+    if {($last < $count - 1 && [clock_domain [lindex $order $last+1]] eq $domain) || ![no_end $flop]} {
+      continue
+    }
+    set traded 0
+    for {set other 0} {$other < [llength $segments] && !$traded} {incr other} {
+      set partners [lindex $segments $other]
+      for {set place 0} {$place < [llength $partners] - 1} {incr place} {
+        set partner [lindex $partners $place]
+        if {$other != $segment && ![no_end $partner] && [clock_domain $partner] eq $domain &&
+            [clock_domain [lindex $partners $place+1]] eq $domain} {
+          set order [lreplace $order $last $last $partner]
+          lset segments $segment $order
+          lset segments $other [lreplace $partners $place $place $flop]
+          set traded 1
+          break
+        }
+      }
+    }
+  }
 }
 
 set chains {}
@@ -164,6 +205,46 @@ foreach inst [$block getInsts] {
   }
 }
 set blocks [lmap item [lsort -integer -index 1 $blocks] {lindex $item 0}]
+
+# The timing-driven global placement may have buffered the long scan nets between the
+# blocks and the ports. Rewired as they stand, such a buffer would keep driving the next
+# net with no driver of its own, so each net from a block's scan output or a scan input
+# port is first joined again across the buffers that follow it.
+proc unbuffer {net} {
+  while {1} {
+    if {[llength [lsearch -all -inline [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT]]} {
+      return
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      return
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+      return
+    }
+    set next [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    foreach iterm [$next getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach bterm [$next getBTerms] {
+      $bterm disconnect
+      $bterm connect $net
+    }
+    odb::dbNet_destroy $next
+  }
+}
+
+if {[llength $blocks]} {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    unbuffer [port_net scan_in\[$chain\]]
+    foreach hard $blocks {
+      unbuffer [[$hard findITerm scan_out\[$chain\]] getNet]
+    }
+  }
+}
 
 # STITCHING
 set record [open $build_dir/scan_chains.tsv w]

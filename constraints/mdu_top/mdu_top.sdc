@@ -18,10 +18,18 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 # The BIST controller's mode register hands the four SSIT copies to the March test, and the
 # spine carries it on to the slices. Its only output is QN, so QN = 1 means BIST is off.
+#
+# Outside shift mode scan_en is held at the SE pins of the top's own flops and clock gates,
+# not at the port. The slices' timing model cannot follow a constant on its pins, and the
+# timer carries a constant through a register whose data input is constant, as the two upper
+# credit bits to each slice are. So the port, the slices' scan_en pins and the SE pins of
+# the spine registers that drive the slices stay live, and scan_en is timed there as a core
+# clock input (see SCAN).
+set shift_enables [get_pins -quiet -filter "full_name !~ g_cluster*u_spine_out*" */SE]
 switch $mode {
   func {
     # Functional mode never shifts.
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $shift_enables
     # Functional mode runs with the reset synchronizers in circuit.
     set_case_analysis 0 [get_ports test_mode]
     # BIST owns the SSIT copies only in mbist mode, which times that side of the muxes.
@@ -33,13 +41,13 @@ switch $mode {
   }
   capture {
     # At-speed capture runs with shift off.
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $shift_enables
     # The reset ports drive their domains directly in capture, as the tester needs.
     set_case_analysis 1 [get_ports test_mode]
   }
   mbist {
     # The March test runs with shift off.
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $shift_enables
     # The March test runs with the reset synchronizers in circuit.
     set_case_analysis 0 [get_ports test_mode]
     # The SSIT copies take the BIST address and data in this mode.
@@ -67,12 +75,18 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 set test [at_mean_arrival tck]
 
+# Some input bits are read by nothing (low PC bits, AHB-Lite write data above the registers'
+# width). Against a reference pin the timer takes such a port for an unconstrained endpoint,
+# so it gets its delay against the clock alone.
 proc budget {outside input output patterns} {
-  set inputs [get_ports -quiet -filter "direction == input" $patterns]
   set outputs [get_ports -quiet -filter "direction == output" $patterns]
-  if {$input ne "" && [llength $inputs]} {
-    set_input_delay {*}$outside -max $input $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+  if {$input ne ""} {
+    foreach port [get_ports -quiet -filter "direction == input" $patterns] {
+      set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]
+      set against [expr {[llength $loads] ? $outside : [lrange $outside 0 1]}]
+      set_input_delay {*}$against -max $input $port
+      set_input_delay {*}$against -min 0 $port
+    }
   }
   if {$output ne "" && [llength $outputs]} {
     set_output_delay {*}$outside -max $output $outputs
@@ -106,14 +120,39 @@ budget $test [expr {$tck_period / 2}] [expr {$tck_period / 4}] {tms tdi tdo}
 # The reset ports are asynchronous. With test_mode low they reach only their synchronizers, whose
 # second stage takes up a first stage that misses recovery or removal. With test_mode high they drive
 # their domains directly, and the tester holds them still around capture. In both cases the paths to
-# registers get one core period and no hold check. The flow treats the two test pins the same way,
-# since it leaves them free.
-set static_inputs {rst_n hresetn trst_n}
-if {$mode eq "flow"} {
-  lappend static_inputs scan_en test_mode
+# registers get one core period and no hold check. The bound ends on flip-flops only, because a
+# lockup latch in the -to list would let the timer go on through it.
+set resets [get_ports {rst_n hresetn trst_n}]
+set_max_delay 1176 -ignore_clock_latency -from $resets -to [all_registers -edge_triggered]
+set_false_path -hold -from $resets -to [all_registers -edge_triggered]
+
+# With test_mode high, rst_n alone drives the spine registers that carry the core reset to
+# the slices, which the bound leaves unconstrained without an arrival. In shift and capture
+# the tester drives rst_n with the core clock, so it gets an arrival at that clock's mean
+# there, and the bound still sets its requirement.
+if {$mode in {shift capture}} {
+  set_input_delay {*}$core -max 0 [get_ports rst_n]
+  set_input_delay {*}$core -min 0 [get_ports rst_n]
 }
-set_max_delay 1176 -ignore_clock_latency -from [get_ports $static_inputs] -to [all_registers]
-set_false_path -hold -from [get_ports $static_inputs] -to [all_registers]
+
+# STATIC INPUTS IN THE FLOW
+# The flow leaves scan_en and test_mode free, so that the shift paths are built and repaired
+# with the functional ones. Like the resets, they are bounded by one core period, here on every
+# endpoint, since the clock gates' enables and the slices' pins are reached from all three
+# clocks. test_mode has no hold check, and scan_en keeps the one of the scan inputs (see SCAN).
+# The flow wants an arrival on every input, and a bound from a port without one leaves its
+# endpoints unconstrained (the scan flops' SE pins), so all five get an arrival at the core
+# clock's mean. The output ports are left out: they see these pins only through the reset and
+# test logic (a ready is low in reset), the sign-off modes hold them or leave such paths untimed,
+# and a bound from the core clock cannot express tdo's budget on the falling edge of tck.
+if {$mode eq "flow"} {
+  set static_inputs [get_ports {rst_n hresetn trst_n scan_en test_mode}]
+  set_input_delay {*}$core -max 0 $static_inputs
+  set_input_delay {*}$core -min 0 $static_inputs
+  set_max_delay 1176 -ignore_clock_latency -from $static_inputs
+  set_false_path -hold -from [get_ports {rst_n hresetn trst_n test_mode}]
+  set_false_path -from $static_inputs -to [all_outputs]
+}
 
 # SCAN
 if {$mode eq "shift"} {
@@ -123,13 +162,38 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -add_delay -max 4000 [get_ports scan_en]
     set_input_delay {*}$outside -add_delay -min 0 [get_ports scan_en]
   }
+  # The registers of each domain take scan_en against their own clock's mean arrival. Its hold
+  # is therefore checked from that clock alone, and not from the two others, whose trees are
+  # up to 120 ps shorter or longer.
+  set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks {hclk tck}]
+  set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks {clk tck}]
+  set_false_path -hold -from [get_clocks tck] -through [get_ports scan_en] -to [get_clocks {clk hclk}]
 } else {
   # Scan data moves only in shift mode. In the other modes a chain may start in any clock domain
-  # and ends on the falling-edge lockup latch of slice 3, so the scan ports are bounded like asynchronous ports.
+  # and ends on the falling-edge lockup latch of slice 3, so the scan ports are bounded like
+  # asynchronous ports, with no hold check. The inputs get an arrival at the core clock's mean,
+  # without which the bound leaves their endpoints unconstrained: the chains' first SI pins and,
+  # outside the flow, the slices' scan_en pins and the spine registers' SE pins, which stay live.
+  set scan_inputs [get_ports {scan_en scan_in*}]
+  set_input_delay {*}$core -max 0 $scan_inputs
+  set_input_delay {*}$core -min 0 $scan_inputs
+  # The flow pads their hold 20 ps beyond the others. On these short paths from a port into
+  # the first scan flops sign-off's extraction read hold 9 ps below the flow's estimate, and a
+  # larger hold margin for every endpoint cost setup.
+  if {$mode eq "flow"} {
+    set_input_delay {*}$core -min -20 $scan_inputs
+  }
   set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_in*]
   set_max_delay 1176 -ignore_clock_latency -to [get_ports scan_out*]
-  # No hold check on scan ports outside shift mode, for the same reason.
-  set_false_path -hold -from [get_ports scan_in*]
+  if {$mode eq "flow"} {
+    # The flow repairs the hold of the scan inputs into the core clock's registers, which shift
+    # mode checks with the same arrivals. Toward the other clocks the functional periods give no
+    # meaningful hold relation, and shift mode checks those registers against their own clocks.
+    set_false_path -hold -from $scan_inputs -to [get_clocks {hclk tck}]
+  } else {
+    # No hold check on scan ports outside shift mode, for the same reason.
+    set_false_path -hold -from [get_ports scan_in*]
+  }
   set_false_path -hold -to [get_ports scan_out*]
 
   # A lockup latch passes the chain from one clock domain to the next. Outside shift mode these hops

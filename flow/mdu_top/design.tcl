@@ -7,13 +7,19 @@ set block_libs [list $block_dir/mdu_slice_SS.lib]
 set block_lefs [list $block_dir/mdu_slice.lef]
 
 # OUTLINE
-# Four slices stand in one row along the north edge, and the top's own logic with the
-# SSIT macros fills a strip along the south edge.
-set utilization 0.50        ;# cells and macros with their halos over the south strip
+# Four slices stand in one row under a band of port buffers along the north edge, with a
+# band for the fill bus's port buffers at each end of the row. The top's own logic with the
+# SSIT macros fills a strip along the south edge. The strip is sized at 45% to keep room
+# for the buffers that the clock tree and hold repair add. At 50%, with the SSIT pairs
+# under the channels, global routing overflowed beside them.
+set utilization 0.45        ;# cells and macros with their halos over the south strip
 set utilization_tolerance 0.08  ;# timing repair buffers the long strip wires
 set core_margin 1.08
 set max_channel 12.0
 set channel_width 5.4
+set north_band_rows 16      ;# for some 270 exe and fwd buffers over each slice
+set side_band_width 6.48    ;# for 289 fill buffers beside the slice's 22 um pin band
+set band_port_pattern {^(exe|fwd)\d|^fill_}
 
 # MACROS
 set macro_half south
