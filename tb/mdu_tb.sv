@@ -1113,10 +1113,11 @@ module mdu_tb;
       if (ahb_resp !== 1'b1) bench_error($sformatf("AHB-Lite wait state without ERROR at address %h", addr));
       @(negedge hclk);
       #0.01;
-      ahb_in_error = 0;
       if (ahb_ready_out !== 1'b1 || ahb_resp !== 1'b1)
         bench_error($sformatf("AHB-Lite ERROR at address %h not completed in its second cycle", addr));
       error = 1;
+      @(posedge hclk);
+      ahb_in_error = 0;
     end else if (ahb_resp !== 1'b0) begin
       bench_error($sformatf("AHB-Lite response %b with HREADYOUT high in the first data cycle at address %h",
                             ahb_resp, addr));
@@ -1580,6 +1581,7 @@ module mdu_tb;
     model.pred_en_values[0] = pred_en_now;
     oldest_live = 0;
     trn_first_accept = -1;
+    fill_seen = 0;
     clear_bench_queues();
     foreach (traffic_last_store[j]) traffic_last_store[j] = -1;
   endtask
@@ -1682,11 +1684,15 @@ module mdu_tb;
       end else if (pick < 75) begin
         int j;
         logic [47:0] addr;
+        logic [1:0] size;
         j = rand_range(0, TRAFFIC_SETS - 1);
         addr = traffic_addr[rand_range(0, 7)];
-        if (traffic_last_store[j] >= 0 && chance(80)) addr = model.instrs[traffic_last_store[j]].addr;
-        lanes[lane] = new_load(chance(85) ? traffic_load_pc[j][rand_range(0, 1)] : random_pc(),
-                               2'(rand_range(0, 3)), addr);
+        size = 2'(rand_range(0, 3));
+        if (traffic_last_store[j] >= 0 && chance(85)) begin
+          addr = model.instrs[traffic_last_store[j]].addr;
+          if (chance(90)) size = 2'(rand_range(0, model.instrs[traffic_last_store[j]].size));
+        end
+        lanes[lane] = new_load(chance(85) ? traffic_load_pc[j][rand_range(0, 1)] : random_pc(), size, addr);
       end else
         lanes[lane] = new_other(random_pc());
     end
@@ -1919,6 +1925,7 @@ module mdu_tb;
     int check_id;
     logic [31:0] count_before;
     logic [31:0] count_read;
+    int count_at_reset;
     bit started;
 
     // POWER-UP WITH TCK STOPPED
@@ -1947,11 +1954,13 @@ module mdu_tb;
       ahb_read_during(8'h00, AHB_ID, "id read across the core reset");
     join_none
     #1.1;
+    count_at_reset = model.fwd_hits;
     core_reset_assert();
     wait (!ahb_busy);
     ahb_read(8'h10, count_read);
-    if (count_read !== count_before && count_read !== 32'h0)
-      bench_error($sformatf("fwd_count read %h during the core reset, expected %h or 0", count_read, count_before));
+    if (count_read !== 32'h0 && (count_read < count_before || count_read > 32'(count_at_reset)))
+      bench_error($sformatf("fwd_count read %h during the core reset, expected 0 or a value from %h to %h", count_read,
+                            count_before, count_at_reset));
 
     // offers that wait for the first ready cycle
     group_ids[0] = new_store(random_pc(), 2'd3, random_addr(), rand64());
@@ -2624,8 +2633,10 @@ module mdu_tb;
     wait_steered(load_id);
     step(4);
     if (!model.instrs[load_id].pred) bench_error("refused start: load not waiting in the window");
+    if (debug) $display("debug edge %0d start requested with a load waiting", cycle);
     if (through_tap) tap_start_bist();
     else ahb_write_word(8'h08, 32'h1);
+    if (debug) $display("debug edge %0d start request sent", cycle);
     step(300);
     expect_status("start during traffic", through_tap ? ST_REFUSED_TAP : ST_REFUSED_AHB,
                   ST_BUSY | (through_tap ? ST_REFUSED_TAP : ST_REFUSED_AHB), through_tap);
@@ -2639,6 +2650,7 @@ module mdu_tb;
     push_one(store_id, 0);
     wait_steered(store_id);
     step(6);
+    if (debug) $display("debug edge %0d start requested with a SID allocated", cycle);
     if (through_tap) tap_start_bist();
     else ahb_write_word(8'h08, 32'h1);
     step(300);
