@@ -600,14 +600,18 @@ run straight across the slice.
 Top strip
 ~~~~~~~~~
 
-The four SSIT copies (``fakeram_256x64``, 16.72 x 42.0 um each) sit next to the
-``disp`` pins. The LFST and steering are at the centre, the spine registers under
-each slice, and the TAP and AHB-Lite block at the south corners. The strip height is
-set by the SSIT copies, 42.0 um plus halos, about 46 um.
+The four SSIT copies (``fakeram_256x64``, 16.72 x 42.0 um each) stand in two pairs
+in the strip, one under slice 0 and one under slice 3, next to the ``disp`` pins. The
+LFST and steering are placed by the tool around the centre, and the spine, AHB-Lite and
+TAP logic follow their pins. Placement regions for each group were tried first and
+overflowed global routing badly (run records "top-02" and "top-03"), so only the
+macros and the port-buffer bands are fixed.
 
-The unit is then about 4 x 52 + 3 x 12 = 244 um wide and about 155 um tall. The top's
-14,000 cells need about 1,400 um\ :sup:`2`, which leaves the strip lightly used and
-gives room to the spine and its buffering.
+The strip height is set from the top's own cell area at 45% utilization, with a
+placement density of 0.50, and comes to about 63 um. Rows of port buffers are kept
+free of other cells by soft blockages: one band above the slices for the ``exe`` and
+``fwd`` pins and one beside each fill edge. The unit is 245.8 x 177.4 um with
+channels of 5.67 um between the slices.
 
 Top pins: ``exe<k>`` and ``fwd<k>`` on the north edge over slice *k*, ``fill_in`` on
 the west edge and ``fill_out`` on the east edge at the band's height, and everything

@@ -93,3 +93,52 @@ timing``, ideal clocks) shows one miss of 14.3 ps in ``func``, ``capture`` and `
 ``scan_en`` into slice 3: with ideal clocks the slice's pin is taken 162 ps early by its
 insertion delay, which the built tree gives back. On the routed layout the same path
 meets.
+
+Whole sign-off run
+------------------
+
+The whole run (``signoff run signoff/mdu_top.toml --out build/signoff/mdu_top``) started on
+the third routed run, with the bump sources written from its DEF (12 bumps, 54 feed points
+on M9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, structure, design, placement, lvs, routing, power, grid
+     - pass (power 26.75 mW at TT on the workload, an estimate on the SRAM and slice views)
+   * - slack, electrical, corners, parasitics, macros
+     - pass: setup +34.9 ps at SS (``fwd1_ready`` into slice 1), hold +8.3 ps at FF
+       (``flush_tag[2]`` into a spine register), in all four modes
+   * - crossings
+     - 17 of 18: ``u_ctrl.u_ahb_snapshot.u_toggle_sync.sync_stage1`` feeds lockup latch
+       ``u_lockup_1_2`` as well as its second stage
+   * - equiv, rtl
+     - 16 macro inputs differ, ``u_slice0/scan_in[0]`` to ``[15]``; rtl also leaves 7 next
+       states undecided
+   * - ir
+     - VDD 3.80% (26.6 mV at SSIT 3), VSS 2.88% (20.2 mV at SSIT 0), limit 1.8%
+   * - bench
+     - 8 of 12 runs pass; resets, bist_tap, bist_ahb and same_cycle fail
+   * - coverage
+     - cannot run, test=resets of the testbench fails
+
+Causes and what follows:
+
+- The first stage of the AHB-Lite snapshot's toggle synchronizer was the only AHB-Lite
+  flop in its scan segment, so the lockup latch at the change of clock domain took its
+  data from it. The stitching now trades such a stage with a flop of its clock from
+  another segment. A trial layout with it routes with no violation, setup +32.4 ps and
+  hold +24.9 / +7.4 ps at SS / FF, and no first stage before a lockup latch.
+- Slice 0's scan inputs come from the ``scan_in`` ports in the synthesized netlist and
+  from the top's lockup latches after stitching. ``[[inserted]]`` now holds them at 0 in
+  the comparisons, as it holds ``scan_en``.
+- The drop map runs from about 4 mV at the lowest bump row (y = 38.7 um) to 18 to 27 mV
+  along the south edge. The bump array is centred on the die with 4 columns and 3 rows,
+  which leaves the strip, where most of the current is drawn, below the lowest row. Five
+  columns and four rows of 16 um pads fit on the die, and the strip's own grid can be
+  denser. Neither was tried in this run.
+
+None of these was rerun through sign-off. At the time of writing, clocks, sdc,
+constrained, exceptions, drc, antenna, gatesim, mutants and levels had not reported.

@@ -1,0 +1,101 @@
+Runs
+====
+
+One row for each run that decided something. Times are ps at the SS corner for setup
+and at FF for hold, from the flow's own timing unless a row says sign-off. Overflow is
+in tracks. Areas are placed cell area with the macros, in um2. Each run has its own record beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``01-first-synthesis``
+     - both
+     - synthesis
+     - estimate only
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,297 slice, 17,177 top
+   * - ``slice-01-signoff``
+     - slice
+     - whole sign-off, FAIL on the function checks and the missing record
+     - +49.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - core 5,207.5, cells 2,247.9
+   * - ``slice-02-record``
+     - slice
+     - whole sign-off, OPEN, figures recorded
+     - +49.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - core 5,207.5, cells 2,247.9
+   * - ``top-01-constraints``
+     - top
+     - detailed placement, stopped on constraint messages
+     - +90.7 (placement)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 29,962
+   * - ``top-02-outline``
+     - top
+     - placement and trial route, all regions
+     - -29.6
+     - -29.6
+     - \-
+     - 218,605
+     - \-
+     - 30,205
+   * - ``top-02-outline``
+     - top
+     - placement and trial route, without regions
+     - +121.2
+     - 0
+     - \-
+     - 408
+     - \-
+     - 29,628
+   * - ``top-03-ssit-pairs``
+     - top
+     - placement and trial route, SSIT pairs under slices 0 and 3
+     - +116.0
+     - 0
+     - \-
+     - 3
+     - \-
+     - 29,608
+   * - ``top-04-route``
+     - top
+     - first routed top and GDS
+     - +41.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 29,436
+   * - ``top-05-signoff``
+     - top
+     - routed top, whole sign-off started; slack check passed
+     - +34.9 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 29,514
