@@ -193,7 +193,7 @@ Decisions for the specification
 -------------------------------
 
 The models needed the following choices. Each is a rule that the interface note does
-not yet state, or states in a way that does not match the plan.
+not yet state, or states in a way that does not match the specification.
 
 #. **Earliest store execution.** In the planned pipeline a group accepted on ``disp`` at
    edge *n* has its store allocations in the SID table at edge *n* + 6. The interface note says only "after
@@ -220,7 +220,7 @@ not yet state, or states in a way that does not match the plan.
    a predicted load that it drops in D4/D5. A load already in the spine register reaches
    the slice, where its entry is made and removed in the same word and the slice returns
    the credit. The top must not return it too (review case 2).
-#. **Commit and ready entries.** The plan says that forwarding stops at the store's
+#. **Commit and ready entries.** The specification says that forwarding stops at the store's
    commit. The interface note says that a ready entry stays ready when its SID commits.
    The models follow the interface note. Such a forward reads the FB row after the
    commit, and a later store with the same index and another wrap bit is caught by the
