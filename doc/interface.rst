@@ -88,7 +88,9 @@ of one domain leaves the other two domains running:
   ``ahb_ready_out`` is high. A BIST start written just before the reset is either
   carried out whole or not at all. A run in progress is not affected.
 * **TAP reset alone.** The TAP goes to Test-Logic-Reset and the instruction becomes
-  IDCODE, with or without ``tck`` edges. Its BIST start request is held inactive
+  IDCODE, with or without ``tck`` edges. The TAP reset is released through its synchronizer, so the
+  TAP stays in Test-Logic-Reset for the first two rising ``tck`` edges after ``trst_n``
+  rises, whatever ``tms`` holds. A tester keeps ``tms`` high for those edges. Its BIST start request is held inactive
   while ``trst_n`` is low and until two ``tck`` edges have passed after it rises, so
   a TAP whose clock is stopped can never start a run. A run in progress is not
   affected and its result can be read through AHB-Lite or, after the reset, through
