@@ -264,6 +264,9 @@ package mdu_ref_pkg;
     int hit0_releases;
     int exact_predictions;
     int uncertain_predictions;
+    int why_miss;
+    int why_confidence;
+    int why_dead;
 
     function new(int entries);
       window_entries = entries;
@@ -794,6 +797,8 @@ package mdu_ref_pkg;
           foreach (options[i]) begin
             if (!options[i].hit || options[i].confidence < 2) begin
               unpredicted_ok = 1;
+              if (!options[i].hit) why_miss++;
+              else why_confidence++;
               continue;
             end
             foreach (lfst[options[i].ssid][j]) begin
@@ -801,7 +806,10 @@ package mdu_ref_pkg;
               logic [1:0] live;
               cand = lfst[options[i].ssid][j];
               live = cand_liveness(cand, group.accept_edge, edge_number);
-              if (live[0]) unpredicted_ok = 1;
+              if (live[0]) begin
+                unpredicted_ok = 1;
+                why_dead++;
+              end
               if (!live[1]) continue;
               if (pred_en[0]) unpredicted_ok = 1;
               if (!pred_en[1]) continue;

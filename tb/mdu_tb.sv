@@ -1757,6 +1757,8 @@ module mdu_tb;
              test_name, cycle, model.predicted_count, model.unpredicted_loads, model.fwd_hits, model.hit0_releases,
              model.replays, model.exact_predictions, model.uncertain_predictions, fill_checked, bist_runs,
              early_release_count);
+    if (debug) $display("debug lookups: miss %0d, low confidence %0d, no live store %0d", model.why_miss,
+                        model.why_confidence, model.why_dead);
     if (total_errors() == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL: %0d errors", total_errors());
