@@ -459,10 +459,17 @@ module mdu_steer
   always_ff @(posedge skid_clk)
     skid <= new_group;
 
-  assign steer_cluster = head.cluster;
+  // IDLE FIELDS
+  // The payload registers are gated and not reset, so each lane's fields are masked with its valid.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      steer_cluster[lane] = steer_valid[lane] ? head.cluster[lane] : '0;
+      steer_pred_sid[lane] = steer_pred_valid[lane] ? head.pred_sid[lane] : '0;
+      steer_tag[lane] = steer_valid[lane] ? head.tag[lane] : '0;
+    end
+  end
+
   assign steer_pred_valid = head.pred_valid & steer_valid;
-  assign steer_pred_sid = head.pred_sid;
-  assign steer_tag = head.tag;
 
   assign busy = (|d4_valid) | (|steer_valid) | (|skid_valid);
 
