@@ -8,7 +8,7 @@ package mdu_ref_pkg;
   // is given an interval of edges in which it may take effect. Outcomes that depend on the order
   // inside such an interval are accepted either way.
   localparam int STEER_LATENCY = 5;       // group accepted at edge n is transferred at n+5
-  localparam int FWD_LATENCY = 3;         // store at edge x, earliest release at x+3
+  localparam int FWD_LATENCY = 4;         // store at edge x, earliest release at x+4
   localparam int VERDICT_LATENCY = 5;     // load at edge l, verdict no later than l+5
   localparam int TRAIN_SETTLE = 8;        // a group accepted 8 edges after the event sees it
   localparam int ENTRY_EARLY = 4;         // window entry written at accept+4 at the earliest
@@ -18,6 +18,7 @@ package mdu_ref_pkg;
   localparam int CHECK_EARLY = 1;         // load check at edge l reads the table from l+1
   localparam int CHECK_LATE = 4;          // up to l+4
   localparam int CREDIT_RETURN = 10;      // a freed window credit is back at the top within 10 edges
+  localparam int VERDICT_CREDIT_RETURN = 3; // verdict at edge e, its credit can raise exe<k>_ld_ready after e+2
   localparam int LFST_CLEAR = 2;          // a commit at edge c is seen by groups accepted from c+2
   localparam int FLUSH_QUIET = 3;         // squashed loads may still be presented up to flush edge + 3
 
@@ -25,60 +26,60 @@ package mdu_ref_pkg;
   typedef enum int {KIND_OTHER, KIND_LOAD, KIND_STORE} kind_e;
 
   class instr_rec;
-    int id;
+    int id = 0;
     kind_e kind;
-    logic [47:0] pc;
-    logic [8:0] tag;
-    logic [7:0] sid;
-    logic [1:0] size;
-    logic [47:0] addr;
-    logic [63:0] data;
+    logic [47:0] pc = '0;
+    logic [8:0] tag = '0;
+    logic [7:0] sid = '0;
+    logic [1:0] size = '0;
+    logic [47:0] addr = '0;
+    logic [63:0] data = '0;
     int group_id = -1;
     int lane = 0;
     int accept_edge = -1;
     int steer_edge = -1;
-    bit steered;
-    logic [1:0] cluster;
-    bit pred;
-    logic [7:0] pred_sid;
+    bit steered = 0;
+    logic [1:0] cluster = '0;
+    bit pred = 0;
+    logic [7:0] pred_sid = '0;
     int pred_store = -1;
-    bit squashed;
+    bit squashed = 0;
     int squash_edge = -1;
     int exec_edge = -1;                  // store execution on exe<k>_st
     int commit_edge = -1;
-    bit released;                        // load release on fwd<k>
+    bit released = 0;                        // load release on fwd<k>
     int release_edge = -1;
-    bit release_hit;
-    logic [63:0] release_data;
-    int checks_open;                     // load checks queued or waiting for a verdict
+    bit release_hit = 0;
+    logic [63:0] release_data = '0;
+    int checks_open = 0;                     // load checks queued or waiting for a verdict
   endclass
 
   class group_rec;
-    int id;
+    int id = 0;
     int lanes[4];
-    logic [3:0] valid;
-    int accept_edge;
-    int rotation;
-    bit squashed;
+    logic [3:0] valid = '0;
+    int accept_edge = 0;
+    int rotation = 0;
+    bit squashed = 0;
     int squash_edge = -1;
-    bit steered;
+    bit steered = 0;
     int steer_edge = -1;
-    bit fast;                            // steer_ready high through the whole latency
+    bit fast = 0;                            // steer_ready high through the whole latency
   endclass
 
   class check_rec;
-    int load_id;
-    int cluster;
-    logic [8:0] tag;
-    logic [7:0] sid;
-    logic [47:0] addr;
-    logic [1:0] size;
-    int accept_edge;
-    bit squashed;
+    int load_id = 0;
+    int cluster = 0;
+    logic [8:0] tag = '0;
+    logic [7:0] sid = '0;
+    logic [47:0] addr = '0;
+    logic [1:0] size = '0;
+    int accept_edge = 0;
+    bit squashed = 0;
     int squash_edge = -1;
-    bit done;
+    bit done = 0;
     int verdict_edge = -1;
-    bit fast;                            // FIFO empty and rpl_ready high, so the latency bound applies
+    bit fast = 0;                            // FIFO empty and rpl_ready high, so the latency bound applies
   endclass
 
   // SID TABLE HISTORY
@@ -110,7 +111,7 @@ package mdu_ref_pkg;
   class ssit_model;
     logic [63:0] rows[SSIT_ROWS];
     bit row_valid[SSIT_ROWS];
-    logic [6:0] counter;
+    logic [6:0] counter = '0;
 
     function new();
       reset();
@@ -227,10 +228,10 @@ package mdu_ref_pkg;
 
   // REFERENCE MODEL
   class mdu_model;
-    int window_entries;
-    int errors;
+    int window_entries = 0;
+    int errors = 0;
     int max_errors = 30;
-    int now_edge;
+    int now_edge = 0;
     string context_name = "";
 
     instr_rec instrs[$];
@@ -245,28 +246,24 @@ package mdu_ref_pkg;
 
     ssit_model ssit;
     train_event_t train_pending[$];
-    int train_last_settle;
-    int train_accepted;
+    int train_last_settle = 0;
 
     lfst_cand_t lfst[128][$];
     int flush_edges[$];
-    int last_flush_applied;
+    int last_flush_applied = 0;
 
     int pred_en_edges[$];
     bit pred_en_values[$];
 
-    int rotation;
-    int fwd_hits;
-    int replays;
-    int violations;
-    int predicted_count;
-    int unpredicted_loads;
-    int hit0_releases;
-    int exact_predictions;
-    int uncertain_predictions;
-    int why_miss;
-    int why_confidence;
-    int why_dead;
+    int rotation = 0;
+    int fwd_hits = 0;
+    int replays = 0;
+    int violations = 0;
+    int predicted_count = 0;
+    int unpredicted_loads = 0;
+    int hit0_releases = 0;
+    int exact_predictions = 0;
+    int uncertain_predictions = 0;
 
     function new(int entries);
       window_entries = entries;
@@ -395,7 +392,6 @@ package mdu_ref_pkg;
       event_entry.load_pc = load_pc;
       event_entry.store_pc = store_pc;
       train_pending.push_back(event_entry);
-      train_accepted++;
       if (kind == TRAIN_VIOLATION) violations++;
     endfunction
 
@@ -549,7 +545,7 @@ package mdu_ref_pkg;
     function int credits_used_upper(int slice, int accept_edge);
       int used;
       used = 0;
-      foreach (slice_loads[slice][i]) begin
+      for (int i = 0; i < slice_loads[slice].size(); i++) begin
         instr_rec load;
         load = instrs[slice_loads[slice][i]];
         if (load.released && load.release_edge + CREDIT_RETURN <= accept_edge) continue;
@@ -564,7 +560,7 @@ package mdu_ref_pkg;
     function int credits_used_lower(int slice, int steer_edge);
       int used;
       used = 0;
-      foreach (slice_loads[slice][i])
+      for (int i = 0; i < slice_loads[slice].size(); i++)
         if (surely_waiting(instrs[slice_loads[slice][i]], steer_edge)) used++;
       return used;
     endfunction
@@ -572,7 +568,7 @@ package mdu_ref_pkg;
     function void prune_slice_loads(int edge_number);
       for (int k = 0; k < 4; k++) begin
         int keep[$];
-        foreach (slice_loads[k][i]) begin
+        for (int i = 0; i < slice_loads[k].size(); i++) begin
           instr_rec load;
           load = instrs[slice_loads[k][i]];
           if (load.released && load.release_edge + 2 * CREDIT_RETURN < edge_number) continue;
@@ -614,7 +610,7 @@ package mdu_ref_pkg;
       bit seen;
       if (replace) lfst[ssid].delete();
       seen = 0;
-      foreach (lfst[ssid][i])
+      for (int i = 0; i < lfst[ssid].size(); i++)
         if (lfst[ssid][i] == cand) seen = 1;
       if (!seen) lfst[ssid].push_back(cand);
     endfunction
@@ -762,7 +758,7 @@ package mdu_ref_pkg;
               allowed[rotation_cluster] = 1;
               continue;
             end
-            foreach (lfst[options[i].ssid][j]) begin
+            for (int j = 0; j < lfst[options[i].ssid].size(); j++) begin
               logic [1:0] live;
               live = cand_liveness(lfst[options[i].ssid][j], group.accept_edge, edge_number);
               if (live[0]) allowed[rotation_cluster] = 1;
@@ -797,19 +793,14 @@ package mdu_ref_pkg;
           foreach (options[i]) begin
             if (!options[i].hit || options[i].confidence < 2) begin
               unpredicted_ok = 1;
-              if (!options[i].hit) why_miss++;
-              else why_confidence++;
               continue;
             end
-            foreach (lfst[options[i].ssid][j]) begin
+            for (int j = 0; j < lfst[options[i].ssid].size(); j++) begin
               lfst_cand_t cand;
               logic [1:0] live;
               cand = lfst[options[i].ssid][j];
               live = cand_liveness(cand, group.accept_edge, edge_number);
-              if (live[0]) begin
-                unpredicted_ok = 1;
-                why_dead++;
-              end
+              if (live[0]) unpredicted_ok = 1;
               if (!live[1]) continue;
               if (pred_en[0]) unpredicted_ok = 1;
               if (!pred_en[1]) continue;
@@ -906,7 +897,7 @@ package mdu_ref_pkg;
 
       // loads in the windows and behind them
       for (int k = 0; k < 4; k++) begin
-        foreach (slice_loads[k][i]) begin
+        for (int i = 0; i < slice_loads[k].size(); i++) begin
           instr_rec load;
           load = instrs[slice_loads[k][i]];
           if (!load.released && !load.squashed && younger(load.tag, flush_tag)) begin
@@ -914,7 +905,7 @@ package mdu_ref_pkg;
             load.squash_edge = edge_number;
           end
         end
-        foreach (checks[k][i])
+        for (int i = 0; i < checks[k].size(); i++)
           if (!checks[k][i].done && !checks[k][i].squashed && younger(checks[k][i].tag, flush_tag)) begin
             checks[k][i].squashed = 1;
             checks[k][i].squash_edge = edge_number;
@@ -943,7 +934,7 @@ package mdu_ref_pkg;
 
     // FORWARD RELEASE
     function int release_target(int edge_number, int slice, logic [8:0] tag);
-      foreach (slice_loads[slice][i]) begin
+      for (int i = 0; i < slice_loads[slice].size(); i++) begin
         instr_rec rec;
         rec = instrs[slice_loads[slice][i]];
         if (rec.released || rec.tag != tag) continue;
@@ -1005,7 +996,7 @@ package mdu_ref_pkg;
       check.size = size;
       check.accept_edge = edge_number;
       check.fast = 1;
-      foreach (checks[slice][i])
+      for (int i = 0; i < checks[slice].size(); i++)
         if (!checks[slice][i].done) check.fast = 0;
       checks[slice].push_back(check);
       return check;
@@ -1081,7 +1072,7 @@ package mdu_ref_pkg;
     function int checks_outstanding(int slice);
       int count;
       count = 0;
-      foreach (checks[slice][i])
+      for (int i = 0; i < checks[slice].size(); i++)
         if (!checks[slice][i].done && !checks[slice][i].squashed) count++;
       return count;
     endfunction
@@ -1089,14 +1080,14 @@ package mdu_ref_pkg;
     // END OF RUN
     function void final_checks();
       for (int k = 0; k < 4; k++) begin
-        foreach (slice_loads[k][i]) begin
+        for (int i = 0; i < slice_loads[k].size(); i++) begin
           instr_rec load;
           load = instrs[slice_loads[k][i]];
           if (!load.released && !load.squashed)
             fail($sformatf("predicted load tag %h (sid %h, cluster %0d, steered at %0d) never released",
                            load.tag, load.pred_sid, k, load.steer_edge));
         end
-        foreach (checks[k][i])
+        for (int i = 0; i < checks[k].size(); i++)
           if (!checks[k][i].done && !checks[k][i].squashed)
             fail($sformatf("load tag %h checked on exe%0d_ld at edge %0d never got a verdict",
                            checks[k][i].tag, k, checks[k][i].accept_edge));

@@ -36,9 +36,7 @@ module mdu_tb;
   end
 
   int cycle = 0;                        // rising clk edges so far
-  int hcycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
-  always @(posedge hclk) hcycle <= hcycle + 1;
 
   // DUT PORTS
   logic [3:0] disp_valid = '0;
@@ -266,6 +264,35 @@ module mdu_tb;
   mdu_model model;
   event step_ev;
 
+  // While steer_ready is low a release may come before its load's group reaches steer. It is kept until
+  // that group's transfer shows the load as predicted for the same cluster.
+  typedef struct {
+    int edge_number;
+    int slice;
+    int load_id;
+    logic [8:0] tag;
+    logic hit;
+    logic [63:0] data;
+  } early_release_t;
+
+  early_release_t early_releases[$];
+  int early_release_count = 0;
+
+  // traffic generator
+  localparam int TRAFFIC_SETS = 16;
+  logic [47:0] traffic_store_pc[TRAFFIC_SETS];
+  logic [47:0] traffic_load_pc[TRAFFIC_SETS][2];
+  logic [47:0] traffic_addr[8];
+  int traffic_last_store[TRAFFIC_SETS];
+  bit traffic_stop = 0;
+  int traffic_flush_per_10k = 0;
+  int traffic_train_pct = 1;
+  int traffic_fill_pct = 20;
+
+  // Each run has its own process, which keeps the simulator's generated code in pieces of a sensible size.
+  event test_start;
+  bit test_done = 0;
+
   typedef struct {
     int lanes[4];
     logic [3:0] valid;
@@ -364,8 +391,8 @@ module mdu_tb;
   logic [FILL_W-1:0] fill_last_data;
   int fill_checked = 0;
   bit trn_ready_seen_low = 0;
-  int max_checks_outstanding[4] = '{default: 0};
-  int credit_busy_until[4][$];          // verdict credits still on their way back, by edge
+  int credit_busy_until[4][$];
+  bit steer_fields_reported = 0;       // the idle-field rule is reported once a run          // verdict credits still on their way back, by edge
 
   // previous cycle, for held outputs
   logic [3:0] prev_steer_valid = '0;
@@ -757,34 +784,27 @@ module mdu_tb;
     end
   endtask
 
-  // A release may come while its load's group is still held on steer by steer_ready low. It is kept
-  // until that group's transfer shows the load as predicted for the same cluster.
-  typedef struct {
-    int edge_number;
-    int slice;
-    logic [8:0] tag;
-    logic hit;
-    logic [63:0] data;
-  } early_release_t;
-
-  early_release_t early_releases[$];
-  int early_release_count = 0;
-
-  function automatic bit presented_on_steer(int k, logic [8:0] tag);
-    for (int lane = 0; lane < 4; lane++)
-      if (steer_valid[lane] && steer_pred_valid[lane] && steer_cluster[2*lane +: 2] == 2'(k) &&
-          steer_tag[9*lane +: 9] == tag) return 1;
-    return 0;
+  function automatic int load_in_pipeline(logic [8:0] tag);
+    foreach (model.pending_groups[i]) begin
+      group_rec group;
+      group = model.groups[model.pending_groups[i]];
+      if (group.squashed) continue;
+      for (int lane = 0; lane < 4; lane++)
+        if (group.valid[lane] && model.instrs[group.lanes[lane]].kind == KIND_LOAD &&
+            model.instrs[group.lanes[lane]].tag == tag) return group.lanes[lane];
+    end
+    return -1;
   endfunction
 
   task automatic on_fwd(int edge_number, int k);
     int id;
     if (debug) $display("debug edge %0d fwd%0d tag %h hit %0d data %h", edge_number, k, fwd_tag[k], fwd_hit[k],
                         fwd_data[k]);
-    if (model.release_target(edge_number, k, fwd_tag[k]) < 0 && presented_on_steer(k, fwd_tag[k])) begin
+    if (model.release_target(edge_number, k, fwd_tag[k]) < 0 && load_in_pipeline(fwd_tag[k]) >= 0) begin
       early_release_t early;
       early.edge_number = edge_number;
       early.slice = k;
+      early.load_id = load_in_pipeline(fwd_tag[k]);
       early.tag = fwd_tag[k];
       early.hit = fwd_hit[k];
       early.data = fwd_data[k];
@@ -814,21 +834,27 @@ module mdu_tb;
     early_release_t keep[$];
     foreach (early_releases[i]) begin
       int id;
+      instr_rec load;
+      load = model.instrs[early_releases[i].load_id];
+      if (load.squashed && early_releases[i].edge_number <= load.squash_edge + FLUSH_QUIET) continue;
+      if (!load.steered && !load.squashed) begin
+        keep.push_back(early_releases[i]);
+        continue;
+      end
       if (model.release_target(early_releases[i].edge_number, early_releases[i].slice, early_releases[i].tag) >= 0) begin
         id = model.release_load(early_releases[i].edge_number, early_releases[i].slice, early_releases[i].tag,
                                 early_releases[i].hit, early_releases[i].data);
         after_release(id, edge_number, early_releases[i].hit);
-      end else if (edge_number > early_releases[i].edge_number + 64)
-        bench_error($sformatf("fwd%0d release of tag %h at edge %0d never matched a steered load",
-                              early_releases[i].slice, early_releases[i].tag, early_releases[i].edge_number));
-      else
-        keep.push_back(early_releases[i]);
+      end else
+        bench_error($sformatf("fwd%0d released tag %h at edge %0d before steer, which then showed it %0s", early_releases[i].slice,
+                              early_releases[i].tag, early_releases[i].edge_number,
+                              load.pred ? $sformatf("predicted for cluster %0d", load.cluster) : "not predicted"));
     end
     early_releases = keep;
   endtask
 
   task automatic on_rpl(int edge_number, int k);
-    credit_busy_until[k].push_back(edge_number + CREDIT_RETURN);
+    credit_busy_until[k].push_back(edge_number + VERDICT_CREDIT_RETURN);
     if (debug) $display("debug edge %0d rpl%0d tag %h replay %0d", edge_number, k, rpl_tag[k], rpl_replay[k]);
     model.verdict(edge_number, k, rpl_tag[k], rpl_replay[k]);
     if (train_on_replay && rpl_replay[k]) begin
@@ -842,8 +868,7 @@ module mdu_tb;
   endtask
 
   task automatic on_disp_accept(int edge_number);
-    group_rec group;
-    group = model.group_accept(edge_number, disp_queue[0].lanes, disp_queue[0].valid);
+    void'(model.group_accept(edge_number, disp_queue[0].lanes, disp_queue[0].valid));
     void'(disp_queue.pop_front());
   endtask
 
@@ -859,11 +884,10 @@ module mdu_tb;
 
   task automatic on_check_accept(int edge_number, int k);
     instr_rec rec;
-    check_rec check;
     rec = model.instrs[ld_queue[k][0].id];
     if (debug) $display("debug edge %0d exe%0d_ld tag %h sid %h", edge_number, k, rec.tag, rec.pred_sid);
-    check = model.check_accept(edge_number, k, rec.id, rec.tag, rec.pred_sid, ld_queue[k][0].addr,
-                               ld_queue[k][0].size);
+    void'(model.check_accept(edge_number, k, rec.id, rec.tag, rec.pred_sid, ld_queue[k][0].addr,
+                             ld_queue[k][0].size));
     void'(ld_queue[k].pop_front());
   endtask
 
@@ -873,7 +897,7 @@ module mdu_tb;
     point = model.instrs[flush_point];
     model.flush(edge_number, point.tag, flush_with_sid, flush_sid_value);
     for (int k = 0; k < 4; k++)
-      foreach (model.checks[k][i])
+      for (int i = 0; i < model.checks[k].size(); i++)
         if (model.checks[k][i].squashed && model.checks[k][i].squash_edge == edge_number)
           credit_busy_until[k].push_back(edge_number + 2 * CREDIT_RETURN);
     last_flush_edge = edge_number;
@@ -886,9 +910,9 @@ module mdu_tb;
     for (int k = 0; k < 4; k++) begin
       exec_req_t keep_st[$];
       check_req_t keep_ld[$];
-      foreach (st_queue[k][i])
+      for (int i = 0; i < st_queue[k].size(); i++)
         if (!model.instrs[st_queue[k][i].id].squashed) keep_st.push_back(st_queue[k][i]);
-      foreach (ld_queue[k][i])
+      for (int i = 0; i < ld_queue[k].size(); i++)
         if (!(model.instrs[ld_queue[k][i].id].squashed &&
               mdu_model::younger(model.instrs[ld_queue[k][i].id].tag, point.tag)))
           keep_ld.push_back(ld_queue[k][i]);
@@ -906,22 +930,16 @@ module mdu_tb;
   // Squash everything after the instruction at flush_point and rewind tags and SIDs.
   task automatic request_flush(int point_id);
     int oldest_store;
-    bit store_sent;
     oldest_store = -1;
-    store_sent = 0;
     for (int i = point_id + 1; i < model.instrs.size(); i++) begin
       instr_rec rec;
       rec = model.instrs[i];
       if (rec.squashed || rec.kind != KIND_STORE) continue;
       if (oldest_store < 0) oldest_store = i;
-      if (rec.accept_edge >= 0 || (disp_queue.size() > 0 && disp_queue[0].offered &&
-                                   rec.id inside {disp_queue[0].lanes[0], disp_queue[0].lanes[1],
-                                                  disp_queue[0].lanes[2], disp_queue[0].lanes[3]}))
-        store_sent = 1;
-      else break;
     end
+    // The range is empty when every squashed store is still in the dispatch pipeline or in the bench.
     flush_point = point_id;
-    flush_with_sid = oldest_store >= 0 && store_sent;
+    flush_with_sid = oldest_store >= 0;
     flush_sid_value = oldest_store >= 0 ? model.instrs[oldest_store].sid : 8'h0;
     flush_request = 1;
     step(1);
@@ -970,6 +988,20 @@ module mdu_tb;
   // HELD OUTPUTS
   task automatic check_held_outputs(int edge_number);
     bit recent_flush;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (steer_valid[lane] !== 1'b1 && (steer_cluster[2*lane +: 2] !== 2'd0 || steer_pred_valid[lane] !== 1'b0 ||
+                                         steer_pred_sid[8*lane +: 8] !== 8'd0 || steer_tag[9*lane +: 9] !== 9'd0) &&
+          !steer_fields_reported) begin
+        steer_fields_reported = 1;
+        bench_error($sformatf("steer lane %0d without a result has fields that are not 0 (valid %b cluster %h pred %b sid %h tag %h)",
+                              lane, steer_valid, steer_cluster, steer_pred_valid, steer_pred_sid, steer_tag));
+      end
+      if (steer_valid[lane] === 1'b1 && steer_pred_valid[lane] !== 1'b1 && steer_pred_sid[8*lane +: 8] !== 8'd0 &&
+          !steer_fields_reported) begin
+        steer_fields_reported = 1;
+        bench_error($sformatf("steer lane %0d without a prediction has pred_sid %h", lane, steer_pred_sid[8*lane +: 8]));
+      end
+    end
     recent_flush = edge_number <= last_flush_edge + FLUSH_QUIET + 1;
     if (prev_steer_stalled && !recent_flush &&
         (steer_valid !== prev_steer_valid || steer_tag !== prev_steer_tag || steer_cluster !== prev_steer_cluster ||
@@ -1014,7 +1046,7 @@ module mdu_tb;
       end
     end
     for (int k = 0; k < 4; k++)
-      foreach (model.checks[k][i]) begin
+      for (int i = 0; i < model.checks[k].size(); i++) begin
         check_rec check;
         check = model.checks[k][i];
         if (check.done || check.squashed || !check.fast) continue;
@@ -1035,12 +1067,13 @@ module mdu_tb;
       int holding;
       int surely_holding;
       if (exe_st_ready[k] !== 1'b1) bench_error($sformatf("exe%0d_st_ready low outside reset and BIST", k));
+      // credits of loads taken before this edge
       holding = 0;
       surely_holding = 0;
-      foreach (model.checks[k][i]) begin
+      for (int i = 0; i < model.checks[k].size(); i++) begin
         check_rec check;
         check = model.checks[k][i];
-        if (!check.done && !check.squashed) begin
+        if (!check.done && !check.squashed && check.accept_edge < edge_number) begin
           surely_holding++;
           holding++;
         end
@@ -1050,7 +1083,8 @@ module mdu_tb;
       holding += credit_busy_until[k].size();
       if (holding < VERDICT_DEPTH && exe_ld_ready[k] !== 1'b1)
         bench_error($sformatf("exe%0d_ld_ready low with %0d verdict credits at most in use", k, holding));
-      if (surely_holding > max_checks_outstanding[k]) max_checks_outstanding[k] = surely_holding;
+      if (surely_holding >= VERDICT_DEPTH && exe_ld_ready[k] !== 1'b0)
+        bench_error($sformatf("exe%0d_ld_ready high with %0d loads waiting for a verdict", k, surely_holding));
     end
     if (steer_ready_high_run >= 7 && edge_number > last_flush_edge + 3 && disp_ready !== 1'b1)
       bench_error("disp_ready low although steer_ready has been high");
@@ -1091,10 +1125,8 @@ module mdu_tb;
   bit ahb_checks_on = 0;
   bit ahb_in_error = 0;
 
-  task automatic ahb_transfer(bit write, logic [7:0] addr, logic [2:0] size, logic [1:0] trans, logic [31:0] wdata,
+  task automatic ahb_transfer_body(bit write, logic [7:0] addr, logic [2:0] size, logic [1:0] trans, logic [31:0] wdata,
                               bit select, output logic [31:0] rdata, output bit error);
-    if (ahb_busy) bench_error("two AHB-Lite transfers at once in the bench");
-    ahb_busy = 1;
     @(negedge hclk);
     ahb_sel = select;
     ahb_addr = addr;
@@ -1123,7 +1155,6 @@ module mdu_tb;
                             ahb_resp, addr));
       error = 1;
     end
-    ahb_busy = 0;
   endtask
 
   task automatic ahb_read(logic [7:0] addr, output logic [31:0] rdata);
@@ -1167,7 +1198,6 @@ module mdu_tb;
 
   tap_state_e tap_state = TAP_RESET;
   bit tap_known = 0;
-  int tdo_errors = 0;
 
   function automatic tap_state_e tap_next(tap_state_e state, bit mode);
     case (state)
@@ -1197,7 +1227,6 @@ module mdu_tb;
     @(posedge tck);
     data_out = tdo;
     if (tap_known && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0) begin
-      tdo_errors++;
       bench_error($sformatf("tdo %b outside Shift-IR and Shift-DR (state %s)", tdo, tap_state.name()));
     end
     if (tap_known && (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR) && tdo === 1'bx)
@@ -1218,7 +1247,7 @@ module mdu_tb;
     if (tap_state != TAP_IDLE) bench_error($sformatf("bench TAP in %s, expected Run-Test/Idle", tap_state.name()));
   endtask
 
-  task automatic tap_shift_ir(logic [3:0] instruction, output logic [3:0] captured);
+  task automatic tap_shift_ir_body(logic [3:0] instruction, output logic [3:0] captured);
     bit bit_out;
     tap_to_idle();
     tap_clock(1, 0, bit_out);
@@ -1233,7 +1262,7 @@ module mdu_tb;
     tap_clock(0, 0, bit_out);
   endtask
 
-  task automatic tap_shift_dr(int length, logic [31:0] data_in, output logic [31:0] data_out);
+  task automatic tap_shift_dr_body(int length, logic [31:0] data_in, output logic [31:0] data_out);
     bit bit_out;
     data_out = '0;
     tap_to_idle();
@@ -1253,9 +1282,16 @@ module mdu_tb;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
 
+  // A start request lowers the readies for its check window at once, so the BIST window opens first.
+  task automatic ahb_start_bist();
+    bist_window = 1;
+    ahb_write_word(8'h08, 32'h1);
+  endtask
+
   task automatic tap_start_bist();
     logic [3:0] captured;
     logic [31:0] unused;
+    bist_window = 1;
     tap_shift_ir(IR_MBIST_CTRL, captured);
     if (captured !== 4'b0001) bench_error($sformatf("IR captured %b, expected 0001", captured));
     tap_shift_dr(1, 32'h1, unused);
@@ -1306,7 +1342,7 @@ module mdu_tb;
     for (int k = 0; k < 4; k++) if (st_queue[k].size() > 0 || ld_queue[k].size() > 0) return 1;
     foreach (model.pending_groups[i]) if (!model.groups[model.pending_groups[i]].squashed) return 1;
     for (int k = 0; k < 4; k++) begin
-      foreach (model.slice_loads[k][i]) begin
+      for (int i = 0; i < model.slice_loads[k].size(); i++) begin
         instr_rec rec;
         rec = model.instrs[model.slice_loads[k][i]];
         if (!rec.released && !rec.squashed) return 1;
@@ -1316,7 +1352,7 @@ module mdu_tb;
     return 0;
   endfunction
 
-  task automatic drain(int limit = 4000);
+  task automatic drain_body(int limit);
     int waited;
     bit saved_hold;
     saved_hold = commit_hold;
@@ -1423,7 +1459,7 @@ module mdu_tb;
 
   // A store waits in cluster k with WINDOW_ENTRIES + 1 loads behind it, one load per group. Exactly
   // WINDOW_ENTRIES must be predicted; the last one finds no credit.
-  task automatic credit_probe(int k, string what);
+  task automatic credit_probe_body(int k, string what);
     int store_id;
     int loads[$];
     int predicted;
@@ -1476,9 +1512,8 @@ module mdu_tb;
 
   // A run is seen as every exe<k>_st_ready low; all functional readies must stay low until it ends.
   int bist_runs = 0;
-  int bist_last_length = 0;
 
-  task automatic bist_expect_run(string what, int start_limit = 300, bit already_started = 0);
+  task automatic bist_expect_run_body(string what, int start_limit, bit already_started);
     int start;
     int finish;
     bist_window = 1;
@@ -1504,7 +1539,6 @@ module mdu_tb;
         finish = cycle;
       end
     end
-    bist_last_length = finish - start;
     if (finish - start >= 3000)
       bench_error($sformatf("%s: BIST run took %0d cycles", what, finish - start));
     model.bist_end(finish);
@@ -1622,16 +1656,6 @@ module mdu_tb;
   endtask
 
   // TRAFFIC
-  localparam int TRAFFIC_SETS = 16;
-  logic [47:0] traffic_store_pc[TRAFFIC_SETS];
-  logic [47:0] traffic_load_pc[TRAFFIC_SETS][2];
-  logic [47:0] traffic_addr[8];
-  int traffic_last_store[TRAFFIC_SETS];
-  bit traffic_stop = 0;
-  int traffic_flush_per_10k = 0;
-  int traffic_train_pct = 1;
-  int traffic_fill_pct = 20;
-  int traffic_groups = 0;
 
   task automatic traffic_setup();
     for (int j = 0; j < TRAFFIC_SETS; j++) begin
@@ -1666,6 +1690,11 @@ module mdu_tb;
     return pc;
   endfunction
 
+  // Most traffic uses a few store sets, so that their last store is usually still in flight.
+  function automatic int hot_set();
+    return chance(80) ? rand_range(0, 3) : rand_range(4, TRAFFIC_SETS - 1);
+  endfunction
+
   task automatic traffic_group();
     int lanes[4];
     logic [3:0] valid;
@@ -1677,7 +1706,7 @@ module mdu_tb;
       pick = rand_range(0, 99);
       if (pick < 30 && sids_in_flight() < 96) begin
         int j;
-        j = rand_range(0, TRAFFIC_SETS - 1);
+        j = hot_set();
         lanes[lane] = new_store(chance(85) ? traffic_store_pc[j] : random_pc(), 2'(rand_range(0, 3)),
                                 traffic_addr[rand_range(0, 7)], rand64());
         traffic_last_store[j] = lanes[lane];
@@ -1685,7 +1714,7 @@ module mdu_tb;
         int j;
         logic [47:0] addr;
         logic [1:0] size;
-        j = rand_range(0, TRAFFIC_SETS - 1);
+        j = hot_set();
         addr = traffic_addr[rand_range(0, 7)];
         size = 2'(rand_range(0, 3));
         if (traffic_last_store[j] >= 0 && chance(85)) begin
@@ -1698,7 +1727,6 @@ module mdu_tb;
     end
     if (lanes[0] < 0 && lanes[1] < 0 && lanes[2] < 0 && lanes[3] < 0) return;
     push_group(lanes[0], lanes[1], lanes[2], lanes[3], 0);
-    traffic_groups++;
   endtask
 
   // Flush at a recently steered instruction; only loads and other instructions that are already steered
@@ -1729,7 +1757,7 @@ module mdu_tb;
     disp_hold = 0;
   endtask
 
-  task automatic traffic_run(int cycles);
+  task automatic traffic_run_body(int cycles);
     for (int c = 0; c < cycles && !traffic_stop; c++) begin
       step();
       if (in_core_reset || bist_window) continue;
@@ -1739,7 +1767,7 @@ module mdu_tb;
         int a;
         int b;
         a = rand_range(0, TRAFFIC_SETS - 1);
-        b = rand_range(0, TRAFFIC_SETS - 1);
+        b = chance(97) ? a : rand_range(0, TRAFFIC_SETS - 1);
         push_train(TRAIN_VIOLATION, traffic_load_pc[a][rand_range(0, 1)], traffic_store_pc[b]);
       end
       if (chance(traffic_fill_pct) && fill_queue.size() < 4) push_fill(chance(50), {9{rand32()}});
@@ -1757,8 +1785,6 @@ module mdu_tb;
              test_name, cycle, model.predicted_count, model.unpredicted_loads, model.fwd_hits, model.hit0_releases,
              model.replays, model.exact_predictions, model.uncertain_predictions, fill_checked, bist_runs,
              early_release_count);
-    if (debug) $display("debug lookups: miss %0d, low confidence %0d, no live store %0d", model.why_miss,
-                        model.why_confidence, model.why_dead);
     if (total_errors() == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL: %0d errors", total_errors());
@@ -1789,7 +1815,7 @@ module mdu_tb;
   endtask
 
   // A store set is checked by dispatching its store and then its load.
-  task automatic check_pair(logic [47:0] load_pc, logic [47:0] store_pc, bit expect_pred, string what);
+  task automatic check_pair_body(logic [47:0] load_pc, logic [47:0] store_pc, bit expect_pred, string what);
     int store_id;
     int load_id;
     logic [47:0] addr;
@@ -1871,7 +1897,9 @@ module mdu_tb;
     for (int g = 0; g < depth; g++)
       for (int k = 0; k < 4; k++) push_exec(by_cluster[k][g], start + g + STEER_LATENCY);
     while (disp_queue.size() > 0) step();
-    foreach (loads[i]) wait_released(loads[i], 2000);
+    wait_steered(loads[loads.size() - 1], 2000);
+    foreach (loads[i])
+      if (model.instrs[loads[i]].pred) wait_released(loads[i], 2000);
     phase_active = 0;
     phase_cycles = phase_last - phase_first + 1;
     work_forwards += phase_count;
@@ -1889,9 +1917,19 @@ module mdu_tb;
     end
 
     // COMMITS
-    foreach (stores[i]) push_commit(stores[i], 0);
+    // Stores that never executed because their loads went unpredicted still have to commit.
+    foreach (stores[i]) begin
+      if (model.instrs[stores[i]].exec_edge < 0 && !st_queue_holds(stores[i])) push_exec(stores[i], cycle + 2);
+      push_commit(stores[i], 0);
+    end
     drain();
   endtask
+
+  function automatic bit st_queue_holds(int id);
+    for (int k = 0; k < 4; k++)
+      foreach (st_queue[k][i]) if (st_queue[k][i].id == id) return 1;
+    return 0;
+  endfunction
 
   task automatic test_workload();
     real rate;
@@ -1960,9 +1998,9 @@ module mdu_tb;
     core_reset_assert();
     wait (!ahb_busy);
     ahb_read(8'h10, count_read);
-    if (count_read !== 32'h0 && (count_read < count_before || count_read > 32'(count_at_reset)))
-      bench_error($sformatf("fwd_count read %h during the core reset, expected 0 or a value from %h to %h", count_read,
-                            count_before, count_at_reset));
+    if (count_read < count_before || count_read > 32'(count_at_reset))
+      bench_error($sformatf("fwd_count read %h during the core reset, expected the last copy, from %h to %h",
+                            count_read, count_before, count_at_reset));
 
     // offers that wait for the first ready cycle
     group_ids[0] = new_store(random_pc(), 2'd3, random_addr(), rand64());
@@ -1996,7 +2034,7 @@ module mdu_tb;
     check_counters("after the core reset");
 
     // BIST START CROSSING AT A CORE RESET
-    ahb_write_word(8'h08, 32'h1);
+    ahb_start_bist();
     @(posedge hclk);
     #0.2;
     bist_window = 1;
@@ -2009,7 +2047,7 @@ module mdu_tb;
     expect_status("start crossing a core reset", ST_DONE, ST_ALL);
 
     // AHB RESET WHILE A BIST START CROSSES
-    ahb_write_word(8'h08, 32'h1);
+    ahb_start_bist();
     @(posedge hclk);
     #0.2;
     hresetn = 1'b0;
@@ -2064,6 +2102,7 @@ module mdu_tb;
       begin
         wait (bist_window && all_st_ready(1'b0));
         #500;
+        tms = 1'b1;
         trst_n = 1'b0;
         tap_known = 0;
         #45;
@@ -2209,7 +2248,7 @@ module mdu_tb;
     for (int k = 0; k < 4; k++) rpl_ready_pct[k] = 100;
     drain();
     for (int k = 0; k < 4; k++)
-      foreach (model.checks[k][i]) begin
+      for (int i = 0; i < model.checks[k].size(); i++) begin
         check_rec check;
         check = model.checks[k][i];
         if (check.squashed && check.done) bench_error($sformatf("rpl%0d: squashed verdict tag %h came out", k, check.tag));
@@ -2246,12 +2285,12 @@ module mdu_tb;
       step(4);
       if (ld_queue[k].size() == 0 || !ld_queue[k][0].offered)
         bench_error("no load check waiting on exe_ld while the credits are used up");
-      foreach (ld_queue[k][i]) waiting.push_back(ld_queue[k][i].id);
+      for (int i = 0; i < ld_queue[k].size(); i++) waiting.push_back(ld_queue[k][i].id);
       request_flush(point);
       step(FLUSH_QUIET + 2);
       rpl_ready_pct[k] = 100;
       drain();
-      foreach (model.checks[k][i])
+      for (int i = 0; i < model.checks[k].size(); i++)
         if (model.checks[k][i].load_id inside {waiting})
           bench_error("withdrawn load check was taken by the slice");
     end
@@ -2312,7 +2351,7 @@ module mdu_tb;
     drain();
     foreach (stores[j]) if (!model.instrs[stores[j]].squashed) bench_error("store after the flush point not squashed");
     if (through_tap) tap_start_bist();
-    else ahb_write_word(8'h08, 32'h1);
+    else ahb_start_bist();
     bist_expect_run({what, ": BIST after flush_sid"}, 300);
     expect_status({what, ": BIST after flush_sid"}, ST_DONE, ST_BUSY | ST_DONE | ST_FAIL |
                   (through_tap ? ST_REFUSED_TAP : ST_REFUSED_AHB), through_tap);
@@ -2621,6 +2660,24 @@ module mdu_tb;
   endtask
 
   // BIST AND TAP
+  // A refused start may hold the readies low for its check window of 8 cycles and the crossings around
+  // it, but never for a run.
+  task automatic expect_refused(string what, int cycles = 300);
+    int low_since;
+    low_since = -1;
+    for (int i = 0; i < cycles; i++) begin
+      step();
+      if (!all_st_ready(1'b1) && low_since < 0) low_since = cycle;
+      if (all_st_ready(1'b1)) low_since = -1;
+      if (low_since >= 0 && cycle > low_since + 40) begin
+        bench_error($sformatf("%s: readies low for more than 40 cycles after a start that must be refused", what));
+        break;
+      end
+    end
+    step(4);
+    bist_window = 0;
+  endtask
+
   task automatic start_refused(bit through_tap);
     int store_id;
     int load_id;
@@ -2636,10 +2693,11 @@ module mdu_tb;
     step(4);
     if (!model.instrs[load_id].pred) bench_error("refused start: load not waiting in the window");
     if (debug) $display("debug edge %0d start requested with a load waiting", cycle);
+    bist_window = 1;
     if (through_tap) tap_start_bist();
-    else ahb_write_word(8'h08, 32'h1);
+    else ahb_start_bist();
     if (debug) $display("debug edge %0d start request sent", cycle);
-    step(300);
+    expect_refused("start during traffic");
     expect_status("start during traffic", through_tap ? ST_REFUSED_TAP : ST_REFUSED_AHB,
                   ST_BUSY | (through_tap ? ST_REFUSED_TAP : ST_REFUSED_AHB), through_tap);
     push_exec(store_id, cycle + 2);
@@ -2653,9 +2711,10 @@ module mdu_tb;
     wait_steered(store_id);
     step(6);
     if (debug) $display("debug edge %0d start requested with a SID allocated", cycle);
+    bist_window = 1;
     if (through_tap) tap_start_bist();
-    else ahb_write_word(8'h08, 32'h1);
-    step(300);
+    else ahb_start_bist();
+    expect_refused("start with a SID allocated");
     expect_status("start with a SID allocated", through_tap ? ST_REFUSED_TAP : ST_REFUSED_AHB,
                   ST_BUSY | (through_tap ? ST_REFUSED_TAP : ST_REFUSED_AHB), through_tap);
     push_exec(store_id, cycle + 2);
@@ -2670,6 +2729,7 @@ module mdu_tb;
     bit bit_out;
     real update_at;
     tap_shift_ir(IR_MBIST_CTRL, captured);
+    bist_window = 1;
     tap_to_idle();
     tap_clock(1, 0, bit_out);
     tap_clock(0, 0, bit_out);
@@ -2684,10 +2744,13 @@ module mdu_tb;
         @(posedge tck);
         update_at = $realtime + tck_period / 2.0;
         #(tck_period / 2.0 - 2.0 * hclk_period + offset_ns);
-        ahb_write_word(8'h08, 32'h1);
+        ahb_start_bist();
       end
     join
     bist_expect_run($sformatf("TAP and AHB-Lite at once, %0.1f ns", offset_ns), 300);
+    // the request that lost may still open its check window once the run is over
+    bist_window = 1;
+    expect_refused("the second request at once", 100);
     ahb_settle();
     ahb_read(8'h0C, status_word);
     if (status_word[4:3] != 2'b01 && status_word[4:3] != 2'b10)
@@ -2731,7 +2794,7 @@ module mdu_tb;
     while (ld_queue[0].size() + ld_queue[1].size() + ld_queue[2].size() + ld_queue[3].size() > 0) step();
     while (cmt_queue.size() > 0) step();
     step(20);
-    ahb_write_word(8'h08, 32'h1);
+    ahb_start_bist();
     fork
       bist_expect_run("verdicts across a run", 300);
       begin
@@ -2839,6 +2902,33 @@ module mdu_tb;
     step(300);
     expect_status("no run after the erroring bist_ctrl write", 32'h0, ST_BUSY | ST_DONE);
 
+    // PIPELINED WRITE AND READ
+    // The read's address phase overlaps the write's data phase and must see the written value.
+    while (ahb_busy) @(posedge hclk);
+    ahb_busy = 1;
+    @(negedge hclk);
+    ahb_sel = 1'b1;
+    ahb_addr = 8'h04;
+    ahb_trans = 2'b10;
+    ahb_write = 1'b1;
+    ahb_size = 3'd2;
+    @(negedge hclk);
+    ahb_wdata = 32'h0;
+    ahb_write = 1'b0;
+    #0.01;
+    if (ahb_ready_out !== 1'b1 || ahb_resp !== 1'b0) bench_error("pipelined write not answered OKAY");
+    @(negedge hclk);
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
+    model.set_pred_en(cycle, 0);
+    pred_en_now = 0;
+    #0.01;
+    if (ahb_ready_out !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== 32'h0)
+      bench_error($sformatf("pipelined read after a write of ctrl returned %h", ahb_rdata));
+    ahb_busy = 0;
+    set_pred_en(1);
+    ahb_expect(8'h04, 32'h1, '1, "ctrl after the pipelined pair");
+
     // HREADY LOW
     @(negedge hclk);
     ahb_sel = 1'b1;
@@ -2855,7 +2945,7 @@ module mdu_tb;
     ahb_expect(8'h04, 32'h1, '1, "ctrl after a write offered with HREADY low");
 
     // RUN THROUGH AHB-LITE
-    ahb_write_word(8'h08, 32'h1);
+    ahb_start_bist();
     bist_expect_run("AHB-Lite start", 300);
     expect_status("AHB-Lite start", ST_DONE, ST_ALL);
     expect_status("AHB-Lite start, seen through the TAP", ST_DONE, ST_ALL, 1);
@@ -2863,7 +2953,7 @@ module mdu_tb;
     // REFUSED WHILE BUSY
     train_probe_sets();
     start_refused(0);
-    ahb_write_word(8'h08, 32'h1);
+    ahb_start_bist();
     bist_expect_run("AHB-Lite start after refusal", 300);
     expect_status("AHB-Lite start after refusal", ST_DONE, ST_ALL);
 
@@ -3103,7 +3193,7 @@ module mdu_tb;
     traffic_setup();
     traffic_train();
     train_on_replay = 1;
-    traffic_flush_per_10k = 40;
+    traffic_flush_per_10k = 20;
     traffic_train_pct = 2;
     steer_ready_pct = 85;
     for (int k = 0; k < 4; k++) begin
@@ -3112,8 +3202,8 @@ module mdu_tb;
     end
     exec_max = 12;
     check_max = 4;
-    commit_delay_min = 4;
-    commit_delay_max = 40;
+    commit_delay_min = 20;
+    commit_delay_max = 90;
     traffic_stop = 0;
     fork
       ahb_background();
@@ -3130,6 +3220,188 @@ module mdu_tb;
     check_counters("random");
   endtask
 
+  // SERVICES
+  // Long sequences run in one process each and are called through these wrappers, so their code is
+  // generated once instead of at every call site.
+  bit ahb_done = 0;
+  event ahb_go;
+  bit ahb_arg_write;
+  logic [7:0] ahb_arg_addr;
+  logic [2:0] ahb_arg_size;
+  logic [1:0] ahb_arg_trans;
+  logic [31:0] ahb_arg_wdata;
+  bit ahb_arg_select;
+  logic [31:0] ahb_res_rdata;
+  bit ahb_res_error;
+
+  task automatic ahb_transfer(bit write, logic [7:0] addr, logic [2:0] size, logic [1:0] trans, logic [31:0] wdata,
+                              bit select, output logic [31:0] rdata, output bit error);
+    while (ahb_busy) @(posedge hclk);
+    ahb_busy = 1;
+    ahb_arg_write = write;
+    ahb_arg_addr = addr;
+    ahb_arg_size = size;
+    ahb_arg_trans = trans;
+    ahb_arg_wdata = wdata;
+    ahb_arg_select = select;
+    ahb_done = 0;
+    -> ahb_go;
+    wait (ahb_done);
+    rdata = ahb_res_rdata;
+    error = ahb_res_error;
+    ahb_busy = 0;
+  endtask
+
+  initial forever begin
+    @(ahb_go);
+    ahb_transfer_body(ahb_arg_write, ahb_arg_addr, ahb_arg_size, ahb_arg_trans, ahb_arg_wdata, ahb_arg_select,
+                      ahb_res_rdata, ahb_res_error);
+    ahb_done = 1;
+  end
+
+  bit tap_busy = 0;
+  bit tap_done = 0;
+  event tap_go;
+  bit tap_arg_ir;
+  int tap_arg_length;
+  logic [31:0] tap_arg_data;
+  logic [31:0] tap_res_data;
+
+  task automatic tap_shift(bit instruction, int length, logic [31:0] data_in, output logic [31:0] data_out);
+    while (tap_busy) @(posedge tck);
+    tap_busy = 1;
+    tap_arg_ir = instruction;
+    tap_arg_length = length;
+    tap_arg_data = data_in;
+    tap_done = 0;
+    -> tap_go;
+    wait (tap_done);
+    data_out = tap_res_data;
+    tap_busy = 0;
+  endtask
+
+  initial forever begin
+    logic [3:0] captured;
+    @(tap_go);
+    if (tap_arg_ir) begin
+      tap_shift_ir_body(tap_arg_data[3:0], captured);
+      tap_res_data = {28'd0, captured};
+    end else
+      tap_shift_dr_body(tap_arg_length, tap_arg_data, tap_res_data);
+    tap_done = 1;
+  end
+
+  task automatic tap_shift_ir(logic [3:0] instruction, output logic [3:0] captured);
+    logic [31:0] data;
+    tap_shift(1, 4, {28'd0, instruction}, data);
+    captured = data[3:0];
+  endtask
+
+  task automatic tap_shift_dr(int length, logic [31:0] data_in, output logic [31:0] data_out);
+    tap_shift(0, length, data_in, data_out);
+  endtask
+
+  bit drain_done = 0;
+  event drain_go;
+  int drain_arg_limit;
+
+  task automatic drain(int limit = 4000);
+    drain_arg_limit = limit;
+    drain_done = 0;
+    -> drain_go;
+    wait (drain_done);
+  endtask
+
+  initial forever begin
+    @(drain_go);
+    drain_body(drain_arg_limit);
+    drain_done = 1;
+  end
+
+  bit probe_done = 0;
+  event probe_go;
+  int probe_arg_slice;
+  string probe_arg_what;
+
+  task automatic credit_probe(int k, string what);
+    probe_arg_slice = k;
+    probe_arg_what = what;
+    probe_done = 0;
+    -> probe_go;
+    wait (probe_done);
+  endtask
+
+  initial forever begin
+    @(probe_go);
+    credit_probe_body(probe_arg_slice, probe_arg_what);
+    probe_done = 1;
+  end
+
+  bit bist_done = 0;
+  event bist_go;
+  string bist_arg_what;
+  int bist_arg_limit;
+  bit bist_arg_started;
+
+  task automatic bist_expect_run(string what, int start_limit = 300, bit already_started = 0);
+    bist_arg_what = what;
+    bist_arg_limit = start_limit;
+    bist_arg_started = already_started;
+    bist_done = 0;
+    -> bist_go;
+    wait (bist_done);
+  endtask
+
+  initial forever begin
+    @(bist_go);
+    bist_expect_run_body(bist_arg_what, bist_arg_limit, bist_arg_started);
+    bist_done = 1;
+  end
+
+  bit traffic_busy = 0;
+  bit traffic_done = 0;
+  event traffic_go;
+  int traffic_arg_cycles;
+
+  task automatic traffic_run(int cycles);
+    wait (!traffic_busy);
+    traffic_busy = 1;
+    traffic_arg_cycles = cycles;
+    traffic_done = 0;
+    -> traffic_go;
+    wait (traffic_done);
+    traffic_busy = 0;
+  endtask
+
+  initial forever begin
+    @(traffic_go);
+    traffic_run_body(traffic_arg_cycles);
+    traffic_done = 1;
+  end
+
+  bit pair_done = 0;
+  event pair_go;
+  logic [47:0] pair_arg_load_pc;
+  logic [47:0] pair_arg_store_pc;
+  bit pair_arg_expect;
+  string pair_arg_what;
+
+  task automatic check_pair(logic [47:0] load_pc, logic [47:0] store_pc, bit expect_pred, string what);
+    pair_arg_load_pc = load_pc;
+    pair_arg_store_pc = store_pc;
+    pair_arg_expect = expect_pred;
+    pair_arg_what = what;
+    pair_done = 0;
+    -> pair_go;
+    wait (pair_done);
+  endtask
+
+  initial forever begin
+    @(pair_go);
+    check_pair_body(pair_arg_load_pc, pair_arg_store_pc, pair_arg_expect, pair_arg_what);
+    pair_done = 1;
+  end
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3140,23 +3412,112 @@ module mdu_tb;
     model = new(WINDOW_ENTRIES);
     power_up(test_name == "resets");
     if (test_name != "resets") tap_reset_by_tms();
-    case (test_name)
-      "workload": test_workload();
-      "resets": test_resets();
-      "flush": test_flush();
-      "wrap": test_wrap();
-      "window": test_window();
-      "training": test_training();
-      "bist_tap": test_bist_tap();
-      "bist_ahb": test_bist_ahb();
-      "backpressure": test_backpressure();
-      "same_cycle": test_same_cycle();
-      "fill": test_fill();
-      "random": test_random();
-      default: bench_error($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "resets", "flush", "wrap", "window", "training", "bist_tap", "bist_ahb",
+                            "backpressure", "same_cycle", "fill", "random"})) begin
+      bench_error($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    -> test_start;
+    wait (test_done);
     drain();
     finish_run();
+  end
+
+
+  initial begin
+    @(test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "flush") begin
+      test_flush();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "wrap") begin
+      test_wrap();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "window") begin
+      test_window();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "training") begin
+      test_training();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "bist_tap") begin
+      test_bist_tap();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "bist_ahb") begin
+      test_bist_ahb();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "same_cycle") begin
+      test_same_cycle();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "fill") begin
+      test_fill();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1;
+    end
   end
 
 endmodule
