@@ -274,13 +274,18 @@ module mdu_train
     else
       load_field_new = {1'b1, set_id_q, current.load_tag, load_confidence_q - {1'b0, load_confidence_q != 2'b00}};
 
+    // Fields are picked by compare, not by a variable part-select, which Yosys writes as a shift
+    // by a negative offset that Verilator simulates wrongly (the mutation runs use both).
     load_row_new = load_row_q;
-    load_row_new[16*current.load_index[1:0] +: 16] = load_field_new;
-    if (current.kind == TRAIN_VIOLATION && same_row)
-      load_row_new[16*current.store_index[1:0] +: 16] = store_field_new;
-
     store_row_new = store_row_q;
-    store_row_new[16*current.store_index[1:0] +: 16] = store_field_new;
+    for (int field = 0; field < 4; field++) begin
+      if (current.load_index[1:0] == 2'(field))
+        load_row_new[16*field +: 16] = load_field_new;
+      if (current.kind == TRAIN_VIOLATION && same_row && current.store_index[1:0] == 2'(field))
+        load_row_new[16*field +: 16] = store_field_new;
+      if (current.store_index[1:0] == 2'(field))
+        store_row_new[16*field +: 16] = store_field_new;
+    end
 
     write_load = (current.kind == TRAIN_VIOLATION) | load_hit_q;
     write_store = (current.kind == TRAIN_VIOLATION) & ~same_row;
