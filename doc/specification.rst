@@ -626,8 +626,12 @@ Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 The slices have straps up to M6 and M6 power pins. The top's M7 straps land on them,
 and an M8 and M9 mesh above is fed from a bump array at a 50 um pitch. The bumps
 alternate VDD and VSS, so the nearest bumps of one rail are 70.7 um apart on the
-diagonal. Each bump feeds the mesh over its pad's footprint. Over the unit this is
-about fifteen bump sites, half of each rail.
+diagonal. Each bump feeds the mesh over its pad's footprint. The array holds as many
+bumps as fit with their whole 16 um pads on the die, centred on it: on the top's
+245.8 x 177.4 um die that is five columns by four rows, ten bumps of each rail, and no
+edge of the die lies more than one pitch from a bump row or column. (A smaller array of
+four by three left the south strip 39 um below its lowest row, and the drop there three
+times its share.)
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak power. Since the drop
 scales with power, that is 2.4% at the workload's power when the workload is the peak.

@@ -43,10 +43,14 @@ def read_def(path):
 
 
 def bumps(die):
-    """(net, x, y) of every bump, the array centred on the die."""
+    """(net, x, y) of every bump, the array centred on the die.
+
+    The array holds as many bumps as fit with their whole pads on the die, so that no edge
+    of the die lies more than a pitch from a bump row or column.
+    """
     x0, y0, x1, y1 = die
-    columns = int((x1 - x0) // PITCH_UM)
-    rows = int((y1 - y0) // PITCH_UM)
+    columns = int((x1 - x0 - PAD_UM) // PITCH_UM) + 1
+    rows = int((y1 - y0 - PAD_UM) // PITCH_UM) + 1
     left = x0 + ((x1 - x0) - (columns - 1) * PITCH_UM) / 2
     bottom = y0 + ((y1 - y0) - (rows - 1) * PITCH_UM) / 2
     for row in range(rows):
