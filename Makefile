@@ -1,6 +1,7 @@
 LEVEL ?= mdu_slice
 LEVELS := mdu_slice mdu_top
-THREADS := 4
+# Placement and routing repeat exactly only at one thread count, so it is pinned.
+override THREADS := 4
 BUILD_ROOT ?= build
 BUILD := $(BUILD_ROOT)/$(LEVEL)
 export THREADS BUILD_ROOT
@@ -129,6 +130,9 @@ scan-report: $(BUILD)/scan_report.txt
 $(BUILD_ROOT)/%/scan_report.txt: $(BUILD_ROOT)/%/9_detail_place.odb scripts/scan_report.tcl
 	LEVEL=$* DEF=$(BUILD_ROOT)/$*/placed.def REPORT=$@ \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/scan_report.tcl
+
+# The top's report counts each slice's flops from the slice's own report.
+$(BUILD_ROOT)/mdu_top/scan_report.txt: $(BUILD_ROOT)/mdu_slice/scan_report.txt
 
 EARLY_INPUT_mdu_slice := $(BUILD_ROOT)/mdu_slice/placed.def
 EARLY_INPUT_mdu_top := $(BUILD_ROOT)/mdu_top/synth.v
