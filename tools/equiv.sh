@@ -25,7 +25,7 @@ block_libs=""
 clocks="clk"
 control=""
 if [ -n "$blocks" ]; then
-  block_libs="$build/../mdu_slice/mdu_slice_SS.lib"
+  block_libs=$(realpath "$build/../mdu_slice/mdu_slice_SS.lib")
 fi
 if [ "$level" = mdu_top ]; then
   clocks="clk, hclk, tck"
