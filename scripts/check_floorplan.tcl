@@ -95,9 +95,16 @@ if {[info exists aspect_ratio]} {
 }
 
 # HARDENED BLOCKS
-# One row along the north edge of the core, west to east in the order of their names,
-# all in R0, with channels no wider than max_channel.
+# One row under the north band of port buffers, west to east in the order of their names,
+# all in R0, with channels no wider than max_channel. The row stands on a 0.192 um grid
+# below the band.
 if {[llength $blocks]} {
+  set north_band $macro_halo
+  if {[info exists north_band_rows]} {
+    set north_band [expr {$north_band_rows * $row_height + $macro_halo}]
+  }
+  set least_gap [expr {round($north_band * $dbu)}]
+  set most_gap [expr {$least_gap + round(0.192 * $dbu)}]
   set row [lsort -integer -index 1 [lmap inst $blocks {list $inst [[$inst getBBox] xMin]}]]
   set names [lmap item $row {[lindex $item 0] getName}]
   set faults {}
@@ -109,8 +116,9 @@ if {[llength $blocks]} {
   foreach item $row {
     set inst [lindex $item 0]
     set box [$inst getBBox]
-    if {[$core yMax] - [$box yMax] > round($macro_halo * $dbu) || [$inst getOrient] ne "R0"} {
-      lappend faults "[$inst getName] off the north edge or turned"
+    set gap [expr {[$core yMax] - [$box yMax]}]
+    if {$gap < $least_gap || $gap > $most_gap || [$inst getOrient] ne "R0"} {
+      lappend faults "[$inst getName] [format %.3f [um $gap]] um below the core's north edge, not [format %.3f $north_band], or turned"
     }
     if {$previous ne ""} {
       lappend channels [format %.3f [um [expr {[$box xMin] - [$previous xMax]}]]]
