@@ -449,6 +449,16 @@ module mdu_tb;
     return {rand32(), rand32()};
   endfunction
 
+  // Idle commit lanes draw from a generator of their own, so the other draws of a run stay as they were.
+  logic [31:0] idle_rng_state = 32'h0BAD_5EED;
+
+  function automatic logic [31:0] idle_rand32();
+    idle_rng_state ^= idle_rng_state << 13;
+    idle_rng_state ^= idle_rng_state >> 17;
+    idle_rng_state ^= idle_rng_state << 5;
+    return idle_rng_state;
+  endfunction
+
   // REPORTING
   function automatic void bench_error(string text);
     errors++;
@@ -555,6 +565,20 @@ module mdu_tb;
     fill_queue.push_back(beat);
   endfunction
 
+  // A commit lane with valid low carries a SID that must not act, half the time that of a store in flight.
+  function automatic logic [7:0] idle_commit_sid();
+    logic [31:0] bits;
+    int pick;
+    bits = idle_rand32();
+    if (bits[31] && oldest_live < model.instrs.size()) begin
+      pick = oldest_live + int'(bits[30:8] % 23'(model.instrs.size() - oldest_live));
+      if (model.instrs[pick].kind == KIND_STORE && model.instrs[pick].steered && !model.instrs[pick].squashed &&
+          model.instrs[pick].commit_edge < 0)
+        return model.instrs[pick].sid;
+    end
+    return bits[7:0];
+  endfunction
+
   function automatic bit ready_draw(int percent);
     if (percent >= 100) return 1;
     if (percent <= 0) return 0;
@@ -655,6 +679,8 @@ module mdu_tb;
         cmt_ids[lane] = rec.id;
       end
     end
+    for (int lane = 0; lane < 4; lane++)
+      if (!cmt_valid[lane]) cmt_sid[8*lane +: 8] = idle_commit_sid();
 
     // FLUSH
     flush_driven = 0;
@@ -826,7 +852,8 @@ module mdu_tb;
   endtask
 
   task automatic after_release(int id, int edge_number, bit hit);
-    if (id >= 0 && auto_check && hit && !model.instrs[id].squashed)
+    if (id < 0) return;
+    if (auto_check && hit && !model.instrs[id].squashed)
       push_check(id, model.instrs[id].addr, model.instrs[id].size, edge_number + rand_range(check_min, check_max));
   endtask
 
@@ -2322,6 +2349,62 @@ module mdu_tb;
       credit_probe(k, "after a flush of a load held in D5");
     end
 
+    // WHOLE WINDOW FLUSHED
+    // One flush squashes every entry of a full window. The flush point is store A, and the youngest load,
+    // written last into entry 9, is 254 tags after it and across the tag wrap, the farthest that fewer than
+    // 256 tags in flight allow. Entry 9 is freed for it by a load on store B, which then commits.
+    begin
+      int store_a;
+      int store_b;
+      int load_b;
+      int youngest;
+      int k;
+      k = 2;
+      auto_exec = 0;
+      store_b = new_store(flush_store_pc[0], 2'd3, random_addr(), rand64());
+      place_store(store_b, k);
+      while (next_tag[1] != 1'b1 || next_tag[7:0] < 8'd2) push_one(new_other(random_pc()), 0);
+      store_a = new_store(probe_store_pc[k], 2'd3, random_addr(), rand64());
+      place_store(store_a, k);
+      step(ENTRY_LATE + 3);
+      while (9'(next_tag - model.instrs[store_a].tag) < 9'd230) begin
+        int ids[4];
+        for (int lane = 0; lane < 4; lane++)
+          ids[lane] = 9'(next_tag - model.instrs[store_a].tag) < 9'd230 ? new_other(random_pc()) : -1;
+        push_group(ids[0], ids[1], ids[2], ids[3], 0);
+      end
+      for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+        int id;
+        if (i == 9) begin
+          id = new_load(flush_load_pc[0], 2'd3, model.instrs[store_b].addr);
+          load_b = id;
+        end else
+          id = new_load(probe_load_pc[k], 2'(rand_range(0, 3)), model.instrs[store_a].addr);
+        push_one(id, 0);
+      end
+      wait_idle_queues();
+      step(ENTRY_LATE + 4);
+      commit_hold = 0;
+      push_exec(store_b, cycle + 2);
+      wait_released(load_b);
+      while (model.instrs[store_b].commit_edge < 0) step();
+      commit_hold = 1;
+      step(CREDIT_RETURN);
+      youngest = new_load(probe_load_pc[k], 2'd3, model.instrs[store_a].addr);
+      push_one(youngest, 0);
+      wait_steered(youngest);
+      if (9'(model.instrs[youngest].tag - model.instrs[store_a].tag) != 9'd254 ||
+          model.instrs[youngest].tag[8] == model.instrs[store_a].tag[8])
+        bench_error($sformatf("whole window: youngest load tag %h, flush point %h", model.instrs[youngest].tag,
+                              model.instrs[store_a].tag));
+      step(ENTRY_LATE + 4);
+      request_flush(store_a);
+      push_exec(store_a, cycle + 4);
+      auto_exec = 1;
+      drain();
+      credit_probe(k, "after a whole window was flushed");
+    end
+
     // CREDITS AFTER ALL FLUSHES
     for (int k = 0; k < 4; k++) credit_probe(k, "after the flushes");
 
@@ -2331,11 +2414,12 @@ module mdu_tb;
   endtask
 
   // Stores after the flush point are squashed with flush_sid; their SIDs must all become done, so that the
-  // idle unit accepts a BIST start.
+  // idle unit accepts a BIST start. The youngest squashed store is alone in lane 0 of its group.
   task automatic flush_sid_then_bist(bit through_tap, string what);
     int stores[4];
     int loads[4];
     int point;
+    int last_store;
     drain();
     dispatch_marker(point);
     commit_hold = 1;
@@ -2343,6 +2427,9 @@ module mdu_tb;
     exec_max = 8;
     flush_stores(stores);
     flush_loads(stores, loads);
+    last_store = new_store(random_pc(), 2'd3, random_addr(), rand64());
+    push_one(last_store, 0);
+    wait_steered(last_store);
     step(10);
     request_flush(point);
     if (!flush_with_sid) bench_error("bench sent the flush without flush_sid");
@@ -2469,44 +2556,61 @@ module mdu_tb;
   endtask
 
   // WINDOW
+  logic [47:0] age_store_pc[3];
+  logic [47:0] age_load_pc[3];
+
   task automatic test_window();
     int store_id;
     int loads[$];
     int k;
     logic [47:0] addr;
 
+    for (int j = 0; j < 3; j++) begin
+      age_store_pc[j] = pc_at(880 + 4 * j, 33 + j);
+      age_load_pc[j] = pc_at(881 + 4 * j, 43 + j);
+      push_train(TRAIN_VIOLATION, age_load_pc[j], age_store_pc[j]);
+    end
     train_probe_sets();
 
     // FULL WINDOWS
     for (int slice = 0; slice < 4; slice++) credit_probe(slice, "fill");
 
     // COMMIT RELEASES WAITING LOADS
+    // Older stores commit in the same cycle, so the waiting loads are released by each commit lane in turn.
     k = 2;
-    auto_exec = 0;
-    commit_hold = 1;
-    addr = random_addr();
-    store_id = new_store(probe_store_pc[k], 2'd3, addr, rand64());
-    place_store(store_id, k);
-    step(ENTRY_LATE + 3);
-    for (int i = 0; i < WINDOW_ENTRIES; i++) begin
-      int id;
-      id = new_load(probe_load_pc[k], 2'd3, addr);
-      loads.push_back(id);
-      push_one(id, 0);
+    for (int position = 0; position < 4; position++) begin
+      loads.delete();
+      auto_exec = 0;
+      commit_hold = 1;
+      for (int i = 0; i < position; i++) push_one(new_store(random_pc(), 2'd3, random_addr(), rand64()), i);
+      addr = random_addr();
+      store_id = new_store(probe_store_pc[k], 2'd3, addr, rand64());
+      place_store(store_id, k);
+      step(ENTRY_LATE + 3);
+      for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+        int id;
+        id = new_load(probe_load_pc[k], 2'd3, addr);
+        loads.push_back(id);
+        push_one(id, 0);
+      end
+      wait_idle_queues();
+      step(20);
+      foreach (loads[i])
+        if (model.instrs[loads[i]].released) bench_error("load released while its store has neither executed nor committed");
+      commit_unexecuted = 1;
+      commit_hold = 0;
+      step();
+      if (model.instrs[store_id].commit_edge < 0 || cmt_valid[position] !== 1'b1 ||
+          cmt_sid[8*position +: 8] !== model.instrs[store_id].sid)
+        bench_error($sformatf("the waiting loads' store did not commit in lane %0d", position));
+      while (cmt_queue.size() > 0) step();
+      commit_unexecuted = 0;
+      foreach (loads[i]) wait_released(loads[i]);
+      foreach (loads[i])
+        if (model.instrs[loads[i]].release_hit) bench_error("load released with data after its store committed unexecuted");
+      auto_exec = 1;
+      drain();
     end
-    wait_idle_queues();
-    step(20);
-    foreach (loads[i])
-      if (model.instrs[loads[i]].released) bench_error("load released while its store has neither executed nor committed");
-    commit_unexecuted = 1;
-    commit_hold = 0;
-    while (cmt_queue.size() > 0) step();
-    commit_unexecuted = 0;
-    foreach (loads[i]) wait_released(loads[i]);
-    foreach (loads[i])
-      if (model.instrs[loads[i]].release_hit) bench_error("load released with data after its store committed unexecuted");
-    auto_exec = 1;
-    drain();
     credit_probe(k, "after commit releases");
 
     // OLDEST FIRST
@@ -2533,6 +2637,61 @@ module mdu_tb;
                               model.instrs[loads[i]].release_edge, model.instrs[loads[i - 1]].release_edge));
     if (model.instrs[loads[loads.size() - 1]].release_edge - model.instrs[loads[0]].release_edge > loads.size() + 2)
       bench_error("ready loads not released one per cycle once fwd_ready rose");
+
+    // AGE ORDER AFTER REUSE
+    // A full window waits on stores A and B in turn. A frees the even entries and loads on C refill them,
+    // so every odd entry is older than its neighbours. B and C then wake everything while fwd_ready is low.
+    begin
+      int stores[3];
+      int refill[$];
+      int order[$];
+      k = 3;
+      loads.delete();
+      auto_exec = 0;
+      for (int j = 0; j < 3; j++) begin
+        stores[j] = new_store(age_store_pc[j], 2'd3, random_addr(), rand64());
+        place_store(stores[j], k);
+      end
+      step(ENTRY_LATE + 3);
+      for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+        int id;
+        id = new_load(age_load_pc[i % 2], 2'(rand_range(0, 3)), model.instrs[stores[i % 2]].addr);
+        loads.push_back(id);
+        push_one(id, 0);
+      end
+      wait_idle_queues();
+      step(ENTRY_LATE + 4);
+      push_exec(stores[0], cycle + 2);
+      for (int i = 0; i < WINDOW_ENTRIES; i += 2) wait_released(loads[i]);
+      step(CREDIT_RETURN);
+      for (int i = 0; i < WINDOW_ENTRIES / 2; i++) begin
+        int id;
+        id = new_load(age_load_pc[2], 2'(rand_range(0, 3)), model.instrs[stores[2]].addr);
+        refill.push_back(id);
+        push_one(id, 0);
+      end
+      wait_idle_queues();
+      step(ENTRY_LATE + 4);
+      fwd_ready_pct[k] = 0;
+      push_exec(stores[1], cycle + 2);
+      push_exec(stores[2], cycle + 3);
+      step(12);
+      fwd_ready_pct[k] = 100;
+      drain();
+      for (int i = 1; i < WINDOW_ENTRIES; i += 2) order.push_back(loads[i]);
+      foreach (refill[i]) order.push_back(refill[i]);
+      foreach (order[i]) begin
+        if (!model.instrs[order[i]].released || !model.instrs[order[i]].release_hit)
+          bench_error($sformatf("age order: load tag %h released %0d with hit %0d", model.instrs[order[i]].tag,
+                                model.instrs[order[i]].released, model.instrs[order[i]].release_hit));
+        else if (i > 0 && model.instrs[order[i]].release_edge <= model.instrs[order[i - 1]].release_edge)
+          bench_error($sformatf("age order: load tag %h released at edge %0d, the older tag %h at %0d",
+                                model.instrs[order[i]].tag, model.instrs[order[i]].release_edge,
+                                model.instrs[order[i - 1]].tag, model.instrs[order[i - 1]].release_edge));
+      end
+      auto_exec = 1;
+      credit_probe(k, "after age order");
+    end
 
     // SID DONE BEFORE THE ENTRY IS WRITTEN
     // The load is predicted in D4 and held in D5 while its store commits; either outcome of the race
@@ -3050,6 +3209,21 @@ module mdu_tb;
   endtask
 
   // SAME CYCLE
+  // Stores with untrained PCs move the SIDs on to the other wrap bit.
+  task automatic advance_sid_wrap();
+    logic wrap;
+    wrap = next_sid[7];
+    while (next_sid[7] == wrap) begin
+      int ids[4];
+      for (int lane = 0; lane < 4; lane++)
+        ids[lane] = next_sid[7] == wrap ? new_store(random_pc(), 2'd3, random_addr(), rand64()) : -1;
+      push_group(ids[0], ids[1], ids[2], ids[3], 0);
+      while (disp_queue.size() > 2) step();
+      while (sids_in_flight() > 64) step();
+    end
+    drain();
+  endtask
+
   task automatic test_same_cycle();
     train_probe_sets();
 
@@ -3087,12 +3261,15 @@ module mdu_tb;
     end
 
     // STORE AND LOAD IN ONE GROUP
+    // The second pass runs with the stores' wrap bit set.
+    for (int pass = 0; pass < 2; pass++)
     for (int shape = 0; shape < 4; shape++) begin
       int store_id;
       int load_id;
       int second_id;
       int other_id;
       logic [47:0] addr;
+      if (pass == 1 && shape == 0) advance_sid_wrap();
       addr = random_addr();
       store_id = new_store(probe_store_pc[shape], 2'd3, addr, rand64());
       case (shape)
