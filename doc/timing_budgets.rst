@@ -155,6 +155,16 @@ lockup latch that opens at 588 ps, so it gets a quarter of the period, as ``tdo`
 By the sum rule ``scan_in`` gets the other three quarters, 882 ps, which leaves the slice 259 ps
 from its pin to the first scan flop of each chain.
 
+Static test inputs
+~~~~~~~~~~~~~~~~~~
+
+Outside shift mode ``scan_en`` is held low, and in shift and capture the tester drives ``rst_n``
+past the reset synchronizers and holds it still around every capture. Neither changes while a
+functional clock edge could take it, so each gets only 100 ps for a tester pin and the board. The
+top times both from the core clock's mean arrival, because the slices' ``scan_en`` pins and the
+reset spine registers would otherwise be unconstrained endpoints (the slice's timing model cannot
+follow a constant on its pins). The one-period bound on the reset and static inputs stays as well.
+
 Conditions on the top
 ---------------------
 

@@ -9,8 +9,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 12.5 -offset 3.0
+# The SSIT pairs in the strip's corners lie 50 um from the nearest bump of one rail, and
+# at a 12.5 um pitch the mesh's spreading alone took the drop there over its share.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 6.25 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 6.25 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
