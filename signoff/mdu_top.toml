@@ -76,6 +76,23 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# STATIC TEST INPUTS
+# Outside shift mode scan_en is held low, and in shift and capture the tester holds rst_n still
+# around capture, so each gets only a tester pin's and the board's 100 ps. The SDC times both
+# from the core clock's mean, which keeps the slices' scan_en pins and the reset spine
+# registers constrained.
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -129,9 +129,10 @@ set_false_path -hold -from $resets -to [all_registers -edge_triggered]
 # With test_mode high, rst_n alone drives the spine registers that carry the core reset to
 # the slices, which the bound leaves unconstrained without an arrival. In shift and capture
 # the tester drives rst_n with the core clock, so it gets an arrival at that clock's mean
-# there, and the bound still sets its requirement.
+# there, and the bound still sets its requirement. The tester holds it still around capture,
+# so its budget is only that of a tester pin and the board (100 ps).
 if {$mode in {shift capture}} {
-  set_input_delay {*}$core -max 0 [get_ports rst_n]
+  set_input_delay {*}$core -max 100 [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
 }
 
@@ -148,6 +149,7 @@ if {$mode in {shift capture}} {
 if {$mode eq "flow"} {
   set static_inputs [get_ports {rst_n hresetn trst_n scan_en test_mode}]
   set_input_delay {*}$core -max 0 $static_inputs
+  set_input_delay {*}$core -max 100 [get_ports {rst_n scan_en}]
   set_input_delay {*}$core -min 0 $static_inputs
   set_max_delay 1176 -ignore_clock_latency -from $static_inputs
   set_false_path -hold -from [get_ports {rst_n hresetn trst_n test_mode}]
@@ -174,8 +176,10 @@ if {$mode eq "shift"} {
   # asynchronous ports, with no hold check. The inputs get an arrival at the core clock's mean,
   # without which the bound leaves their endpoints unconstrained: the chains' first SI pins and,
   # outside the flow, the slices' scan_en pins and the spine registers' SE pins, which stay live.
+  # scan_en is held low there, so its budget is only that of a tester pin and the board.
   set scan_inputs [get_ports {scan_en scan_in*}]
-  set_input_delay {*}$core -max 0 $scan_inputs
+  set_input_delay {*}$core -max 0 [get_ports scan_in*]
+  set_input_delay {*}$core -max 100 [get_ports scan_en]
   set_input_delay {*}$core -min 0 $scan_inputs
   # The flow pads their hold 20 ps beyond the others. On these short paths from a port into
   # the first scan flops sign-off's extraction read hold 9 ps below the flow's estimate, and a
