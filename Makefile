@@ -144,14 +144,14 @@ early: $(EARLY_INPUT_$(LEVEL)) $(EARLY_VIEWS_$(LEVEL))
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $< --out $(BUILD_ROOT)/signoff/$(LEVEL).early
 
 bench:
-	signoff run signoff/mdu_slice.toml -j $(THREADS) --only lock,design,bench \
+	signoff run signoff/mdu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD_ROOT)/signoff/mdu_slice.bench
-	signoff run signoff/mdu_top.toml -j $(THREADS) --only lock,design,bench \
+	signoff run signoff/mdu_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD_ROOT)/signoff/mdu_top.bench
 
 ci: bench
 	$(MAKE) LEVEL=mdu_slice synth place equiv check-floorplan early
-	$(MAKE) LEVEL=mdu_top synth early
+	$(MAKE) LEVEL=mdu_top synth place check-floorplan early
 
 clean-level:
 	rm -rf $(BUILD)
