@@ -2409,18 +2409,24 @@ module mdu_tb;
     for (int k = 0; k < 4; k++) credit_probe(k, "after the flushes");
 
     // FLUSH_SID
+    // The squashed stores take SIDs 92 to 96, so flush_sid has bit 1 low and the range crosses into
+    // a new group of four SIDs.
     commit_hold = 0;
-    flush_sid_then_bist(0, "flush");
+    flush_sid_then_bist(0, "flush", 92);
   endtask
 
   // Stores after the flush point are squashed with flush_sid; their SIDs must all become done, so that the
   // idle unit accepts a BIST start. The youngest squashed store is alone in lane 0 of its group.
-  task automatic flush_sid_then_bist(bit through_tap, string what);
+  task automatic flush_sid_then_bist(bit through_tap, string what, int first_sid = -1);
     int stores[4];
     int loads[4];
     int point;
     int last_store;
     drain();
+    if (first_sid >= 0) begin
+      pad_sids(7'h7F, 7'(first_sid));
+      drain();
+    end
     dispatch_marker(point);
     commit_hold = 1;
     exec_min = 1;
@@ -2815,7 +2821,70 @@ module mdu_tb;
       drain();
     end
     check_pair(load1, store1, 1, "pred_en back to 1");
+
+    // EVERY STORE SET
+    // New pairs take the remaining SSIDs up to 127. The sets are then swept sixteen times, with every
+    // start of the SIDs modulo 4 and every rotation, so each SID is allocated in each lane and waited
+    // on in each cluster.
+    sweep_load_pc.delete();
+    sweep_store_pc.delete();
+    wait_training();
+    for (int pair = int'(model.ssit.counter); pair < 128; pair++) begin
+      sweep_load_pc.push_back(pc_at(2 * sweep_load_pc.size(), 48 + sweep_load_pc.size() % 8));
+      sweep_store_pc.push_back(pc_at(2 * sweep_store_pc.size() + 1, 56 + sweep_store_pc.size() % 4));
+      push_train(TRAIN_VIOLATION, sweep_load_pc[$], sweep_store_pc[$]);
+      while (trn_queue.size() > 2) step();
+    end
+    wait_training();
+    for (int pass = 0; pass < 16; pass++)
+      for (int first = 0; first < sweep_load_pc.size(); first += 4) sweep_sets(first, 2'(pass), pass / 4);
+    drain();
+
+    // SSID COUNTER WRAP
+    // The counter has handed out SSID 127, so the next new pair takes SSID 0 and joins load1's set.
+    push_train(TRAIN_VIOLATION, pc_at(300, 40), pc_at(301, 40));
+    wait_training();
+    check_pair(pc_at(300, 40), store1, 1, "new pair after the SSID counter wrapped");
     check_counters("training");
+  endtask
+
+  logic [47:0] sweep_load_pc[$];
+  logic [47:0] sweep_store_pc[$];
+
+  // Four stores of new sets in one group go to four clusters, then their four loads in one group.
+  task automatic sweep_sets(int first, logic [1:0] sid_low, int rotation);
+    int stores[4];
+    int loads[4];
+    pad_sids(7'h03, {5'd0, sid_low});
+    while (disp_queue.size() > 0) step();
+    while (model.rotation != rotation) begin
+      push_one(new_other(random_pc()), 0);
+      while (disp_queue.size() > 0) step();
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      stores[lane] = -1;
+      loads[lane] = -1;
+      if (first + lane < sweep_load_pc.size()) begin
+        stores[lane] = new_store(sweep_store_pc[first + lane], 2'd3, random_addr(), rand64());
+        loads[lane] = new_load(sweep_load_pc[first + lane], 2'd3, model.instrs[stores[lane]].addr);
+      end
+    end
+    push_group(stores[0], stores[1], stores[2], stores[3], 0);
+    wait_steered(stores[0]);
+    step(ENTRY_LATE + 3);
+    push_group(loads[0], loads[1], loads[2], loads[3], 0);
+    wait_steered(loads[0]);
+    for (int lane = 0; lane < 4; lane++) begin
+      instr_rec load;
+      instr_rec store;
+      if (loads[lane] < 0) continue;
+      load = model.instrs[loads[lane]];
+      store = model.instrs[stores[lane]];
+      if (!load.pred || load.pred_sid != store.sid || load.cluster != store.cluster)
+        bench_error($sformatf("store set of sweep pair %0d: load predicted %0d on sid %h cluster %0d, store sid %h cluster %0d",
+                              first + lane, load.pred, load.pred_sid, load.cluster, store.sid, store.cluster));
+    end
+    while (sids_in_flight() > 64) step();
   endtask
 
   // BIST AND TAP
@@ -3127,6 +3196,20 @@ module mdu_tb;
     model.clear_counters();
     check_counters("after cnt_clear");
 
+    // CLEARS CLOSE TOGETHER
+    // A clear written while the one before still crosses to the core clock must act too, so the
+    // violations accepted between the two writes are gone whichever clear they met.
+    for (int gap = 0; gap < 6; gap++) begin
+      ahb_write_word(8'h04, 32'h3);
+      repeat (gap) @(posedge hclk);
+      for (int i = 0; i < 3; i++)
+        push_train(TRAIN_VIOLATION, pc_at(304 + 8 * gap + 2 * i, 43), pc_at(305 + 8 * gap + 2 * i, 43));
+      while (trn_queue.size() > 0) step();
+      ahb_write_word(8'h04, 32'h3);
+      model.clear_counters();
+      check_counters($sformatf("second cnt_clear %0d hclk cycles after the first", gap));
+    end
+
     // FIFO DRAIN AND FLUSH DURING A RUN
     train_flush_sets();
     verdicts_across_run();
@@ -3141,6 +3224,7 @@ module mdu_tb;
   task automatic test_backpressure();
     int stores[4];
     int loads[$];
+    int held[4][$];
 
     train_probe_sets();
     train_flush_sets();
@@ -3169,23 +3253,27 @@ module mdu_tb;
     drain();
 
     // RELEASES HELD BY FWD_READY LOW
-    loads.delete();
-    fwd_ready_pct[2] = 0;
+    // The output queue fills with four releases while fwd_ready is low, and grants resume as it drains,
+    // so six held releases leave oldest first on six consecutive edges.
+    for (int k = 0; k < 4; k++) fwd_ready_pct[k] = 0;
     flush_stores(stores);
+    for (int k = 0; k < 4; k++) held[k].delete();
     for (int g = 0; g < 6; g++) begin
       int ids[4];
       for (int j = 0; j < 4; j++) begin
         ids[j] = new_load(flush_load_pc[j], 2'(rand_range(0, 3)), model.instrs[stores[j]].addr);
-        if (model.instrs[stores[j]].cluster == 2) loads.push_back(ids[j]);
+        held[model.instrs[stores[j]].cluster].push_back(ids[j]);
       end
       push_group(ids[0], ids[1], ids[2], ids[3], 0);
     end
     step(40);
-    fwd_ready_pct[2] = 100;
+    for (int k = 0; k < 4; k++) fwd_ready_pct[k] = 100;
     drain();
-    for (int i = 1; i < loads.size(); i++)
-      if (model.instrs[loads[i]].release_edge <= model.instrs[loads[i - 1]].release_edge)
-        bench_error("held releases not oldest first");
+    for (int k = 0; k < 4; k++)
+      for (int i = 1; i < held[k].size(); i++)
+        if (model.instrs[held[k][i]].release_edge != model.instrs[held[k][i - 1]].release_edge + 1)
+          bench_error($sformatf("fwd%0d: held release %0d at edge %0d, the one before at %0d", k, i,
+                                model.instrs[held[k][i]].release_edge, model.instrs[held[k][i - 1]].release_edge));
 
     // RANDOM READIES
     traffic_setup();
@@ -3222,6 +3310,18 @@ module mdu_tb;
       while (sids_in_flight() > 64) step();
     end
     drain();
+  endtask
+
+  // Stores with untrained PCs until the next SID's index matches value in the bits of mask.
+  task automatic pad_sids(logic [6:0] mask, logic [6:0] value);
+    while ((next_sid[6:0] & mask) != value) begin
+      int ids[4];
+      for (int lane = 0; lane < 4; lane++)
+        ids[lane] = (next_sid[6:0] & mask) != value ? new_store(random_pc(), 2'd3, random_addr(), rand64()) : -1;
+      push_group(ids[0], ids[1], ids[2], ids[3], 0);
+      while (disp_queue.size() > 2) step();
+      while (sids_in_flight() > 64) step();
+    end
   endtask
 
   task automatic test_same_cycle();
