@@ -10,14 +10,16 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# bist_mode_q is the spine register that hands the two register files to BIST. Its only output
-# is QN, so QN = 1 means BIST is off.
+# bist_mode_q is the spine register that lowers the readies for BIST, and bist_run_q hands the
+# two register files to it once a run is accepted. Their only output is QN, so QN = 1 means
+# BIST is off.
 switch $mode {
   func {
     # Functional mode never shifts.
     set_case_analysis 0 [get_ports scan_en]
     # BIST owns the register files only in mbist mode, which times that side of the muxes.
     set_case_analysis 1 [get_pins {bist_mode_q*/QN}]
+    set_case_analysis 1 [get_pins {bist_run_q*/QN}]
   }
   capture {
     # At-speed capture runs with shift off.
@@ -28,6 +30,7 @@ switch $mode {
     set_case_analysis 0 [get_ports scan_en]
     # The register files take the BIST address and data in this mode.
     set_case_analysis 0 [get_pins {bist_mode_q*/QN}]
+    set_case_analysis 0 [get_pins {bist_run_q*/QN}]
   }
 }
 

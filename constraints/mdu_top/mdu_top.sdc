@@ -16,8 +16,9 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# The BIST controller's mode register hands the four SSIT copies to the March test, and the
-# spine carries it on to the slices. Its only output is QN, so QN = 1 means BIST is off.
+# The BIST controller's mode register lowers the functional readies, and the spine carries it
+# on to the slices. Its run register hands the four SSIT copies to the March test once a start
+# is accepted. Their only output is QN, so QN = 1 means BIST is off.
 #
 # Outside shift mode scan_en is held at the SE pins of the top's own flops and clock gates,
 # not at the port. The slices' timing model cannot follow a constant on its pins, and the
@@ -34,6 +35,7 @@ switch $mode {
     set_case_analysis 0 [get_ports test_mode]
     # BIST owns the SSIT copies only in mbist mode, which times that side of the muxes.
     set_case_analysis 1 [get_pins {u_ctrl.u_mbist.bist_mode*/QN}]
+    set_case_analysis 1 [get_pins {u_ctrl.u_mbist.bist_run*/QN}]
   }
   shift {
     # The tester holds test_mode high through shift and capture, bypassing the reset synchronizers.
@@ -52,6 +54,7 @@ switch $mode {
     set_case_analysis 0 [get_ports test_mode]
     # The SSIT copies take the BIST address and data in this mode.
     set_case_analysis 0 [get_pins {u_ctrl.u_mbist.bist_mode*/QN}]
+    set_case_analysis 0 [get_pins {u_ctrl.u_mbist.bist_run*/QN}]
   }
 }
 

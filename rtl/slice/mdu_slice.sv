@@ -86,6 +86,7 @@ module mdu_slice
   logic [SID_W-1:0]         flush_sid_q;
   logic [3:0]               vcred_count_q;
   logic                     bist_mode_q;
+  logic                     bist_run_q;
   logic                     bist_valid_q;
   logic                     bist_write_q;
   logic [SID_IDX_W-1:0]     bist_addr_q;
@@ -183,6 +184,18 @@ module mdu_slice
     end
   end
 
+  // BIST HAND-OVER
+  // The readies fall with bist_mode, but the macros go to the BIST port only once the run
+  // is accepted, which the clear pulse marks, so reads in flight during the start check
+  // still see their data.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_run_q <= 1'b0;
+    end else begin
+      bist_run_q <= bist_mode_q & (bist_run_q | bist_clear_q);
+    end
+  end
+
   mdu_clock_gate u_e1_gate (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -275,7 +288,7 @@ module mdu_slice
     .fwd_hit      (fwd_hit),
     .fwd_data     (fwd_data),
     .fwd_event    (sp_fwd_event),
-    .bist_mode    (bist_mode_q),
+    .bist_mode    (bist_run_q),
     .bist_valid   (bist_valid_q),
     .bist_write   (bist_write_q),
     .bist_addr    (bist_addr_q),
@@ -309,6 +322,7 @@ module mdu_slice
     .vcred_count    (vcred_count_q),
     .reinit         (reinit_q),
     .bist_mode      (bist_mode_q),
+    .bist_run       (bist_run_q),
     .vrd_valid      (sp_vrd_valid),
     .vrd_tag        (sp_vrd_tag),
     .vrd_replay     (sp_vrd_replay),

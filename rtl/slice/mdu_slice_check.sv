@@ -32,6 +32,7 @@ module mdu_slice_check
   input  logic [3:0]           vcred_count,
   input  logic                 reinit,
   input  logic                 bist_mode,
+  input  logic                 bist_run,       // the bank on the BIST port
   output logic                 vrd_valid,
   output logic [TAG_W-1:0]     vrd_tag,
   output logic                 vrd_replay,
@@ -130,7 +131,7 @@ module mdu_slice_check
     .ren        (c1_valid_q & ~collide),
     .raddr      (c1_sid_q[SID_IDX_W-1:0]),
     .rdata      (read_row),
-    .bist_mode  (bist_mode),
+    .bist_mode  (bist_run),
     .bist_valid (bist_valid),
     .bist_write (bist_write),
     .bist_addr  (bist_addr),

@@ -8,6 +8,7 @@ module mdu_mbist
   input  logic              ahb_start,
   input  logic              unit_idle,
   output logic              bist_mode,
+  output logic              bist_run,       // macros on the BIST port
   output logic              bist_valid,
   output logic              bist_write,
   output logic [7:0]        bist_addr,
@@ -118,6 +119,7 @@ module mdu_mbist
       bist_clear <= 1'b0;
       bist_reinit <= 1'b0;
       busy <= 1'b0;
+      bist_run <= 1'b0;
       done <= 1'b0;
       fail <= 1'b0;
       refused_ahb <= 1'b0;
@@ -165,6 +167,7 @@ module mdu_mbist
             if (idle_held && idle_q) begin
               state <= CLEAR;
               busy <= 1'b1;
+              bist_run <= 1'b1;
               fail <= 1'b0;
               fail_map <= '0;
               bist_clear <= 1'b1;
@@ -229,6 +232,7 @@ module mdu_mbist
           state <= IDLE;
           bist_mode <= 1'b0;
           busy <= 1'b0;
+          bist_run <= 1'b0;
           done <= 1'b1;
           fail <= |macro_fail;
           fail_map <= macro_fail;
@@ -237,6 +241,7 @@ module mdu_mbist
         default: begin
           state <= IDLE;
           bist_mode <= 1'b0;
+          bist_run <= 1'b0;
         end
       endcase
     end

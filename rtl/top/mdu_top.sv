@@ -169,6 +169,7 @@ module mdu_top
   logic                                core_rst_n;
   logic                                pred_en;
   logic                                bist_mode;
+  logic                                bist_run;
   logic                                bist_valid;
   logic                                bist_write;
   logic [7:0]                          bist_addr;
@@ -305,6 +306,7 @@ module mdu_top
     .viol_event    (viol_event),
     .pred_en       (pred_en),
     .bist_mode     (bist_mode),
+    .bist_run      (bist_run),
     .bist_valid    (bist_valid),
     .bist_write    (bist_write),
     .bist_addr     (bist_addr),
@@ -384,7 +386,7 @@ module mdu_top
     .train_owns_port  (train_owns_port),
     .train_write_row  (train_write_row),
     .train_write_data (train_write_data),
-    .bist_mode        (bist_mode),
+    .bist_mode        (bist_run),           // lookups and training in flight finish on the start check
     .bist_valid       (bist_valid),
     .bist_write       (bist_write),
     .bist_addr        (bist_addr),
