@@ -663,6 +663,9 @@ first 128. A run takes under 3,000 ``clk`` cycles.
 
 A start request lowers the functional readies at once and is accepted when the unit
 stays idle for the following 8 cycles. A refused request raises the readies again.
+Work in flight during those cycles finishes as if no request had come: lookups and
+training keep the SSIT copies, and the slices keep their macros, until the start is
+accepted.
 Requests that arrive within 16 ``clk`` cycles of the end of a core reset wait until
 then. A start request is accepted only when the unit is idle: no window entry in any
 slice, no SID allocated or written, the dispatch pipeline and the training queue
@@ -813,7 +816,7 @@ slice has no ``test_mode`` input, because it has no reset synchronizer, and
    * - ``sp_bist_mode``
      - 1
      - in
-     - BIST owns the macros; functional readies low
+     - functional readies low for a start check or a run
    * - ``sp_bist_valid``
      - 1
      - in
@@ -833,7 +836,8 @@ slice has no ``test_mode`` input, because it has no reset synchronizer, and
    * - ``sp_bist_clear``
      - 1
      - in
-     - clears the sticky fail bits
+     - a run is accepted: clears the sticky fail bits and hands the macros to BIST
+       until ``sp_bist_mode`` falls
    * - ``sp_reinit``
      - 1
      - in
