@@ -7,6 +7,9 @@ BUILD := $(BUILD_ROOT)/$(LEVEL)
 export THREADS BUILD_ROOT
 
 .DELETE_ON_ERROR:
+
+# A bare make builds both levels to GDS and gathers the hand-off views.
+.DEFAULT_GOAL := handoff
 .SECONDARY:
 
 include tools/tools.mk
