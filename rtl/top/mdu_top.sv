@@ -401,6 +401,7 @@ module mdu_top
     .rst_n            (core_rst_n),
     .test_enable      (scan_en),
     .bist_mode        (bist_mode),
+    .bist_run         (bist_run),
     .trn_valid        (trn_valid),
     .trn_kind         (trn_kind),
     .trn_load_pc      (trn_load_pc),

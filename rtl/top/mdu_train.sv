@@ -6,6 +6,7 @@ module mdu_train
   input  logic                    rst_n,
   input  logic                    test_enable,
   input  logic                    bist_mode,
+  input  logic                    bist_run,
 
   // TRAINING PORT
   input  logic                    trn_valid,
@@ -149,7 +150,8 @@ module mdu_train
   // SEQUENCER
   // The oldest event leaves the queue into its own register, then one cycle reads both rows, the next
   // captures them, and one cycle per row writes all four copies.
-  assign pop = (phase == IDLE) & (count != 3'd0) & ~bist_mode;
+  // Queued events keep draining through a start check, which refuses the start if any is left.
+  assign pop = (phase == IDLE) & (count != 3'd0) & ~bist_run;
   assign train_load_row = current.load_index[9:2];
   assign train_store_row = current.store_index[9:2];
 
