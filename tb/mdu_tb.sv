@@ -1662,6 +1662,9 @@ module mdu_tb;
   endtask
 
   task automatic power_up(bit tck_stopped);
+    // The slices take the core reset from a spine register one edge late, so from an arbitrary
+    // power-up state their assertions stay off until the reset has reached them.
+    $assertoff;
     tck_running = !tck_stopped;
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1671,6 +1674,7 @@ module mdu_tb;
     repeat (4) @(posedge hclk);
     ahb_checks_on = 1;
     repeat (8) @(posedge clk);
+    $asserton;
     #0.4;
     trst_n = 1'b1;
     tap_state = TAP_RESET;
@@ -2822,6 +2826,9 @@ module mdu_tb;
     end
     check_pair(load1, store1, 1, "pred_en back to 1");
 
+    // REFUSED START
+    training_under_refused_start();
+
     // EVERY STORE SET
     // New pairs take the remaining SSIDs up to 127. The sets are then swept sixteen times, with every
     // start of the SIDs modulo 4 and every rotation, so each SID is allocated in each lane and waited
@@ -2846,6 +2853,128 @@ module mdu_tb;
     wait_training();
     check_pair(pc_at(300, 40), store1, 1, "new pair after the SSID counter wrapped");
     check_counters("training");
+  endtask
+
+  // REFUSED START DURING TRAINING
+  // A store held back from execution keeps a SID allocated, so every start in this sweep is refused.
+  // The first trial measures how long a request takes to reach the core; the others place the event
+  // so that the request meets it at each step from its acceptance to its second write.
+  task automatic training_under_refused_start();
+    int hold_id;
+    int latency;
+    int hits[int];
+    int in_flight;
+    int at_once;
+
+    auto_exec = 0;
+    hold_id = new_store(pc_at(700, 22), 2'd3, random_addr(), rand64());
+    push_one(hold_id, 0);
+    wait_steered(hold_id);
+    auto_exec = 1;
+
+    latency = -1;
+    for (int trial = 0; trial < 9; trial++) begin
+      logic [47:0] load_pc;
+      logic [47:0] store_pc;
+      int launch;
+      int request_edge;
+      int offset;
+      string what;
+      load_pc = pc_at(600 + 2 * trial, 20);
+      store_pc = pc_at(601 + 2 * trial, 21);
+      wait_training();
+      step(10);
+      launch = cycle;
+      fork
+        ahb_start_bist();
+        wait_request_edge(request_edge);
+        begin
+          // trial 0 offers the event only once the request is seen
+          if (trial == 0) wait (request_edge >= 0);
+          else step(latency + trial > 9 ? latency + trial - 9 : 0);
+          push_train(TRAIN_VIOLATION, load_pc, store_pc);
+        end
+      join
+      if (trial == 0) latency = request_edge - launch;
+      while (trn_queue.size() > 0) step();
+      offset = request_edge - last_trn_accept;
+      hits[offset] = hits.exists(offset) ? hits[offset] + 1 : 1;
+      what = $sformatf("refused start %0d edges after the training event", offset);
+      expect_refused(what, 60);
+      wait_training();
+      expect_pair_predicted(load_pc, store_pc, what);
+    end
+
+    in_flight = 0;
+    foreach (hits[offset]) begin
+      $display("refused start %0d edges after a training event: %0d trial(s)", offset, hits[offset]);
+      if (offset >= 0 && offset <= 5) in_flight++;
+    end
+    if (in_flight < 4)
+      bench_error($sformatf("refused start met a training event in flight at only %0d offsets", in_flight));
+
+    // PAIR RIGHT AFTER THE REFUSAL
+    // An event accepted at or before the request is at least eight cycles old when the readies
+    // rise again, so a pair dispatched at once must already see its entries.
+    at_once = 0;
+    for (int trial = 1; trial < 9; trial++) begin
+      logic [47:0] load_pc;
+      logic [47:0] store_pc;
+      int launch;
+      int request_edge;
+      int offset;
+      string what;
+      load_pc = pc_at(640 + 2 * trial, 23);
+      store_pc = pc_at(641 + 2 * trial, 24);
+      wait_training();
+      step(10);
+      launch = cycle;
+      fork
+        ahb_start_bist();
+        wait_request_edge(request_edge);
+        begin
+          step(latency + trial > 9 ? latency + trial - 9 : 0);
+          push_train(TRAIN_VIOLATION, load_pc, store_pc);
+        end
+      join
+      while (trn_queue.size() > 0) step();
+      offset = request_edge - last_trn_accept;
+      what = $sformatf("pair dispatched as the readies rise after a refused start %0d edges after its event", offset);
+      if (offset >= 0) begin
+        wait_readies_back(what);
+        at_once++;
+      end else begin
+        expect_refused(what, 60);
+        wait_training();
+      end
+      expect_pair_predicted(load_pc, store_pc, what);
+    end
+    if (at_once < 3)
+      bench_error($sformatf("only %0d pairs followed a refused start at once", at_once));
+
+    push_exec(hold_id, cycle + 2);
+    drain();
+  endtask
+
+  // The pair's store goes first and the load follows once the store holds its LFST entry. Commits may be
+  // held behind an older store here, so nothing is drained.
+  task automatic expect_pair_predicted(logic [47:0] load_pc, logic [47:0] store_pc, string what);
+    int store_id;
+    int load_id;
+    instr_rec load;
+    instr_rec store;
+    store_id = new_store(store_pc, 2'd3, random_addr(), rand64());
+    push_one(store_id, rand_range(0, 3));
+    wait_steered(store_id);
+    step(ENTRY_LATE + 3);
+    load_id = new_load(load_pc, 2'd2, model.instrs[store_id].addr);
+    push_one(load_id, rand_range(0, 3));
+    wait_steered(load_id);
+    load = model.instrs[load_id];
+    store = model.instrs[store_id];
+    if (!load.pred || load.pred_sid != store.sid || load.cluster != store.cluster)
+      bench_error($sformatf("%s: load predicted %0d on sid %h cluster %0d, store sid %h cluster %0d", what,
+                            load.pred, load.pred_sid, load.cluster, store.sid, store.cluster));
   endtask
 
   logic [47:0] sweep_load_pc[$];
@@ -2890,6 +3019,29 @@ module mdu_tb;
   // BIST AND TAP
   // A refused start may hold the readies low for its check window of 8 cycles and the crossings around
   // it, but never for a run.
+  // Returns on the first edge at which disp_ready is back after a refused start.
+  task automatic wait_readies_back(string what);
+    bit seen_low;
+    seen_low = 0;
+    for (int i = 0; i < 60; i++) begin
+      step();
+      if (disp_ready !== 1'b1) seen_low = 1;
+      if (seen_low && disp_ready === 1'b1) begin
+        // The slices' readies follow a few edges later, and the ready checks resume after them.
+        fork
+          begin
+            for (int j = 0; j < 20 && !all_st_ready(1'b1); j++) step();
+            step(4);
+            bist_window = 0;
+          end
+        join_none
+        return;
+      end
+    end
+    bench_error($sformatf("%s: readies not back within 60 cycles", what));
+    bist_window = 0;
+  endtask
+
   task automatic expect_refused(string what, int cycles = 300);
     int low_since;
     low_since = -1;
@@ -2948,6 +3100,108 @@ module mdu_tb;
     push_exec(store_id, cycle + 2);
     auto_exec = 1;
     drain();
+  endtask
+
+  // The request edge is the last edge with disp_ready high, because bist_mode is a flop that lowers the
+  // readies just after it. The pipeline never stalls in these sweeps, so a low disp_ready means a request.
+  task automatic wait_request_edge(output int request_edge, input int limit = 800);
+    request_edge = -1;
+    for (int i = 0; i < limit && request_edge < 0; i++) begin
+      step();
+      if (disp_ready !== 1'b1) request_edge = cycle;
+    end
+    if (request_edge < 0) bench_error($sformatf("no start request seen within %0d cycles", limit));
+  endtask
+
+  // DISPATCH AT A REFUSED START
+  // Four stores wait unexecuted, one per cluster, so every request is refused. Groups of four loads, one per
+  // store set, are offered every fourth edge until the request is seen. The groups start one cycle later
+  // each trial, so the request falls on each edge around a group's acceptance.
+  localparam int GROUP_STRIDE = 4;
+
+  task automatic dispatch_under_refused_start(bit through_tap, int trials);
+    int hits[GROUP_STRIDE];
+    foreach (hits[offset]) hits[offset] = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      int stores[4];
+      int groups[$];
+      int request_edge;
+      int offset;
+      bit unused;
+      logic [3:0] captured;
+
+      auto_exec = 0;
+      for (int k = 0; k < 4; k++) begin
+        stores[k] = new_store(probe_store_pc[k], 2'd3, random_addr(), rand64());
+        place_store(stores[k], k);
+      end
+      step(ENTRY_LATE + 3);
+
+      // the TAP waits in Exit1-DR with a 1 shifted in, one tck from the update
+      if (through_tap) begin
+        tap_shift_ir(IR_MBIST_CTRL, captured);
+        tap_to_idle();
+        tap_clock(1, 0, unused);
+        tap_clock(0, 0, unused);
+        tap_clock(0, 0, unused);
+        tap_clock(1, 1, unused);
+      end
+      bist_window = 1;
+
+      request_edge = -1;
+      fork
+        begin
+          if (through_tap) begin
+            tap_clock(1, 0, unused);
+            tap_clock(0, 0, unused);
+          end else ahb_start_bist();
+        end
+        wait_request_edge(request_edge);
+        begin
+          int first;
+          first = next_edge() + trial;
+          for (int i = 0; request_edge < 0; i++) begin
+            int loads[4];
+            for (int lane = 0; lane < 4; lane++)
+              loads[lane] = new_load(probe_load_pc[lane], 2'd3, model.instrs[stores[lane]].addr);
+            groups.push_back(loads[0]);
+            push_group(loads[0], loads[1], loads[2], loads[3], first + GROUP_STRIDE * i);
+            while (request_edge < 0 && cycle + 2 <= first + GROUP_STRIDE * i) step();
+            while (request_edge < 0 && disp_queue.size() > 0) step();
+          end
+        end
+      join
+      expect_refused($sformatf("dispatch at a refused start, trial %0d", trial), 60);
+
+      // every group in the pipeline at the request keeps its predictions
+      offset = GROUP_STRIDE;
+      foreach (groups[i]) begin
+        group_rec group;
+        wait_steered(groups[i]);
+        group = model.groups[model.instrs[groups[i]].group_id];
+        if (group.accept_edge <= request_edge && request_edge - group.accept_edge < offset)
+          offset = request_edge - group.accept_edge;
+        for (int lane = 0; lane < 4; lane++) begin
+          instr_rec load;
+          instr_rec store;
+          load = model.instrs[group.lanes[lane]];
+          store = model.instrs[stores[lane]];
+          if (!load.pred || load.pred_sid != store.sid || load.cluster != store.cluster)
+            bench_error($sformatf("group accepted at edge %0d, start request at %0d: lane %0d predicted %0d on sid %h cluster %0d, store sid %h cluster %0d",
+                                  group.accept_edge, request_edge, lane, load.pred, load.pred_sid, load.cluster,
+                                  store.sid, store.cluster));
+        end
+      end
+      if (offset < GROUP_STRIDE) hits[offset]++;
+
+      foreach (stores[k]) push_exec(stores[k], cycle + 2);
+      auto_exec = 1;
+      drain();
+    end
+
+    foreach (hits[offset])
+      $display("refused start %0d edges after a group's acceptance: %0d trial(s)", offset, hits[offset]);
+    if (hits[0] < 2) bench_error($sformatf("refused start on a group's acceptance edge in only %0d trial(s)", hits[0]));
   endtask
 
   // Both interfaces request a run close together: exactly one run, and exactly one request refused.
@@ -3050,6 +3304,7 @@ module mdu_tb;
     // REFUSED WHILE BUSY
     train_probe_sets();
     start_refused(1);
+    dispatch_under_refused_start(1, 6);
 
     // TRAFFIC AFTER A RUN
     tap_start_bist();
@@ -3181,6 +3436,7 @@ module mdu_tb;
     // REFUSED WHILE BUSY
     train_probe_sets();
     start_refused(0);
+    dispatch_under_refused_start(0, 8);
     ahb_start_bist();
     bist_expect_run("AHB-Lite start after refusal", 300);
     expect_status("AHB-Lite start after refusal", ST_DONE, ST_ALL);
