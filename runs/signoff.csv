@@ -3,15 +3,15 @@ mdu_slice,bench_cycles,1831
 mdu_slice,bench_forward_rate,4
 mdu_slice,bench_power_from_ns,1644.64
 mdu_slice,bench_power_to_ns,2019.78
-mdu_slice,cell_area_um2,2247.87
+mdu_slice,cell_area_um2,2279.74
 mdu_slice,core_area_um2,5207.54
 mdu_slice,die_area_um2,5544.05
 mdu_slice,excepted_endpoints,0
-mdu_slice,exceptions,5
-mdu_slice,hold_slack_ns,0.009637
+mdu_slice,exceptions,7
+mdu_slice,hold_slack_ns,0.009923
 mdu_slice,period_ns,1.176
-mdu_slice,power_mw,15.8616
-mdu_slice,setup_slack_ns,0.049553
-mdu_slice,synth_cells,12805
-mdu_slice,timed_endpoints,24320
-mdu_slice,wire_length_um,101621
+mdu_slice,power_mw,16.4274
+mdu_slice,setup_slack_ns,0.061832
+mdu_slice,synth_cells,12848
+mdu_slice,timed_endpoints,24326
+mdu_slice,wire_length_um,103915
