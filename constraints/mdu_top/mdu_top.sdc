@@ -126,14 +126,18 @@ budget $test [expr {$tck_period / 2}] [expr {$tck_period / 4}] {tms tdi tdo}
 # registers get one core period and no hold check. The bound ends on flip-flops only, because a
 # lockup latch in the -to list would let the timer go on through it.
 set resets [get_ports {rst_n hresetn trst_n}]
-set_max_delay 1176 -ignore_clock_latency -from $resets -to [all_registers -edge_triggered]
+set bounded_resets $resets
+if {$mode in {shift capture}} {
+  set bounded_resets [get_ports {hresetn trst_n}]
+}
+set_max_delay 1176 -ignore_clock_latency -from $bounded_resets -to [all_registers -edge_triggered]
 set_false_path -hold -from $resets -to [all_registers -edge_triggered]
 
-# With test_mode high, rst_n alone drives the spine registers that carry the core reset to
-# the slices, which the bound leaves unconstrained without an arrival. In shift and capture
-# the tester drives rst_n with the core clock, so it gets an arrival at that clock's mean
-# there, and the bound still sets its requirement. The tester holds it still around capture,
-# so its budget is only that of a tester pin and the board (100 ps).
+# In shift and capture the tester drives rst_n with the core clock, so there it is timed as a
+# core-clock input with its arrival at that clock's mean, and the bound above leaves it out.
+# A bound that ignores clock latency would count the latency in the arrival and not in the
+# requirement. The tester holds rst_n still around capture, so its budget is only that of a
+# tester pin and the board (100 ps).
 if {$mode in {shift capture}} {
   set_input_delay {*}$core -max 100 [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
