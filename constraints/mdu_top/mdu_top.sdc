@@ -171,12 +171,6 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -add_delay -max 4000 [get_ports scan_en]
     set_input_delay {*}$outside -add_delay -min 0 [get_ports scan_en]
   }
-  # The registers of each domain take scan_en against their own clock's mean arrival. Its hold
-  # is therefore checked from that clock alone, and not from the two others, whose trees are
-  # up to 120 ps shorter or longer.
-  set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks {hclk tck}]
-  set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks {clk tck}]
-  set_false_path -hold -from [get_clocks tck] -through [get_ports scan_en] -to [get_clocks {clk hclk}]
 } else {
   # Scan data moves only in shift mode. In the other modes a chain may start in any clock domain
   # and ends on the falling-edge lockup latch of slice 3, so the scan ports are bounded like
