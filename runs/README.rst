@@ -99,3 +99,39 @@ table.
      - 0
      - 0
      - 29,514
+   * - ``bench-01-mutants``
+     - both
+     - coverage and mutants on the final RTL; the top's mutation runs repaired
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``top-06-ir``
+     - top
+     - IR check with a 5 x 4 bump array, then a 6.25 um M8 and M9 mesh
+     - +46.2 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - \-
+   * - ``bench-02-bist-start``
+     - both
+     - refused BIST starts against work in flight; three RTL faults fixed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``slice-03-signoff``
+     - slice
+     - whole sign-off on the frozen RTL, SIGNOFF PASS
+     - +61.8 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - core 5,207.5, cells 2,279.7
