@@ -171,6 +171,14 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -add_delay -max 4000 [get_ports scan_en]
     set_input_delay {*}$outside -add_delay -min 0 [get_ports scan_en]
   }
+  # The registers of each domain take scan_en against their own clock's mean arrival. Its hold
+  # is therefore checked from that clock alone, and not from the two others, whose trees are
+  # up to 120 ps shorter or longer. The exceptions name the port buffer's input, because a
+  # path's start point is no through point.
+  set scan_en_buffer [get_pins -of_objects [get_nets scan_en] -filter "direction==input"]
+  set_false_path -hold -from [get_clocks clk] -through $scan_en_buffer -to [get_clocks {hclk tck}]
+  set_false_path -hold -from [get_clocks hclk] -through $scan_en_buffer -to [get_clocks {clk tck}]
+  set_false_path -hold -from [get_clocks tck] -through $scan_en_buffer -to [get_clocks {clk hclk}]
 } else {
   # Scan data moves only in shift mode. In the other modes a chain may start in any clock domain
   # and ends on the falling-edge lockup latch of slice 3, so the scan ports are bounded like
