@@ -135,3 +135,12 @@ table.
      - 0
      - 0
      - core 5,207.5, cells 2,279.7
+   * - ``top-07-signoff``
+     - top
+     - whole sign-off on the frozen RTL: all checks but one exception item (a pending tool row); figures recorded
+     - +48.6 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - core 42,609; the top's own cells 4,362.3
