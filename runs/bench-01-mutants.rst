@@ -87,4 +87,23 @@ here as a known gap of the bench:
 - the address bank's read enable held on during BIST: it adds reads whose data no output
   uses.
 
-The top's survivors and the tests that answer them are in the next record of this kind.
+The top's survivors were answered by more tests in existing runs: training fills the
+store-set table through SSID 127 and predicts every set at every SID alignment and
+rotation, then checks the set counter's wrap; the flush run squashes stores at SIDs 92 to
+96 with ``flush_sid``; back-to-back releases are checked with ``fwd_ready`` low in all four
+clusters; the counters are cleared twice a few ``hclk`` cycles apart. The top then caught
+28 of 30 and 18 of 20. After the BIST hand-over fix of ``bench-02-bist-start`` its last
+whole run (``top-07-signoff``) caught 28 of 30 and 16 of 20. The survivors there:
+
+- a ``flush_sid`` compare in slice 2 at SID index 69: it shows only for a flush at SID 68
+  or 69 followed by a BIST start that checks for idle, and a sweep over all positions
+  would cost about 20 s of the bench's time;
+- SSIT copy 0's chip enable held on while BIST owns the macros: it adds reads of a copy
+  that lookups always read afresh before use;
+- ``~lookup_busy`` held in ``unit_idle``: a group in the lookup pipeline reaches the
+  steering stage within three cycles and counts as busy from there, inside the eight-cycle
+  start check, so no port shows it;
+- the LFST scrub counter's bit 3 inverted: it only shifts the scrub phase, and every
+  entry is still scrubbed in time;
+- ``sp_bist_clear`` held or inverted on the spine: no run exercises the slices' half of
+  the BIST hand-over, as ``bench-02-bist-start`` says.
