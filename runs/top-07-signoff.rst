@@ -78,8 +78,7 @@ this as a fault of the command's path search, not of the constraints: the item s
 ``signoff/pending`` with a reason that starts with ``tool:``, and ``make check-exceptions``
 stands in for it. That check times flat hold in shift mode at SS as written and with the
 three lines taken out (+31.7 ps and -126.3 ps), and it fails when the exceptions are
-pointed at another net. With the row in place a whole run of the top reads SIGNOFF OPEN;
-no further whole run was made.
+pointed at another net. No whole run of the top was made after the row was added.
 
 Results
 -------
