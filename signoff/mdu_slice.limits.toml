@@ -12,6 +12,18 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 
+[[goal]]
+figure = "die_area_um2"
+max = 5545.0
+
+[[goal]]
+figure = "die_width_um"
+min = 52.6
+
+[[goal]]
+figure = "die_height_um"
+min = 105.2
+
 [[timing.clock]]
 name = "clk"
 modes = ["func", "capture", "mbist"]

@@ -16,6 +16,10 @@ macro_mw.fakeram_256x64 = 2.5
 figure = "bench_forward_rate"
 min = 3.96
 
+[[goal]]
+figure = "die_area_um2"
+max = 43600.0
+
 [[timing.clock]]
 name = "clk"
 modes = ["func", "capture", "mbist"]
