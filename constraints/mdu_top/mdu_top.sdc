@@ -165,20 +165,9 @@ if {$mode eq "flow"} {
 
 # SCAN
 if {$mode eq "shift"} {
+  # One tester source drives scan_en and all three clocks in shift, so the pin has one arrival,
+  # at the core clock's mean. Registers on the AHB-Lite and TAP trees take it against that too.
   budget $core 4000 4000 {scan_en scan_in* scan_out*}
-  # scan_en also reaches the clock gates of the AHB-Lite and TAP registers, so it counts from their clocks too.
-  foreach outside [list $fabric $test] {
-    set_input_delay {*}$outside -add_delay -max 4000 [get_ports scan_en]
-    set_input_delay {*}$outside -add_delay -min 0 [get_ports scan_en]
-  }
-  # The registers of each domain take scan_en against their own clock's mean arrival. Its hold
-  # is therefore checked from that clock alone, and not from the two others, whose trees are
-  # up to 120 ps shorter or longer. The exceptions name the port buffer's input, because a
-  # path's start point is no through point.
-  set scan_en_buffer [get_pins -of_objects [get_nets scan_en] -filter "direction==input"]
-  set_false_path -hold -from [get_clocks clk] -through $scan_en_buffer -to [get_clocks {hclk tck}]
-  set_false_path -hold -from [get_clocks hclk] -through $scan_en_buffer -to [get_clocks {clk tck}]
-  set_false_path -hold -from [get_clocks tck] -through $scan_en_buffer -to [get_clocks {clk hclk}]
 } else {
   # Scan data moves only in shift mode. In the other modes a chain may start in any clock domain
   # and ends on the falling-edge lockup latch of slice 3, so the scan ports are bounded like
@@ -198,13 +187,11 @@ if {$mode eq "shift"} {
   }
   set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_in*]
   set_max_delay 1176 -ignore_clock_latency -to [get_ports scan_out*]
-  if {$mode eq "flow"} {
-    # The flow repairs the hold of the scan inputs into the core clock's registers, which shift
-    # mode checks with the same arrivals. Toward the other clocks the functional periods give no
-    # meaningful hold relation, and shift mode checks those registers against their own clocks.
-    set_false_path -hold -from $scan_inputs -to [get_clocks {hclk tck}]
-  } else {
-    # No hold check on scan ports outside shift mode, for the same reason.
+  # No hold check on scan ports outside shift mode, for the same reason. The flow keeps it and
+  # repairs it at every register against the core clock's mean, as shift mode checks it. The
+  # clocks' edges meet at time zero, so toward the AHB-Lite and TAP registers the hold relation
+  # is the one of shift mode too.
+  if {$mode ne "flow"} {
     set_false_path -hold -from [get_ports scan_in*]
   }
   set_false_path -hold -to [get_ports scan_out*]
