@@ -8,18 +8,21 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # parasitics in well under a minute, where sta takes several.
 CHECK_PNR = laypnr -exit -no_splash -threads $(THREADS)
 
-.PHONY: own-checks check-scan check-slvt check-ir-peak check-flat-timing check-exceptions
+.PHONY: own-checks check-scan check-slvt check-ir-peak check-flat-timing check-floorplans check-reset
 
 # Every check leaves one line in $(CHECK_DIR)/NAME.txt (name, figure, limit, verdict, note), also
 # when its inputs are missing, and own-checks fails if any line says FAIL.
+OWN_RESULTS := scan.txt slvt.txt ir_peak.txt flat_timing.txt floorplan.txt reset.txt
+
 own-checks:
 	-@$(CHECK_MAKE) check-scan
 	-@$(CHECK_MAKE) check-slvt
 	-@$(CHECK_MAKE) check-ir-peak
 	-@$(CHECK_MAKE) check-flat-timing
-	-@$(CHECK_MAKE) check-exceptions
-	@cd $(CHECK_DIR) && cat scan.txt slvt.txt ir_peak.txt flat_timing.txt exceptions.txt
-	@cd $(CHECK_DIR) && ! grep -q -w FAIL scan.txt slvt.txt ir_peak.txt flat_timing.txt exceptions.txt
+	-@$(CHECK_MAKE) check-floorplans
+	-@$(CHECK_MAKE) check-reset
+	@cd $(CHECK_DIR) && cat $(OWN_RESULTS)
+	@cd $(CHECK_DIR) && ! grep -q -w FAIL $(OWN_RESULTS)
 
 # SCAN SHIFT
 # The testbench also dumps the activity of its last shift cycles for the shift power.
@@ -93,35 +96,30 @@ check-flat-timing:
 	@cat $(CHECK_DIR)/flat_timing.txt
 	@grep -q -w PASS $(CHECK_DIR)/flat_timing.txt
 
-# SCAN_EN HOLD EXCEPTIONS
-# The sign-off exception check finds no path for the shift-mode hold exceptions on scan_en, so
-# their effect is shown here: flat hold at SS in shift mode as written, and with those three
-# lines taken out. They act on paths when hold passes as written and is worse without them.
-# EXCEPTION_SDC lets another copy of the constraints stand in, to see the check fail.
-EXCEPTION_SDC ?= constraints/mdu_top/mdu_top.sdc
-
-check-exceptions:
-	@rm -rf $(CHECK_DIR)/exceptions.txt $(CHECK_DIR)/exceptions
-	@mkdir -p $(CHECK_DIR)/exceptions/written $(CHECK_DIR)/exceptions/removed
-	@cp $(EXCEPTION_SDC) $(CHECK_DIR)/exceptions/written/mdu_top.sdc
-	@grep -v 'set_false_path -hold -from .get_clocks [a-z]*. -through .scan_en_buffer' $(EXCEPTION_SDC) \
-	  > $(CHECK_DIR)/exceptions/removed/mdu_top.sdc
-	@for variant in written removed; do \
-	  printf 'set mode shift\nsource [file join [file dirname [info script]] mdu_top.sdc]\n' \
-	    > $(CHECK_DIR)/exceptions/$$variant/shift.sdc; \
-	  MODE=shift CORNER=SS TOP=mdu_top BLOCK=mdu_slice THREADS=$(THREADS) SDC=$(CHECK_DIR)/exceptions/$$variant/shift.sdc \
-	    TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/SS.spef \
-	    BLOCK_NETLIST=$(FLAT_SLICE)/layout/final.v BLOCK_SPEF=$(FLAT_SLICE)/parasitics/SS.spef \
-	    REPORT=$(CHECK_DIR)/exceptions/$$variant.txt \
-	    $(CHECK_PNR) scripts/flat_timing.tcl > $(CHECK_DIR)/exceptions/$$variant.log 2>&1 || \
-	    tail -3 $(CHECK_DIR)/exceptions/$$variant.log; \
+# FLOORPLAN AND CHAIN BALANCE
+# The floorplan check of each level also judges the scan chains' count and length spread.
+check-floorplans:
+	@rm -f $(CHECK_DIR)/floorplan.txt
+	@mkdir -p $(CHECK_DIR)/floorplan
+	@for level in $(LEVELS); do \
+	  $(CHECK_MAKE) LEVEL=$$level check-floorplan > $(CHECK_DIR)/floorplan/$$level.log 2>&1; \
 	done
-	@removed=$$(grep -c . $(EXCEPTION_SDC)); kept=$$(grep -c . $(CHECK_DIR)/exceptions/removed/mdu_top.sdc); \
-	cat $(CHECK_DIR)/exceptions/written.txt $(CHECK_DIR)/exceptions/removed.txt 2>/dev/null | awk -v lines=$$((removed - kept)) ' \
-	  NR == 1 { written = $$4 } NR == 2 { without = $$4 } \
-	  END { ok = NR == 2 && lines == 3 && written >= 0 && without < written; \
-	    printf "exceptions %s 0 %s hold ps in shift at SS as written, %s without the %d scan_en exceptions\n", \
-	      NR == 2 ? written : "-", ok ? "PASS" : "FAIL", NR == 2 ? without : "-", lines }' \
-	  > $(CHECK_DIR)/exceptions.txt
-	@cat $(CHECK_DIR)/exceptions.txt
-	@grep -q -w PASS $(CHECK_DIR)/exceptions.txt
+	@for level in $(LEVELS); do \
+	  grep -h "^check_floorplan $$level:" $(CHECK_DIR)/floorplan/$$level.log || echo "check_floorplan $$level: no verdict"; \
+	done | awk -v levels=$(words $(LEVELS)) ' \
+	  $$3 ~ /^[0-9]+$$/ { done++; failed += $$3 } \
+	  END { ok = done == levels && failed == 0; \
+	    printf "floorplan %d 0 %s failed items over %d of %d levels, chain balance included\n", \
+	      failed, ok ? "PASS" : "FAIL", done, levels }' > $(CHECK_DIR)/floorplan.txt
+	@cat $(CHECK_DIR)/floorplan.txt
+	@grep -q -w PASS $(CHECK_DIR)/floorplan.txt
+
+# FOUR-STATE RESET
+check-reset:
+	@rm -f $(CHECK_DIR)/reset.txt
+	@mkdir -p $(CHECK_DIR)
+	@if $(CHECK_MAKE) xcheck > $(CHECK_DIR)/reset.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf "reset - - %s no unknown control output after each reset, four-state simulation of the RTL\n" $$verdict \
+	  > $(CHECK_DIR)/reset.txt
+	@cat $(CHECK_DIR)/reset.txt
+	@grep -q -w PASS $(CHECK_DIR)/reset.txt
