@@ -54,8 +54,8 @@ $(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/final.def $(BUILD_ROOT)/$(1)/gd
 	  { tail -20 $(BUILD_ROOT)/$(1)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD_ROOT)/$(1)/logs/gds.log
 
-$(BUILD_ROOT)/$(1)/final.png: $(BUILD_ROOT)/$(1)/final.gds flow/picture.py
-	@$(PYTHON_EXE) flow/picture.py --layout $$< --height 600 --output $$@
+$(BUILD_ROOT)/$(1)/final.png: $(BUILD_ROOT)/$(1)/final.def $(BUILD_ROOT)/$(1)/gds_inputs.txt flow/picture.py
+	@$(PYTHON_EXE) flow/picture.py --build $(BUILD_ROOT)/$(1) --output $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
@@ -70,6 +70,12 @@ $(VIEW_CORNERS:%=$(BUILD_ROOT)/mdu_slice/mdu_slice_%.lib): $(BUILD_ROOT)/mdu_sli
     $(BUILD_ROOT)/mdu_slice/14_finish.odb $(BUILD_ROOT)/mdu_slice/final_%.spef \
     $(call key,mdu_slice,abstract_lib,$(call backend_files,mdu_slice,abstract))
 	$(call run_pnr,mdu_slice,abstract,$*)
+
+# TOP VIEW
+# The top's abstract, for the parent's floorplan.
+$(BUILD_ROOT)/mdu_top/mdu_top.lef: $(BUILD_ROOT)/mdu_top/14_finish.odb \
+    $(call key,mdu_top,abstract_lef,$(call backend_files,mdu_top,abstract))
+	$(call run_pnr,mdu_top,abstract,LEF)
 
 # TARGETS
 .PHONY: route gds picture
