@@ -69,6 +69,10 @@ FLAT_CORNERS ?= SS FF
 FLAT_SDC_DIR ?= constraints/mdu_top
 FLAT_TOP ?= $(SIGNOFF_DIR)/mdu_top
 FLAT_SLICE ?= $(SIGNOFF_DIR)/mdu_slice
+FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP)/parasitics/CORNER.spef
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE)/layout/final.v
+FLAT_SLICE_SPEF ?= $(FLAT_SLICE)/parasitics/CORNER.spef
 FLAT_RUNS = $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)))
 
 check-flat-timing:
@@ -78,8 +82,8 @@ check-flat-timing:
 	  for mode in $(FLAT_MODES); do \
 	    echo "flat timing: $$mode $$corner"; \
 	    MODE=$$mode CORNER=$$corner TOP=mdu_top BLOCK=mdu_slice THREADS=$(THREADS) SDC=$(FLAT_SDC_DIR)/$$mode.sdc \
-	      TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef \
-	      BLOCK_NETLIST=$(FLAT_SLICE)/layout/final.v BLOCK_SPEF=$(FLAT_SLICE)/parasitics/$$corner.spef \
+	      TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$$(echo $(FLAT_TOP_SPEF) | sed "s/CORNER/$$corner/") \
+	      BLOCK_NETLIST=$(FLAT_SLICE_NETLIST) BLOCK_SPEF=$$(echo $(FLAT_SLICE_SPEF) | sed "s/CORNER/$$corner/") \
 	      REPORT=$(CHECK_DIR)/flat_timing/$${mode}_$$corner.txt \
 	      $(CHECK_PNR) scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing/$${mode}_$$corner.log 2>&1 || \
 	      tail -3 $(CHECK_DIR)/flat_timing/$${mode}_$$corner.log; \
@@ -97,12 +101,14 @@ check-flat-timing:
 	@grep -q -w PASS $(CHECK_DIR)/flat_timing.txt
 
 # FLOORPLAN AND CHAIN BALANCE
-# The floorplan check of each level also judges the scan chains' count and length spread.
+# The floorplan check of each level also judges the scan chains' count and length spread. It
+# reads the placed layouts and the scan reports that the flow has written.
 check-floorplans:
 	@rm -f $(CHECK_DIR)/floorplan.txt
 	@mkdir -p $(CHECK_DIR)/floorplan
 	@for level in $(LEVELS); do \
-	  $(CHECK_MAKE) LEVEL=$$level check-floorplan > $(CHECK_DIR)/floorplan/$$level.log 2>&1; \
+	  LEVEL=$$level DEF=$(BUILD_ROOT)/$$level/placed.def openroad -exit -no_splash -threads $(THREADS) \
+	    scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan/$$level.log 2>&1 || true; \
 	done
 	@for level in $(LEVELS); do \
 	  grep -h "^check_floorplan $$level:" $(CHECK_DIR)/floorplan/$$level.log || echo "check_floorplan $$level: no verdict"; \
