@@ -109,7 +109,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include release.mk
 
 # TARGETS
-.PHONY: synth place views timing equiv check-floorplan scan-report early bench ci clean-level
+.PHONY: synth place views timing equiv check-floorplan scan-report chain-table early bench ci clean-level
 
 synth: $(BUILD)/synth.v
 
@@ -136,6 +136,12 @@ $(BUILD_ROOT)/%/scan_report.txt: $(BUILD_ROOT)/%/9_detail_place.odb scripts/scan
 
 # The top's report counts each slice's flops from the slice's own report.
 $(BUILD_ROOT)/mdu_top/scan_report.txt: $(BUILD_ROOT)/mdu_slice/scan_report.txt
+
+# The chain table reads the final netlists as they stand and builds nothing.
+CHAIN_TABLE ?= doc/scan_chains.rst
+
+chain-table:
+	python3 scripts/chain_table.py --slice $(BUILD_ROOT)/mdu_slice --top $(BUILD_ROOT)/mdu_top --output $(CHAIN_TABLE)
 
 EARLY_INPUT_mdu_slice := $(BUILD_ROOT)/mdu_slice/placed.def
 EARLY_INPUT_mdu_top := $(BUILD_ROOT)/mdu_top/synth.v

@@ -1,75 +1,155 @@
 Integration notes
 =================
 
-The memory-dependence unit (``mdu_top``) is one hard block per core, 64 in the
-processor. It contains four hardened slices (``mdu_slice``) in a row along its north
-edge and a strip of top logic along its south edge. Its function, pipelines,
-floorplan and clocking are described in "Memory-dependence unit specification", and
-its ports and registers in "Interface of the memory-dependence unit".
+The memory-dependence unit (``mdu_top``) is one hard block per core. It contains four
+hardened slices (``mdu_slice``) in a row along its north edge, slice 0 to the west, and a
+strip of top logic with the four SSIT macros along its south edge. The die is
+245.754 x 177.39 um. Its function, floorplan and clocking are described in
+"Memory-dependence unit specification", and its ports and registers in "Interface of the
+memory-dependence unit". Scan and BIST access are in "Test access" and "Scan chains".
 
-Hand-off
---------
+Figures that come from a run name it. The runs are listed in the run table ("Runs"), and
+a later clean run will replace their figures.
 
-The Makefile builds every view below from a clean checkout.
+Pins
+----
+
+Every signal pin sits on an edge of the die. The counts are those of the unit's abstract.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 55
+   :widths: 10 10 12 68
 
-   * - view
-     - level
-     - contents
-   * - GDS
-     - top
-     - the unit with the slices merged in
-   * - LEF
-     - top and slice
-     - abstract of the unit for the chip floorplan, and the slice abstracts that the
-       top was built with
-   * - Liberty
-     - top
-     - timing model of the unit, one per sign-off corner
-   * - netlist
-     - top and slice
-     - final netlists, scan included
-   * - SPEF
-     - top and slice
-     - extracted parasitics, one per corner
-   * - SDC
-     - top
-     - one per mode: ``func``, ``shift``, ``capture``, ``mbist``
-   * - scan chains
-     - top
-     - "Scan chains": the 16 chains in shift order, with their segments, lengths and
-       lockup latches
-   * - test access
-     - top
-     - "Test access": scan settings and the TAP and AHB-Lite sequences for BIST
-   * - run records
-     - top and slice
-     - the run table and the record of each run that decided something
+   * - edge
+     - pins
+     - layers
+     - ports
+   * - north
+     - 1,076
+     - M3, M5
+     - ``exe<k>_*`` and ``fwd<k>_*``, over slice *k*
+   * - west
+     - 289
+     - M4, M6
+     - ``fill_in_*``, in a band 91.5 to 113.5 um above the south edge
+   * - east
+     - 289
+     - M4, M6
+     - ``fill_out_*``, in the same band and order as ``fill_in_*``
+   * - south
+     - 693
+     - M3, M5
+     - everything else: ``disp``, ``steer``, ``rpl<k>``, ``cmt``, ``flush``, ``trn``,
+       ``ahb``, the TAP, scan, ``test_mode``, clocks and resets
 
-Clocks and resets
------------------
+The unit routes signals on M1 to M7 (the slices on M1 to M6). M8 and M9 over the whole
+unit carry only power, and chip signals must not be routed over it.
 
-The chip provides ``clk``, ``hclk`` and ``tck`` at the periods given in the interface.
-They may be mutually asynchronous. For scan shift all three are driven at 10 ns from
-one tester source, because the unit times them together in ``shift``. Capture uses
-the functional periods.
+Clocks
+------
 
-``rst_n``, ``hresetn`` and ``trst_n`` may assert and release at any time. Each is
-synchronized inside the unit. ``trst_n`` must be asserted at power-up, and it acts
-without ``tck`` edges. With ``test_mode`` high the synchronizers are bypassed and the
-tester drives each domain's reset directly, so it changes them like data, away from the
-clock's rising edge.
+The chip provides ``clk`` (1.176 ns), ``hclk`` (2.5 ns) and ``tck`` (20 ns). They may be
+mutually asynchronous, and every crossing inside the unit goes through a synchronizer.
+``tck`` may be stopped in the system. For scan shift all three are driven at 10 ns from
+one tester source, as given in "Test access".
 
-Port timing
------------
+The port budgets count from the mean arrival of each clock at the unit's registers, which
+lags the clock port by the insertion delays below. The delays come from the sign-off run
+``top-07-signoff``, where the top's clock slew was 29 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - SS (ns)
+     - TT (ns)
+     - FF (ns)
+   * - ``clk``
+     - 0.381
+     - 0.272
+     - 0.210
+   * - ``hclk``
+     - 0.160
+     - 0.112
+     - 0.085
+   * - ``tck``
+     - 0.230
+     - 0.165
+     - 0.126
+
+Inside the unit each slice is one clock sink whose latency is its own clock tree. The
+slice's Liberty models give it as the clock-tree path of the ``clk`` pin. At an input
+transition of 20 to 40 ps, which covers the top's clock slew, the models give these
+rising-edge figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 37 38
+
+   * - corner
+     - earliest (ps)
+     - latest (ps)
+   * - SS
+     - 192 to 197
+     - 230 to 236
+   * - TT
+     - 136 to 140
+     - 164 to 169
+   * - FF
+     - 104 to 106
+     - 127 to 130
+
+The top's clock tree reaches each slice's ``clk`` pin early by that latency, so that the
+slice's registers see the core clock at the top's own mean arrival. A chip that times the
+unit flat from both netlists sees the same arrivals, because the slice's tree is in the
+slice's netlist.
+
+Resets
+------
+
+``rst_n``, ``hresetn`` and ``trst_n`` are active low and may assert and release at any
+time. Each asserts asynchronously and is released through its own two-stage synchronizer
+on its own clock, and each domain needs its reset before use. ``trst_n`` must be asserted
+at power-up even where the TAP is never used. The TAP's BIST start request comes from
+``tck`` flops, which hold any value until ``tck`` runs, and only the TAP reset masks it.
+After ``trst_n`` rises the TAP stays in reset until ``tck`` has run two edges, so a TAP
+whose clock is stopped can never start a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - reset alone
+     - what it resets
+     - what keeps running
+   * - ``rst_n``
+     - every core-clock table, the credits, the counters and the BIST controller (a run
+       stops and its status is cleared). The ``clk`` readies are low until the core
+       reset ends, at the latest at the sixth ``clk`` edge after ``rst_n`` rises.
+     - the AHB-Lite side, which answers from its last copy, and a BIST start that was
+       crossing, which is carried out after the reset
+   * - ``hresetn``
+     - the AHB-Lite registers, with ``pred_en`` back at 1. A BIST start written just
+       before is carried out whole or not at all.
+     - the core and a BIST run in progress
+   * - ``trst_n``
+     - the TAP to Test-Logic-Reset with IDCODE, without ``tck`` edges, and its BIST
+       start request
+     - the core and a BIST run in progress
+
+The full rules are under "Clocks and resets" in the interface. With ``test_mode`` high
+the synchronizers are bypassed and each reset port drives its domain directly, which only
+the tester uses.
+
+Port budgets
+------------
 
 The figures are the input and output delays of the constraints, counted from the mean
-clock arrival at the unit's registers. For an input it is the latest arrival after the
-clock edge. For an output it is the time that the receiving logic needs before its
-register. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
+clock arrival above. For an input it is the latest arrival after the clock edge. For an
+output it is the time that the receiving logic needs before its own register. The
+minimum delays are 0 on every port. Every input is modelled as driven by a
+``BUFx4_ASAP7_75t_R`` and every output as loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -90,14 +170,9 @@ register. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 
      - dispatch
      - 0.588
      - 0.588
-   * - ``exe<k>_*``
+   * - ``exe<k>_*``, ``fwd<k>_*``
      - ``clk``
-     - cluster execute
-     - 0.470
-     - 0.470
-   * - ``fwd<k>_*``
-     - ``clk``
-     - cluster
+     - cluster *k*
      - 0.470
      - 0.470
    * - ``rpl<k>_*``
@@ -131,84 +206,182 @@ register. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 
      - 10.0
      -
    * - ``tdo``
-     - ``tck`` falling
+     - ``tck``, launched on the falling edge
      - test controller
      -
      - 5.0
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - tester, ``shift``
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in shift
+     - ``clk`` at 10 ns
      - tester
      - 4.0
      - 4.0
+   * - ``scan_en``, ``rst_n`` where held static
+     - ``clk``
+     - tester or chip
+     - 0.1
+     -
+
+``scan_en`` is held static outside shift, and ``rst_n`` is timed as a core-clock input
+in shift and capture only. In the functional modes the three resets and the scan ports
+are asynchronous, bounded by one core period to the registers they reach.
 
 The fill bus passes through the unit in four cycles, one stage per slice, and has no
 ready. ``flush_*`` and ``cmt_*`` have no ready either and act in every cycle.
 
-Scan
-----
+The mode constraint files take the mean arrival from ``sdc.tcl`` of the sign-off
+command's installation, which they source. A parent flow without it must replace the
+reference by the figures above.
 
-Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, 16 chains. Each passes a
-segment of the top and then one segment of each slice from west to east. The chain
-description gives the shift order and length of each chain.
+What the chip provides
+----------------------
 
-* Shift: ``test_mode`` = 1, ``scan_en`` = 1, all three clocks at 10 ns from one
-  source. Hold ``rst_n``, ``hresetn`` and ``trst_n`` inactive.
-* Capture: ``test_mode`` = 1, ``scan_en`` = 0, functional periods.
-* Mission mode: ``test_mode`` = 0 and ``scan_en`` = 0, tied or driven by the chip's
-  test controller.
+* ``clk``, ``hclk`` and ``tck`` at their periods, and one tester source for all three and
+  ``scan_en`` in shift.
+* ``rst_n``, ``hresetn`` and ``trst_n`` asserted at power-up, ``trst_n`` whether or not
+  ``tck`` ever runs in the system.
+* ``test_mode`` = 0 and ``scan_en`` = 0 in the system, tied or driven by the chip's test
+  controller, and ``scan_in`` and ``scan_out`` of all 16 chains taken to the tester.
+* ``tms``, ``tdi``, ``tdo`` and ``trst_n`` from the chip's test controller, or ``tck``
+  stopped with ``trst_n`` asserted at power-up.
+* For a BIST run in the system, dispatch stopped and the unit drained first, because a
+  start is accepted only when the unit is idle. The run leaves the unit as after a core
+  reset, with all trained predictions lost. Its length is given in "Test access".
+* A bump array over the unit as in `Bumps`_, because the IR results were computed with it.
+* Real SRAMs of the same outline and pins in place of ``fakeram_256x64`` and
+  ``fakeregfile_128x64``.
 
-``scan_en`` is also the test enable of the clock gates. It reaches the slices without
-a register, so a capture pulse may follow the fall of ``scan_en`` in the next cycle.
-
-Memory BIST
------------
-
-A run tests all twelve macros and takes under 3,000 ``clk`` cycles. It is accepted
-only when the unit is idle, so dispatch must be stopped and the unit drained first.
-After the run the unit is as after a core reset, and all trained predictions are lost.
-The TAP and AHB-Lite sequences, with the waits before polling, are in "Test access".
-
-Power
+Bumps
 -----
 
-The unit has one supply pair, VDD and VSS. The slices carry straps up to M6, the top
-adds M7 straps, and an M8 and M9 mesh covers the unit. The mesh is fed from bumps at a
-50 um pitch over the unit, VDD and VSS alternating, each bump connected over its
-pad's footprint. The chip's bump map must match this array, because the IR results
-were computed with it. The IR budget and its split between the levels are given in the
-specification.
-
-Layers
-------
-
-The unit routes signals on M1 to M7 (the slices on M1 to M6). M8 and M9 over the unit
-carry only power, and chip signals must not be routed over it. Pins sit on the unit's
-edges.
+The unit has one supply pair, VDD and VSS. The slices carry straps up to M6, the top adds
+M7 straps, and an M8 and M9 mesh at a 6.25 um pitch covers the unit. The mesh is fed from
+20 bumps at a 50 um pitch with 16 um pads, five columns by four rows centred on the die,
+each connected over its pad's footprint. Positions are pad centres in um from the die's
+south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 16 16 17 17 17 17
 
-   * - edge
-     - ports
-   * - north
-     - ``exe<k>_*`` and ``fwd<k>_*``, over slice *k*
-   * - west
-     - ``fill_in_*``
-   * - east
-     - ``fill_out_*``
-   * - south
-     - everything else: ``disp``, ``steer``, ``rpl``, ``cmt``, ``flush``, ``trn``,
-       ``ahb``, TAP, scan, clocks and resets
+   * - y
+     - x = 22.877
+     - 72.877
+     - 122.877
+     - 172.877
+     - 222.877
+   * - 163.695
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 113.695
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 63.695
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 13.695
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
 
-Estimates
----------
+The feed points under each pad, as the IR check used them, are generated from the top's
+DEF into ``signoff/mdu_top.bumps.toml``.
 
-These figures rest on models that are not silicon-accurate and are marked as
-estimates wherever they are reported.
+Power and IR drop
+-----------------
 
-* Power and IR drop. The SRAMs are counted at 1.5 mW per ``fakeregfile_128x64`` and
-  2.5 mW per ``fakeram_256x64``, because the macro models are abstract.
-* Macro timing. The macros have a typical view only, which we derate by 10%.
-* Macro layout. The kit has no layout and no antenna data for the macros. The chip
-  must replace them with real SRAMs of the same outline and pins.
+Every figure in this table is an estimate. The SRAMs are abstract models and count a
+fixed 1.5 mW per ``fakeregfile_128x64`` and 2.5 mW per ``fakeram_256x64``, 22 mW for the
+unit. Power is taken on the bench's workload over one full-rate load phase at TT. IR drop
+is static and given as a share of the supply. The budgets and their split between the
+levels are in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - figure
+     - estimate
+     - run
+   * - power of the unit, slices included
+     - 92.8 mW
+     - ``top-07-signoff``
+   * - power of one slice
+     - 16.4 mW
+     - ``slice-03-signoff``
+   * - IR drop of the top at the workload's power, VDD / VSS
+     - 1.54% / 1.32%
+     - ``top-07-signoff``
+   * - IR drop of the slice at the workload's power, VDD / VSS
+     - 0.55% / 0.51%
+     - ``slice-03-signoff``
+   * - IR drop at 1.25 times peak power, both levels added, VDD / VSS
+     - 2.61% / 2.29%
+     - ``make check-ir-peak`` on the two runs above
+
+The workload's power is the peak at both levels, above scan shift.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below into ``build/handoff`` from a clean checkout.
+They are built, not committed. The README names the commit and the sign-off runs that
+they come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - use
+   * - ``gds/mdu_top.gds``
+     - layout of the unit with the four slices placed and their GDS merged in, for chip
+       assembly, DRC and LVS
+   * - ``gds/mdu_slice.gds``
+     - layout of the slice alone
+   * - ``lef/mdu_top.lef``
+     - abstract of the unit for the chip floorplan and router (``build/mdu_top/mdu_top.lef``)
+   * - ``lef/mdu_slice.lef``
+     - abstract of the slice, with which the top was placed and routed
+   * - ``lib/mdu_slice_SS.lib``, ``_TT``, ``_FF``
+     - timing models of the slice, for timing the top's netlist with the slices as blocks
+   * - ``netlist/mdu_top.v``, ``netlist/mdu_slice.v``
+     - final netlists with scan, for flat timing, gate-level simulation, LVS and pattern
+       generation
+   * - ``spef/mdu_top_SS.spef``, ``_TT``, ``_FF``, and the same for ``mdu_slice``
+     - extracted parasitics of each level. The kit has one set of extraction rules, so
+       the three corners hold the same parasitics.
+   * - ``sdc/mdu_top/``, ``sdc/mdu_slice/``
+     - one constraint file per mode (``func``, ``shift``, ``capture``, ``mbist``) for each
+       level, the common file that each sources, and the ``flow`` and ``views`` files that
+       serve the build only
+
+Known limitations
+-----------------
+
+* The top's last whole sign-off run, ``top-07-signoff``, failed one item. The command's
+  exception check found no path for three shift-mode hold exceptions on ``scan_en``. The
+  constraints now give ``scan_en`` one arrival in shift, at the core clock's mean, and
+  the exceptions are gone. The top was rebuilt on these constraints, and no whole
+  sign-off run of the rebuilt top has been made yet. The scan chains are listed from the rebuilt top's
+  netlist, and every other figure here is from the runs that it names.
+* The bench leaves three slice mutants and two of the top's whole draw alive, each
+  explained in the bench records. No run exercises the slices' half of the BIST hand-over.
+* One bench sequence commits a store before it has executed, which the interface
+  forbids, to reach the window's commit release.
+* Power and IR figures rest on the abstract SRAM models and are estimates.
+* The macros have a typical timing view only, which we derate by 10%, and the kit has no
+  layout or antenna data for them.
+* The locked ``cells`` limits of the sign-off command (48,000 for the slice, 28,000 for
+  the top) are twice the requirements' estimates. The measured sizes are far below
+  either.

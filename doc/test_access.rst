@@ -2,7 +2,7 @@ Test access
 ===========
 
 The unit is tested on the tester through 16 full-scan chains, and its twelve SRAM macros
-are tested by a March C- controller in the top. The controller can be started and read
+are tested by a March C- controller in the top. The controller is started and read
 through the TAP, on the tester or in the system, and through the AHB-Lite registers in
 the system. Ports and registers are defined in "Interface of the memory-dependence
 unit", which this note relies on and does not repeat.
@@ -14,31 +14,29 @@ Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. It passes a segment of th
 flops first, then one segment in each of slices 0 to 3 in that order, and leaves through
 ``scan_out[k]`` after slice 3.
 
-* The top segment holds flops of ``clk``, ``hclk`` and ``tck``, grouped by clock. A
-  ``DLLx1`` lockup latch is placed at every change of clock (``u_lockup_<k>_<n>``) and
-  at the end of the segment (``u_lockup_<k>``).
-* Every slice carries 16 segments of equal length, one per chain, and each ends in its
-  own lockup latch ``u_lockup_<k>`` before the slice's ``scan_out[k]``.
-* A lockup latch is clocked by the flop before it and is transparent while that clock is
-  low, so the next flop takes the data half a cycle later. It adds no shift cycle.
+* The top segment holds flops of ``clk``, ``hclk`` and ``tck``, grouped by clock, core
+  clock first. A ``DLLx1`` lockup latch is placed at every change of clock
+  (``u_lockup_<k>_<n>``) and at the end of the segment (``u_lockup_<k>``).
+* Every slice carries 16 segments, one per chain, all on ``clk``. Each ends in its own
+  lockup latch ``u_lockup_<k>`` before the slice's ``scan_out[k]``.
+* A lockup latch is clocked by the flops before it and is transparent while that clock
+  is low, so the next flop takes the data half a cycle later. It adds no shift cycle.
 
-We stitch the chains in placement order after global placement. Segment lengths follow
-from the flop counts, about 290 flops in each top segment and 151 or 152 in each slice segment,
-so a chain is about 900 flops long and a full load takes about 9 us at the 10 ns shift
-period. The per-chain figures are generated from the stitching reports into "Scan
-chains" (``doc/scan_chains.rst``), which lists for each chain its segments, the flops in
-each, its length, its lockup latches and whether it inverts.
+We stitch the chains in placement order after global placement. The per-chain segments,
+flop counts, lengths, lockup latches and inversion are listed in "Scan chains", which is
+generated from the final netlists (see `Regenerating the chain list`_). A full load takes
+as many shift cycles as the longest chain holds flops, about 9 us at the 10 ns shift
+period.
 
 Inverting chains
 ~~~~~~~~~~~~~~~~
 
 The scan flops (``SDFHx*``) have an inverted output only, and the chain is wired from
 ``QN`` to the next ``SI``. A segment with an odd number of flops therefore inverts the
-data, and a chain inverts when the total count of its flops is odd, unless an inverter
-was added in the chain. The pattern
-generator must take the inversion from the netlist or from the "inverted" column of the
-chain list. The column is traced on the placed netlist, through any buffer or inverter
-that timing repair added.
+data, and a chain inverts when its flops and inverters together are odd in number. The
+pattern generator must take the inversion from the netlist or from the "inverted" column
+of "Scan chains". That column is traced on the final netlist, through any buffer or
+inverter that timing repair added.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -70,45 +68,71 @@ With ``test_mode`` high the reset synchronizers are bypassed, so their flops do 
 on the logic under test. The ``tdo`` register and the logic in front of it are observed
 only at ``tdo`` and are covered by the TAP sequences below, not by scan.
 
-Shift and capture
-~~~~~~~~~~~~~~~~~
+Tester timing
+~~~~~~~~~~~~~
+
+In shift one tester source drives ``clk``, ``hclk``, ``tck`` and ``scan_en``, so the
+three clocks have their rising edges together and the unit times them as one clock. In
+capture the clocks run at their functional periods. Times in the table are counted from
+the rising edge at the core clock's mean arrival at the unit's registers, which lags the
+``clk`` port by the insertion delay given under "Clocks" in "Integration notes".
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 18 41 41
 
-   * - phase
-     - ``scan_en``
-     - ``test_mode``
-     - clocks
-   * - shift
+   * - signal
+     - shift
+     - capture
+   * - ``clk``, ``hclk``, ``tck``
+     - 10 ns, high for the first 5 ns, one source
+     - 1.176, 2.5 and 20 ns, one clock pulsed per capture
+   * - ``test_mode``
      - 1
      - 1
-     - ``clk``, ``hclk`` and ``tck`` at 10 ns, in phase from one source
-   * - capture
-     - 0
+   * - ``scan_en``
+     - 1, arriving no later than 4.0 ns after the edge
+     - 0, falling no later than 4.0 ns after the last shift edge, held through capture
+   * - ``scan_in``
+     - arriving no later than 4.0 ns after the edge, held until the next edge
+     - not used
+   * - ``scan_out``
+     - valid from 6.0 ns after an edge until the next edge
+     - not used
+   * - ``rst_n``
      - 1
-     - functional periods (1.176, 2.5 and 20 ns)
+     - driven like data, arriving no later than 0.1 ns after the edge
+   * - ``hresetn``, ``trst_n``
+     - 1
+     - changed only while their own clock is stopped, and at least 1.2 ns before its
+       next rising edge
 
-During shift ``rst_n``, ``hresetn`` and ``trst_n`` are held inactive (high). With
-``test_mode`` high each reset port drives its domain directly, because the synchronizers
-are bypassed. The tester can then use the resets in capture like data, changing them
-away from the rising clock edges.
+``scan_en`` has one arrival for the whole unit. The flops and clock gates on the
+``hclk`` and ``tck`` trees, whose insertion delays are shorter than the core clock's,
+take it against the core clock's mean arrival too. The clock gates (``ICGx*``) take
+``scan_en`` as their test enable, so every gated register receives the shift clock. In
+capture the gates follow their functional enables.
 
-In shift, ``scan_in`` and ``scan_en`` must arrive no later than 4.0 ns after the rising
-clock edge, and ``scan_out`` is valid from 4.0 ns before the next rising edge.
+``scan_out`` changes after the falling edge, because every chain ends on the lockup latch
+of slice 3. The tester strobes it between 6.0 ns after one rising edge and the next
+rising edge.
 
-The clock gates (``ICGx*``) take ``scan_en`` as their test enable, so every gated
-register receives the shift clock. In capture the gates follow their functional enables.
 ``scan_en`` reaches the slices through a buffer tree and not through the spine
-registers, so a capture pulse can follow the fall of ``scan_en`` in the next cycle.
+registers, so a capture pulse can follow the fall of ``scan_en`` at the next edge of the
+10 ns shift clock. Its paths to the ``SE`` pins are timed in ``shift`` only, so the
+capture pulse must not come earlier than that edge.
+
+With ``test_mode`` high each reset port drives its domain directly, because the
+synchronizers are bypassed. ``rst_n`` is then timed like a core-clock input, and the
+tester can use it in capture like data. ``hresetn`` and ``trst_n`` are timed only as
+asynchronous inputs bounded by one core period.
 
 The three clocks are asynchronous in capture and meet only in the synchronizers. To
-avoid capturing a synchronizer input launched from another clock, each capture should
-pulse one clock.
+avoid capturing a synchronizer input launched from another clock, each capture pulses
+one clock.
 
 Timing modes
-------------
+~~~~~~~~~~~~
 
 Each mode has its own constraint file per level. Constants are set by case analysis,
 and "free" means that the signal is left live and timed.
@@ -159,19 +183,121 @@ drive the slices stay live, and ``scan_en`` is timed there as a ``clk`` input. T
 slice has no ``test_mode`` port, and its ``capture`` mode differs from ``func`` only in
 the BIST select. The ``flow`` and ``views`` constraint files serve the build only.
 
+Regenerating the chain list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+"Scan chains" is written by ``scripts/chain_table.py`` through a make target, from the
+final netlists of both levels as they stand in the build folder::
+
+   make chain-table
+   make chain-table BUILD_ROOT=/path/to/build CHAIN_TABLE=/tmp/scan_chains.rst
+
+The target builds nothing. The script reads ``final.v`` and ``scan_chains.tsv`` (the
+stitching order) of each level. It traces every chain of the netlist from ``scan_in[k]``
+through buffers, inverters, scan flops, lockup latches and slices to ``scan_out[k]``, and
+follows each clock pin back through the clock tree to its port. It stops with a message
+and exit status 1, and writes nothing, when:
+
+* a netlist or a stitching report is missing, or a level has other than 16 scan ports
+  each way
+* a chain is open, forks, passes an element twice or leaves through another chain's
+  port
+* the traced chain differs from the stitching order in any element or clock, or in its
+  count
+* a change of clock has no lockup latch, or a latch is on another clock than the flops
+  before it or is not named for its chain
+* an element of a chain takes the falling edge of its clock
+* a chain does not pass slices 0 to 3 in order at its own index
+* a scan flop of the netlist is on no chain, or the chain lengths are more than 5% apart
+
+The document names the SHA-256 prefix of each netlist it was generated from.
+
 Memory BIST
 -----------
 
 A run tests all twelve macros in parallel. The macro numbering in ``fail_map`` and the
 layout of the status word are given in the interface, under "BIST status word".
 
+TAP instructions
+~~~~~~~~~~~~~~~~
+
+The instruction register has 4 bits and captures 0001. Every data register shifts least
+significant bit first. ``tdo`` changes on the falling edge of ``tck``, is sampled by the
+tester at the next rising edge and is 0 outside Shift-IR and Shift-DR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 30 30
+
+   * - code
+     - instruction
+     - length
+     - Capture-DR
+     - Update-DR
+   * - 0001
+     - IDCODE
+     - 32
+     - 0x10AC5001
+     - nothing
+   * - 1000
+     - MBIST_CTRL
+     - 1
+     - 0
+     - requests a run when the bit is 1
+   * - 1001
+     - MBIST_STATUS
+     - 32
+     - the ``tck`` copy of the BIST status word
+     - nothing
+   * - 1111 and all others
+     - BYPASS
+     - 1
+     - 0
+     - nothing
+
+IDCODE is the instruction after a TAP reset. IDCODE and MBIST_STATUS share one 32-bit
+shift register, and the one-bit registers use its bit 0.
+
 Run length
 ~~~~~~~~~~
 
-An accepted run holds the BIST mode for 2,586 ``clk`` cycles, 3.04 us at 850 MHz. The
-first 8 cycles are the idle check, and ``busy`` is set for the remaining 2,578: 2,560
-March operations (256 rows, ten operations per row), 16 cycles for the slices' fail
-bits to return over the spine, and 2 cycles to clear and finish.
+An accepted run holds the BIST mode for 2,586 ``clk`` cycles, 3.04 us at 850 MHz.
+``busy`` is set for the last 2,578 of them. We counted the cycles from the controller's
+state machine, one row per state, from the edge at which it leaves idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - state
+     - ``clk`` cycles
+     - what sets the count
+   * - CHECK
+     - 8
+     - idle check, ``CHECK_CYCLES``. ``busy`` rises at its last edge.
+   * - CLEAR
+     - 1
+     - fail bits of the slice wrappers cleared
+   * - MARCH
+     - 2,560
+     - one operation a cycle over 256 rows: ascending w0 (256), ascending r0 w1,
+       ascending r1 w0, descending r0 w1, descending r1 w0 (512 each), ascending r0
+       (256)
+   * - DRAIN
+     - 16
+     - ``DRAIN_CYCLES``, for the slices' fail bits to return over the spine
+   * - FINISH
+     - 1
+     - ``busy`` and the BIST mode fall, ``done``, ``fail`` and ``fail_map`` are set
+
+The bench runs ``bist_tap`` and ``bist_ahb`` confirm the counts. With a monitor bound to
+the controller, each of their eleven accepted runs held the BIST mode for 2,586 cycles
+and ``busy`` for 2,578, and each refused request held the BIST mode for the 8 cycles of
+the check.
+
+Before CHECK the request crosses into the core clock. A write of ``bist_ctrl`` reaches
+the controller within 2 ``hclk`` and 4 ``clk`` cycles of its data phase. An Update-DR
+with the start bit reaches it within 2 ``tck`` and 4 ``clk`` cycles.
 
 The functional readies fall as soon as the request reaches the core clock, and stay low
 through the check. A request is refused, and the readies rise again, when the unit is
@@ -192,9 +318,13 @@ Reading the result
 The status word is copied from the core clock to ``hclk`` and to ``tck``, so a read may
 return a copy taken before the request arrived. ``done`` stays set from any earlier run
 and the refusal bits stay set from any earlier refusal. The first read must therefore
-come after the whole run and both crossings, which is 3.1 us after an AHB-Lite write and
-170 ``tck`` cycles (3.4 us) after the TAP's Update-DR. After that wait the status is read
-as follows.
+come after the crossing of the request, the whole run and the copy of the status. That
+is 3.1 us (1,240 ``hclk`` cycles) after an AHB-Lite write, which leaves the copy at most
+12 ``hclk`` cycles old, and 3.4 us (170 ``tck`` cycles at 20 ns) after the TAP's
+Update-DR, which leaves about 9 ``tck`` cycles for the copy. In the first run of each
+bench test the finished status reached the ``hclk`` copy 3.06 us after the write, and the
+``tck`` copy 3.16 us (158 ``tck`` cycles) after Update-DR. After the wait the status is
+read as follows.
 
 .. list-table::
    :header-rows: 1
@@ -217,21 +347,12 @@ Through AHB-Lite
 
 1. Write 0x1 to ``bist_ctrl`` (0x08).
 2. Wait at least 3.1 us (1,240 ``hclk`` cycles).
-3. Read ``bist_status`` (0x0C) until ``busy`` is 0 and ``done`` is 1, or
-   ``refused_ahb`` (bit 3) is 1.
-4. Read ``fail`` (bit 2) and ``fail_map`` (bits 27:16).
-
-The wait covers the request's crossing to ``clk`` (up to 2 ``hclk`` and 4 ``clk``
-cycles), the run itself and the status copy, which is at most 12 ``hclk`` cycles old.
+3. Read ``bist_status`` (0x0C) until ``busy`` (bit 0) is 0 and ``done`` (bit 1) is 1,
+   or ``refused_ahb`` (bit 3) is 1.
+4. Take ``fail`` (bit 2) and ``fail_map`` (bits 27:16) from the last read.
 
 Through the TAP
 ~~~~~~~~~~~~~~~
-
-The instruction register has 4 bits, and every data register shifts least significant
-bit first. ``tdo`` changes on the falling edge of ``tck`` and is sampled by the tester at
-the next rising edge. It is 0 outside Shift-IR and Shift-DR. The instructions used are
-IDCODE (0001, the instruction after reset), MBIST_CTRL (1000), MBIST_STATUS (1001) and
-BYPASS (1111).
 
 The sequence below starts in Test-Logic-Reset, reached with ``trst_n`` or with five
 ``tck`` cycles with ``tms`` high. After ``trst_n`` rises the TAP stays in reset for two
@@ -259,7 +380,7 @@ column means the value is not used.
      - \-
      - Shift-IR
    * - 3
-     - shift in MBIST_CTRL (1000); ``tdo`` gives the captured 1 0 0 0
+     - shift in MBIST_CTRL (1000), ``tdo`` gives the captured 1 0 0 0
      - 0 0 0 1
      - 0 0 0 1
      - Exit1-IR
@@ -319,28 +440,12 @@ column means the value is not used.
      - \-
      - Run-Test/Idle
 
-The wait in step 8 covers the two ``tck`` edges from Update-DR to the request, the run
-itself and the ``tck`` copy of the status, which can be up to about 9 ``tck`` cycles old.
-Steps 12 to 14 are repeated until the status reads finished or refused, as in the table
-under "Reading the result". ``refused_tap`` is bit 4. The instruction stays MBIST_STATUS
-between the repeats.
+The run request leaves the TAP at the edge that ends Update-DR, in step 7. Steps 12 to
+14 are repeated until the status reads finished or refused, as in the table under
+`Reading the result`_, with ``refused_tap`` as bit 4. The instruction stays
+MBIST_STATUS between the repeats. The TAP is clocked only by ``tck``, so a slower
+``tck`` needs fewer wait cycles in step 8, never less than 3.4 us.
 
 Before a run we recommend reading IDCODE once to check the TAP connection. From
 Run-Test/Idle after reset, ``tms`` 1 0 0 reaches Shift-DR, and 32 edges (``tms`` 0 for
 31 of them, then 1) shift out 0x10AC5001, least significant bit first.
-
-Regenerating the chain list
----------------------------
-
-The chain list is rebuilt from the chain reports of both levels once the top is placed::
-
-   make scan-report LEVEL=mdu_slice
-   make scan-report LEVEL=mdu_top
-   python3 scripts/chain_table.py
-
-The script reads ``scan_chains.tsv`` (the stitching order) and ``scan_report.txt`` (the
-chains traced on the placed netlist) of each level. It stops with an error, and writes
-nothing, when a report is missing or malformed, when a clock change has no lockup latch,
-when a chain does not pass the slices in order, or when the two reports disagree on a
-chain. ``--slice-only`` lists the slice segments alone, for use before the top is
-placed.

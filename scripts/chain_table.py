@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -7,11 +8,14 @@ import sys
 CHAINS = 16
 SLICES = 4
 SLICE_CELL = "mdu_slice"
+MAX_SPREAD = 5.0        # percent of the longest chain
+CLOCK_PORTS = ("clk", "hclk", "tck")
 STITCH_HEADER = ["chain", "position", "instance", "cell", "clock"]
-REPORT_HEADER = ["chain", "flops", "lockups", "blocks", "inverted", "last"]
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
-class ReportError(Exception):
+class ChainError(Exception):
     pass
 
 
@@ -22,85 +26,267 @@ def kind_of(cell):
         return "lockup"
     if cell == SLICE_CELL:
         return "block"
+    if cell.startswith("BUF"):
+        return "buffer"
+    if cell.startswith(("INV", "CKINV")):
+        return "inverter"
+    if cell.startswith("ICG"):
+        return "gate"
     return None
 
 
-# READERS
-def read_stitching(path):
-    if not os.path.isfile(path):
-        raise ReportError(f"{path}: stitching report missing")
-    chains = {}
-    with open(path) as file:
-        lines = file.read().splitlines()
-    if not lines or lines[0].split("\t") != STITCH_HEADER:
-        raise ReportError(f"{path}:1: header is not {' '.join(STITCH_HEADER)}")
-    for number, line in enumerate(lines[1:], start=2):
-        fields = line.split("\t")
-        if len(fields) != len(STITCH_HEADER):
-            raise ReportError(f"{path}:{number}: {len(fields)} fields, expected {len(STITCH_HEADER)}")
-        chain, position, instance, cell, clock = fields
-        if not (chain.isdigit() and int(chain) < CHAINS):
-            raise ReportError(f"{path}:{number}: chain '{chain}' outside 0 to {CHAINS - 1}")
-        rows = chains.setdefault(int(chain), [])
-        if position != str(len(rows) + 1):
-            raise ReportError(f"{path}:{number}: position {position} on chain {chain}, expected {len(rows) + 1}")
-        if kind_of(cell) is None:
-            raise ReportError(f"{path}:{number}: cell {cell} is no scan flop, lockup latch or slice")
-        rows.append((instance, cell, clock, number))
-    missing = [chain for chain in range(CHAINS) if chain not in chains]
-    if missing:
-        raise ReportError(f"{path}: chains {missing} absent")
-    return chains
+# Names in the stitching report escape brackets, names in the netlist are escaped identifiers.
+def plain(name):
+    return name.lstrip("\\").replace("\\[", "[").replace("\\]", "]")
 
 
-def read_scan_report(path):
-    if not os.path.isfile(path):
-        raise ReportError(f"{path}: chain trace report missing")
-    with open(path) as file:
-        lines = [line for line in file.read().splitlines() if line.strip()]
-    if not lines or lines[0].split() != REPORT_HEADER:
-        raise ReportError(f"{path}:1: header is not {' '.join(REPORT_HEADER)}")
-    chains = {}
-    for number, line in enumerate(lines[1:], start=2):
-        fields = line.split()
-        if len(fields) != len(REPORT_HEADER) or not all(field.isdigit() for field in fields[:5]):
-            raise ReportError(f"{path}:{number}: malformed line '{line}'")
-        chain, flops, lockups, blocks, inverted = (int(field) for field in fields[:5])
-        if chain >= CHAINS or chain in chains or inverted > 1:
-            raise ReportError(f"{path}:{number}: bad chain number or inversion in '{line}'")
-        chains[chain] = {"flops": flops, "lockups": lockups, "blocks": blocks, "inverted": inverted}
-    if sorted(chains) != list(range(CHAINS)):
-        raise ReportError(f"{path}: {len(chains)} chains, expected {CHAINS}")
-    return chains
+# NETLIST
+class Netlist:
+    def __init__(self, path, module):
+        if not os.path.isfile(path):
+            raise ChainError(f"{path}: netlist missing")
+        self.path = path
+        self.module = module
+        with open(path, "rb") as file:
+            data = file.read()
+        self.digest = hashlib.sha256(data).hexdigest()[:12]
+        text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", data.decode())
+        self.widths = {}
+        self.ports = {}
+        self.cells = {}
+        self.pins = {}
+        self.loads = {}
+        self.drivers = {}
+        self.parse(TOKEN.findall(text))
+
+    def parse(self, tokens):
+        try:
+            start = next(index for index in range(len(tokens) - 1)
+                         if tokens[index] == "module" and tokens[index + 1] == self.module)
+        except StopIteration:
+            raise ChainError(f"{self.path}: no module {self.module}") from None
+        statement = []
+        for token in tokens[start + 2:]:
+            if token == "endmodule":
+                return
+            if token == ";":
+                self.statement(statement)
+                statement = []
+            else:
+                statement.append(token)
+        raise ChainError(f"{self.path}: module {self.module} has no endmodule")
+
+    def statement(self, tokens):
+        if not tokens or tokens[0] == "(":
+            return
+        if tokens[0] in ("input", "output", "inout", "wire"):
+            width = 1
+            names = tokens[1:]
+            if names and names[0] == "[":
+                width = abs(int(names[1]) - int(names[3])) + 1
+                names = names[5:]
+            for name in names:
+                if name != ",":
+                    name = plain(name)
+                    self.widths[name] = width
+                    if tokens[0] != "wire":
+                        self.ports[name] = tokens[0]
+            return
+        if tokens[0] == "assign":
+            raise ChainError(f"{self.path}: assign statements are not read ({' '.join(tokens[:6])} ...)")
+        cell, instance = tokens[0], plain(tokens[1])
+        self.cells[instance] = cell
+        connections = {}
+        index = 3
+        while index < len(tokens) - 1:
+            if tokens[index] != ".":
+                index += 1
+                continue
+            pin = tokens[index + 1]
+            depth, end = 0, index + 2
+            while True:
+                depth += {"(": 1, ")": -1}.get(tokens[end], 0)
+                if depth == 0:
+                    break
+                end += 1
+            connections[pin] = self.bits(tokens[index + 3:end])
+            index = end + 1
+        self.pins[instance] = connections
+
+    # Every connection becomes a list of bit nets, most significant first.
+    def bits(self, tokens):
+        result = []
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("{", "}", ","):
+                index += 1
+                continue
+            if "'" in token:
+                result.extend(["const"] * int(token.split("'")[0]))
+                index += 1
+                continue
+            name = plain(token)
+            if index + 1 < len(tokens) and tokens[index + 1] == "[":
+                result.append(f"{name}[{tokens[index + 2]}]")
+                index += 4
+                continue
+            width = self.widths.get(name, 1)
+            result.extend([name] if width == 1 else [f"{name}[{bit}]" for bit in reversed(range(width))])
+            index += 1
+        return result
+
+    def connect(self, child_ports):
+        for name, direction in self.ports.items():
+            for bit in self.port_bits(name):
+                (self.drivers if direction == "input" else self.loads).setdefault(bit, []).append(("port", bit))
+        for instance, connections in self.pins.items():
+            cell = self.cells[instance]
+            for pin, nets in connections.items():
+                width = len(nets)
+                for offset, net in enumerate(nets):
+                    name = pin if width == 1 else f"{pin}[{width - 1 - offset}]"
+                    if cell in child_ports:
+                        output = child_ports[cell].get(pin) == "output"
+                    else:
+                        output = pin in OUTPUT_PINS
+                    (self.drivers if output else self.loads).setdefault(net, []).append((instance, name))
+
+    def port_bits(self, name):
+        width = self.widths[name]
+        return [name] if width == 1 else [f"{name}[{bit}]" for bit in range(width)]
+
+    def net(self, instance, pin):
+        connections = self.pins[instance]
+        if pin in connections:
+            return connections[pin][0]
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+        if match and match[1] in connections:
+            nets = connections[match[1]]
+            return nets[len(nets) - 1 - int(match[2])]
+        raise ChainError(f"{self.path}: {instance} has no pin {pin}")
 
 
-# SEGMENT CHECKS
-# A segment is a run of flops grouped by clock, a lockup latch at every change of clock and
-# one named u_lockup_<k> at its end, then the slices when the level holds them.
-def segment(path, chain, rows, with_slices):
+# CLOCKS
+# A clock pin is followed back through the tree's buffers, inverters and clock gates to a port.
+# Every chain element must see the port's rising edge, because the lockup latches assume it.
+def clock_of(netlist, instance, cache):
+    net = netlist.net(instance, "CLK")
+    seen = []
+    while net not in cache:
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1:
+            raise ChainError(f"{netlist.path}: clock net {net} of {instance} has {len(drivers)} drivers")
+        source, pin = drivers[0]
+        if source == "port":
+            if pin not in CLOCK_PORTS:
+                raise ChainError(f"{netlist.path}: the clock of {instance} comes from port {pin}")
+            cache[net] = (pin, 0)
+            break
+        kind = kind_of(netlist.cells[source])
+        if kind not in ("buffer", "inverter", "gate"):
+            raise ChainError(f"{netlist.path}: the clock of {instance} passes {source} "
+                             f"({netlist.cells[source]}), which is no buffer, inverter or clock gate")
+        seen.append((net, kind == "inverter"))
+        net = netlist.net(source, "CLK" if kind == "gate" else "A")
+        if len(seen) > 200:
+            raise ChainError(f"{netlist.path}: the clock of {instance} loops at {net}")
+    port, parity = cache[net]
+    for step, inverts in reversed(seen):
+        parity ^= inverts
+        cache[step] = (port, parity)
+    port, parity = cache[netlist.net(instance, "CLK")]
+    if parity:
+        raise ChainError(f"{netlist.path}: {instance} takes the falling edge of {port}")
+    return port
+
+
+# CHAIN TRACE
+# From a net, follow buffers and inverters to the one scan element or port that takes it.
+def next_element(netlist, net, chain):
+    found = []
+    stack = [(net, 0)]
+    visited = set()
+    while stack:
+        current, parity = stack.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        for instance, pin in netlist.loads.get(current, []):
+            if instance == "port":
+                if pin.startswith("scan_out["):
+                    found.append(("port", pin, parity))
+                continue
+            kind = kind_of(netlist.cells[instance])
+            if (kind, pin) in (("flop", "SI"), ("lockup", "D")) or (kind == "block" and pin.startswith("scan_in[")):
+                found.append((instance, pin, parity))
+            elif kind in ("buffer", "inverter") and pin == "A":
+                stack.append((netlist.net(instance, "Y"), parity ^ (kind == "inverter")))
+    if not found:
+        raise ChainError(f"{netlist.path}: chain {chain} is open at net {net}")
+    if len(found) > 1:
+        names = ", ".join(f"{instance}/{pin}" for instance, pin, _ in found)
+        raise ChainError(f"{netlist.path}: chain {chain} forks at net {net} into {names}")
+    return found[0]
+
+
+def trace(netlist, chain, slice_level, cache):
+    elements = []
+    inverted = 0
+    net = f"scan_in[{chain}]"
+    visited = set()
+    while True:
+        instance, pin, parity = next_element(netlist, net, chain)
+        inverted ^= parity
+        if instance == "port":
+            if pin != f"scan_out[{chain}]":
+                raise ChainError(f"{netlist.path}: chain {chain} leaves through {pin}")
+            return elements, inverted
+        if instance in visited:
+            raise ChainError(f"{netlist.path}: chain {chain} passes {instance} twice")
+        visited.add(instance)
+        cell = netlist.cells[instance]
+        kind = kind_of(cell)
+        if kind == "block":
+            if slice_level is None:
+                raise ChainError(f"{netlist.path}: chain {chain} enters {instance} ({cell}) in a slice netlist")
+            if pin != f"scan_in[{chain}]":
+                raise ChainError(f"{netlist.path}: chain {chain} enters {instance} at {pin}")
+            elements.append((instance, cell, "-"))
+            inverted ^= slice_level["chains"][chain]["inverted"]
+            net = netlist.net(instance, f"scan_out[{chain}]")
+        else:
+            elements.append((instance, cell, clock_of(netlist, instance, cache)))
+            inverted ^= kind == "flop"
+            net = netlist.net(instance, "QN" if kind == "flop" else "Q")
+
+
+# SEGMENT RULES
+# A segment is a run of flops grouped by clock, a lockup latch on the clock of the group it
+# closes at every change of clock, and u_lockup_<k> at its end, then the slices at the top.
+def segment(path, chain, elements, with_slices):
     groups = []
     lockups = []
     slices = []
     previous = None
-    for instance, cell, clock, number in rows:
+    for instance, cell, clock in elements:
         kind = kind_of(cell)
-        where = f"{path}:{number}"
         if kind == "block":
-            if not with_slices:
-                raise ReportError(f"{where}: slice {instance} inside a slice chain")
             if previous != "end":
-                raise ReportError(f"{where}: chain {chain} enters {instance} without an end lockup latch")
+                raise ChainError(f"{path}: chain {chain} enters {instance} without an end lockup latch")
             slices.append(instance)
             continue
         if slices:
-            raise ReportError(f"{where}: chain {chain} has {instance} after the slices")
+            raise ChainError(f"{path}: chain {chain} has {instance} after the slices")
         if previous == "end":
-            raise ReportError(f"{where}: chain {chain} goes on after its end latch")
+            raise ChainError(f"{path}: chain {chain} goes on after its end latch to {instance}")
         if kind == "flop":
             if groups and previous == "flop" and groups[-1][0] != clock:
-                raise ReportError(f"{where}: chain {chain} changes from {groups[-1][0]} to {clock} without a lockup latch")
+                raise ChainError(f"{path}: chain {chain} changes from {groups[-1][0]} to {clock} "
+                                 f"at {instance} without a lockup latch")
             if groups and previous == "lockup" and groups[-1][0] == clock:
-                raise ReportError(f"{where}: chain {chain} has a lockup latch without a change of clock")
+                raise ChainError(f"{path}: chain {chain} has a lockup latch before {instance} "
+                                 "without a change of clock")
             if groups and groups[-1][0] == clock:
                 groups[-1][1] += 1
             else:
@@ -108,48 +294,88 @@ def segment(path, chain, rows, with_slices):
             previous = "flop"
             continue
         if previous != "flop":
-            raise ReportError(f"{where}: lockup latch {instance} does not follow a flop")
+            raise ChainError(f"{path}: lockup latch {instance} on chain {chain} does not follow a flop")
         if clock != groups[-1][0]:
-            raise ReportError(f"{where}: lockup latch {instance} on {clock} after {groups[-1][0]} flops")
+            raise ChainError(f"{path}: lockup latch {instance} runs on {clock} after {groups[-1][0]} flops")
         lockups.append(instance)
         if instance == f"u_lockup_{chain}":
             previous = "end"
         elif re.fullmatch(rf"u_lockup_{chain}_\d+", instance):
             previous = "lockup"
         else:
-            raise ReportError(f"{where}: lockup latch {instance} is not named for chain {chain}")
-    if previous not in ("end", None) or not groups:
-        raise ReportError(f"{path}: chain {chain} has no flops or no end lockup latch u_lockup_{chain}")
+            raise ChainError(f"{path}: lockup latch {instance} is not named for chain {chain}")
+    if previous != "end":
+        raise ChainError(f"{path}: chain {chain} has no flops or no end lockup latch u_lockup_{chain}")
     if with_slices and slices != [f"u_slice{index}" for index in range(SLICES)]:
-        raise ReportError(f"{path}: chain {chain} passes {slices}, expected u_slice0 to u_slice{SLICES - 1} in order")
+        raise ChainError(f"{path}: chain {chain} passes {slices}, expected u_slice0 to u_slice{SLICES - 1} in order")
     return {"groups": groups, "lockups": lockups, "flops": sum(count for _, count in groups)}
 
 
-def check_against(path, chain, traced, flops, lockups, blocks):
-    found = (traced["flops"], traced["lockups"], traced["blocks"])
-    if found != (flops, lockups, blocks):
-        raise ReportError(f"{path}: chain {chain} traced as {found} flops, lockups and slices, "
-                          f"stitched as {(flops, lockups, blocks)}; the reports come from different runs")
+# STITCHING ORDER
+def read_stitching(path):
+    if not os.path.isfile(path):
+        raise ChainError(f"{path}: stitching report missing")
+    with open(path) as file:
+        lines = file.read().splitlines()
+    if not lines or lines[0].split("\t") != STITCH_HEADER:
+        raise ChainError(f"{path}:1: header is not {' '.join(STITCH_HEADER)}")
+    chains = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(STITCH_HEADER) or not fields[0].isdigit() or not fields[1].isdigit():
+            raise ChainError(f"{path}:{number}: malformed line '{line}'")
+        chains.setdefault(int(fields[0]), []).append((int(fields[1]), plain(fields[2]), fields[4]))
+    return {chain: [(instance, clock) for _, instance, clock in sorted(rows)] for chain, rows in chains.items()}
 
 
-def load_level(directory, with_slices, slice_level=None):
+# The netlist's clock of each element must be the one the stitching grouped it by.
+def compare_stitching(path, chain, stitched, elements):
+    traced = [(instance, clock) for instance, _, clock in elements]
+    if traced == stitched[chain]:
+        return
+    for position, (left, right) in enumerate(zip(traced, stitched[chain]), start=1):
+        if left != right:
+            raise ChainError(f"{path}: chain {chain} position {position} is {left[0]} on {left[1]} in the "
+                             f"netlist and {right[0]} on {right[1]} in the stitching order")
+    raise ChainError(f"{path}: chain {chain} has {len(traced)} elements in the netlist "
+                     f"and {len(stitched[chain])} in the stitching order")
+
+
+# LEVELS
+def load_level(directory, module, slice_level=None):
+    netlist_path = os.path.join(directory, "final.v")
     stitch_path = os.path.join(directory, "scan_chains.tsv")
-    report_path = os.path.join(directory, "scan_report.txt")
+    netlist = Netlist(netlist_path, module)
+    child_ports = {SLICE_CELL: slice_level["netlist"].ports} if slice_level else {}
+    netlist.connect(child_ports)
+    for port in ("scan_in", "scan_out"):
+        if netlist.widths.get(port) != CHAINS:
+            raise ChainError(f"{netlist_path}: {port} has {netlist.widths.get(port, 0)} bits, expected {CHAINS}")
     stitched = read_stitching(stitch_path)
-    traced = read_scan_report(report_path)
-    level = {}
+    if sorted(stitched) != list(range(CHAINS)):
+        raise ChainError(f"{stitch_path}: chains {sorted(stitched)}, expected 0 to {CHAINS - 1}")
+
+    cache = {}
+    chains = {}
     for chain in range(CHAINS):
-        summary = segment(stitch_path, chain, stitched[chain], with_slices)
-        flops = summary["flops"]
-        blocks = 0
-        if with_slices:
-            flops += SLICES * slice_level[chain]["flops"]
-            blocks = SLICES
-        check_against(report_path, chain, traced[chain], flops, len(summary["lockups"]), blocks)
-        summary["length"] = flops
-        summary["inverted"] = traced[chain]["inverted"]
-        level[chain] = summary
-    return level
+        elements, inverted = trace(netlist, chain, slice_level, cache)
+        compare_stitching(stitch_path, chain, stitched, elements)
+        summary = segment(netlist_path, chain, elements, slice_level is not None)
+        summary["length"] = summary["flops"]
+        if slice_level:
+            summary["length"] += SLICES * slice_level["chains"][chain]["flops"]
+        summary["inverted"] = inverted
+        chains[chain] = summary
+
+    flops = sum(1 for cell in netlist.cells.values() if kind_of(cell) == "flop")
+    chained = sum(summary["flops"] for summary in chains.values())
+    if flops != chained:
+        raise ChainError(f"{netlist_path}: {flops} scan flops, {chained} of them on the chains")
+    lengths = [summary["length"] for summary in chains.values()]
+    if 100.0 * (max(lengths) - min(lengths)) / max(lengths) > MAX_SPREAD:
+        raise ChainError(f"{netlist_path}: chains of {min(lengths)} to {max(lengths)} flops, "
+                         f"more than {MAX_SPREAD}% apart")
+    return {"netlist": netlist, "chains": chains}
 
 
 # DOCUMENT
@@ -165,64 +391,58 @@ def yes_no(value):
     return "yes" if value else "no"
 
 
-def spread(lengths):
-    return 100.0 * (max(lengths) - min(lengths)) / max(lengths)
-
-
 def write_document(path, command, slice_level, top_level):
+    slices = slice_level["chains"]
+    tops = top_level["chains"]
     title = "Scan chains"
     lines = [title, "=" * len(title), ""]
-    lines += [f"Generated by ``{command}`` from the stitching reports of the committed flow "
-              "(``scan_chains.tsv`` and ``scan_report.txt`` of each level). Do not edit.", ""]
+    lines += [f"Generated by ``{command}`` (``scripts/chain_table.py``) from the final netlists of the "
+              f"slice (SHA-256 {slice_level['netlist'].digest}) and the top ({top_level['netlist'].digest}), "
+              "which were traced from ``scan_in`` to ``scan_out`` and found to match the stitching order. "
+              "Do not edit.", ""]
     lines += ["Lengths count scan flops, which is also the number of shift cycles to load a chain, "
               "because a lockup latch adds no cycle. A chain marked inverted delivers at "
-              "``scan_out`` the complement of the pattern shifted into ``scan_in``, because the "
-              "scan flops pass data on from their inverted output.", ""]
-
-    if top_level is None:
-        lines += ["Unit", "----", "",
-                  "The top's stitching reports were not available when this file was generated, so "
-                  "only the slice segments are listed. Rerun the command after the top is placed.", ""]
-    else:
-        rows = []
-        for chain in range(CHAINS):
-            top = top_level[chain]
-            clocks = ", ".join(f"``{clock}``" for clock, _ in top["groups"])
-            counts = " + ".join(str(count) for _, count in top["groups"])
-            counts += f", {slice_level[chain]['flops']}" * SLICES
-            latches = len(top["lockups"]) + SLICES * len(slice_level[chain]["lockups"])
-            rows.append([str(chain), f"``scan_in[{chain}]`` to ``scan_out[{chain}]``",
-                         f"top ({clocks}), slices 0 to {SLICES - 1}", counts,
-                         str(top["length"]), str(latches), yes_no(top["inverted"])])
-        lengths = [top_level[chain]["length"] for chain in range(CHAINS)]
-        lines += ["Unit", "----", ""]
-        lines += table(["chain", "ports", "segments", "flops per segment", "length",
-                        "lockup latches", "inverted"], rows, [6, 22, 22, 22, 8, 10, 10])
-        lines += [f"The chains hold {sum(lengths):,} flops. Lengths run from {min(lengths)} to "
-                  f"{max(lengths)}, a spread of {spread(lengths):.1f}% of the longest.", ""]
-
-        rows = []
-        for chain in range(CHAINS):
-            top = top_level[chain]
-            order = []
-            for (clock, count), latch in zip(top["groups"], top["lockups"]):
-                order.append(f"{count} ``{clock}``, ``{latch}``")
-            rows.append([str(chain), ", ".join(order)])
-        lines += ["Top segments", "------------", "",
-                  "Each top segment is listed in shift order, flops by clock followed by the lockup "
-                  "latch that closes each group. The latch is clocked by the group before it.", ""]
-        lines += table(["chain", "shift order"], rows, [8, 92])
+              "``scan_out`` the complement of the pattern shifted into ``scan_in``, because every "
+              "scan flop passes data on from its inverted output.", ""]
 
     rows = []
     for chain in range(CHAINS):
-        part = slice_level[chain]
+        top = tops[chain]
+        clocks = ", ".join(f"``{clock}``" for clock, _ in top["groups"])
+        counts = " + ".join(str(count) for _, count in top["groups"])
+        counts += f", {slices[chain]['flops']}" * SLICES
+        latches = len(top["lockups"]) + SLICES * len(slices[chain]["lockups"])
+        rows.append([str(chain), f"``scan_in[{chain}]`` to ``scan_out[{chain}]``",
+                     f"top ({clocks}), slices 0 to {SLICES - 1}", counts,
+                     str(top["length"]), str(latches), yes_no(top["inverted"])])
+    lengths = [tops[chain]["length"] for chain in range(CHAINS)]
+    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+    lines += ["Unit", "----", ""]
+    lines += table(["chain", "ports", "segments", "flops per segment", "length",
+                    "lockup latches", "inverted"], rows, [6, 22, 22, 22, 8, 10, 10])
+    lines += [f"The chains hold {sum(lengths):,} flops. Lengths run from {min(lengths)} to "
+              f"{max(lengths)}, a spread of {spread:.1f}% of the longest.", ""]
+
+    rows = []
+    for chain in range(CHAINS):
+        order = [f"{count} ``{clock}``, ``{latch}``"
+                 for (clock, count), latch in zip(tops[chain]["groups"], tops[chain]["lockups"])]
+        rows.append([str(chain), ", ".join(order)])
+    lines += ["Top segments", "------------", "",
+              "Each top segment is listed in shift order, flops by clock followed by the lockup "
+              "latch that closes each group. The latch is clocked by the group before it.", ""]
+    lines += table(["chain", "shift order"], rows, [8, 92])
+
+    rows = []
+    for chain in range(CHAINS):
+        part = slices[chain]
         clocks = ", ".join(f"``{clock}``" for clock, _ in part["groups"])
         rows.append([str(chain), str(part["flops"]), clocks, f"``{part['lockups'][-1]}``",
                      yes_no(part["inverted"])])
-    lengths = [slice_level[chain]["length"] for chain in range(CHAINS)]
+    total = sum(slices[chain]["flops"] for chain in range(CHAINS))
     lines += ["Slice segments", "--------------", "",
               "All four slices carry the same segments, segment *k* on chain *k*, entered at the "
-              f"slice's ``scan_in[k]`` and left at its ``scan_out[k]``. A slice holds {sum(lengths):,} "
+              f"slice's ``scan_in[k]`` and left at its ``scan_out[k]``. A slice holds {total:,} "
               "scan flops.", ""]
     lines += table(["chain", "flops", "clock", "end latch", "inverted"], rows, [10, 15, 15, 40, 20])
 
@@ -231,24 +451,22 @@ def write_document(path, command, slice_level, top_level):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the scan chain tables from the stitching reports.")
-    parser.add_argument("--slice", default="build/mdu_slice", help="folder of the slice's reports")
-    parser.add_argument("--top", default="build/mdu_top", help="folder of the top's reports")
-    parser.add_argument("--slice-only", action="store_true",
-                        help="list the slice segments alone when the top has not been placed")
+    parser = argparse.ArgumentParser(description="Trace the scan chains of the final netlists and write their tables.")
+    parser.add_argument("--slice", default="build/mdu_slice", help="folder of the slice's final.v and scan_chains.tsv")
+    parser.add_argument("--top", default="build/mdu_top", help="folder of the top's final.v and scan_chains.tsv")
     parser.add_argument("--output", default="doc/scan_chains.rst")
     args = parser.parse_args()
 
-    command = "scripts/chain_table.py"
     try:
-        slice_level = load_level(args.slice, False)
-        top_level = None if args.slice_only else load_level(args.top, True, slice_level)
-    except ReportError as error:
+        slice_level = load_level(args.slice, "mdu_slice")
+        top_level = load_level(args.top, "mdu_top", slice_level)
+    except ChainError as error:
         print(f"chain_table: {error}", file=sys.stderr)
         return 1
 
-    write_document(args.output, command, slice_level, top_level)
-    print(f"chain_table: wrote {args.output}" + (" without the top" if top_level is None else ""))
+    write_document(args.output, "make chain-table", slice_level, top_level)
+    lengths = [summary["length"] for summary in top_level["chains"].values()]
+    print(f"chain_table: {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, wrote {args.output}")
     return 0
 
 
