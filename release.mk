@@ -15,7 +15,8 @@ signoff:
 HANDOFF := $(BUILD_ROOT)/handoff
 
 handoff: $(BUILD_ROOT)/mdu_top/final.gds $(BUILD_ROOT)/mdu_slice/final.gds \
-    $(BUILD_ROOT)/mdu_top/mdu_top.lef $(BUILD_ROOT)/mdu_slice/mdu_slice.lef $(VIEW_CORNERS:%=$(BUILD_ROOT)/mdu_slice/mdu_slice_%.lib)
+    $(BUILD_ROOT)/mdu_top/mdu_top.lef $(BUILD_ROOT)/mdu_slice/mdu_slice.lef $(VIEW_CORNERS:%=$(BUILD_ROOT)/mdu_slice/mdu_slice_%.lib) \
+    $(foreach level,$(LEVELS),$(MODES:%=$(BUILD_ROOT)/$(level)/sdc/%.sdc))
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
 	cp $(BUILD_ROOT)/mdu_top/final.gds $(HANDOFF)/gds/mdu_top.gds
 	cp $(BUILD_ROOT)/mdu_slice/final.gds $(HANDOFF)/gds/mdu_slice.gds
@@ -27,5 +28,7 @@ handoff: $(BUILD_ROOT)/mdu_top/final.gds $(BUILD_ROOT)/mdu_slice/final.gds \
 	  cp $(BUILD_ROOT)/mdu_top/final_$$corner.spef $(HANDOFF)/spef/mdu_top_$$corner.spef; \
 	  cp $(BUILD_ROOT)/mdu_slice/final_$$corner.spef $(HANDOFF)/spef/mdu_slice_$$corner.spef; \
 	done
-	cp -r constraints/mdu_top constraints/mdu_slice $(HANDOFF)/sdc/
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/sdc/$$level && cp $(BUILD_ROOT)/$$level/sdc/*.sdc $(HANDOFF)/sdc/$$level/; \
+	done
 	@echo "hand-off views in $(HANDOFF)"

@@ -228,9 +228,10 @@ are asynchronous, bounded by one core period to the registers they reach.
 The fill bus passes through the unit in four cycles, one stage per slice, and has no
 ready. ``flush_*`` and ``cmt_*`` have no ready either and act in every cycle.
 
-The mode constraint files take the mean arrival from ``sdc.tcl`` of the sign-off
-command's installation, which they source. A parent flow without it must replace the
-reference by the figures above.
+The project's mode constraint files take the mean clock arrival from ``sdc.tcl`` of the
+sign-off command's installation, which they source. The hand-off copies are written out
+on the finished layout instead, so each budget there names the register clock pin that
+carries its clock's mean arrival, and they need no helper script.
 
 What the chip provides
 ----------------------
@@ -363,8 +364,7 @@ they come from.
        the three corners hold the same parasitics.
    * - ``sdc/mdu_top/``, ``sdc/mdu_slice/``
      - one constraint file per mode (``func``, ``shift``, ``capture``, ``mbist``) for each
-       level, the common file that each sources, and the ``flow`` and ``views`` files that
-       serve the build only
+       level, written on the finished layout with propagated clocks (``flow/export_sdc.tcl``)
 
 Known limitations
 -----------------

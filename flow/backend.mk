@@ -77,6 +77,17 @@ $(BUILD_ROOT)/mdu_top/mdu_top.lef: $(BUILD_ROOT)/mdu_top/14_finish.odb \
     $(call key,mdu_top,abstract_lef,$(call backend_files,mdu_top,abstract))
 	$(call run_pnr,mdu_top,abstract,LEF)
 
+# HAND-OFF CONSTRAINTS
+define sdc_rules
+$(BUILD_ROOT)/$(1)/sdc/$(2).sdc: $(BUILD_ROOT)/$(1)/14_finish.odb $(BACKEND_VIEWS_$(1)) \
+    $(call key,$(1),export_sdc_$(2),$(call backend_files,$(1),export_sdc))
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs && echo "$(1): constraints $(2)" && \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) FLOW_SDC=$(FLOW_SDC_$(1)) STAGE=export_sdc MODE=$(2) \
+	  $(PNR) > $(BUILD_ROOT)/$(1)/logs/export_sdc_$(2).log 2>&1 || \
+	  { tail -40 $(BUILD_ROOT)/$(1)/logs/export_sdc_$(2).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call sdc_rules,$(level),$(mode)))))
+
 # TARGETS
 .PHONY: route gds picture
 
