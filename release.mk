@@ -4,11 +4,14 @@
 # so the levels run one after the other.
 .PHONY: signoff handoff
 
+# SIGNOFF_FLAGS passes --release or --record to both runs.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) LEVEL=mdu_slice synth place route gds views picture
-	signoff run signoff/mdu_slice.toml -j $(THREADS) --out $(BUILD_ROOT)/signoff/mdu_slice
+	signoff run signoff/mdu_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/mdu_slice
 	$(MAKE) LEVEL=mdu_top synth place route gds picture
-	signoff run signoff/mdu_top.toml -j $(THREADS) --out $(BUILD_ROOT)/signoff/mdu_top
+	signoff run signoff/mdu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/mdu_top
 	$(MAKE) own-checks
 
 # HAND-OFF VIEWS
