@@ -47,11 +47,15 @@
       "rtl/top/mdu_spine_in.sv",
       "rtl/top/mdu_verdict_fifo.sv",
       "rtl/top/mdu_top.sv",
+      "tb/mdu_fault_pkg.sv",
       "tb/mdu_ref_model.sv",
       "tb/mdu_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "defines": [
+      "MDU_MACRO_FAULTS"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -69,11 +69,15 @@
   "bench": {
     "top": "mdu_tb",
     "files": [
+      "tb/mdu_fault_pkg.sv",
       "tb/mdu_ref_model.sv",
       "tb/mdu_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "defines": [
+      "MDU_MACRO_FAULTS"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

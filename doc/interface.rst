@@ -357,7 +357,9 @@ Four clusters, *k* = 0 to 3, each served by slice *k*.
      - the verdict is taken
 
 The core presents on ``exe<k>_st`` only stores that were steered to cluster *k*, once
-each, and never a store that a flush has squashed. A store's allocation reaches the
+each, and never a store that a flush has squashed. A store may also execute without
+being presented. No slice then sees it written, and the loads that wait on its SID
+are released with hit = 0 at its commit. A store's allocation reaches the
 slice's SID table six edges after its group is accepted on ``disp``, so the store
 may be presented from the edge after its ``steer`` transfer on, never earlier than
 the sixth edge after its group's acceptance. The core reuses a SID only after its
@@ -379,8 +381,9 @@ predicted SID's state in slice *k*'s SID table:
    * - written, same wrap bit
      - ready at once, forwarded with hit = 1
    * - allocated, same wrap bit
-     - waits; forwarded with hit = 1 when the store executes, or released with
-       hit = 0 when the SID commits first
+     - waits; forwarded with hit = 1 when the store is transferred on
+       ``exe<k>_st``, or released with hit = 0 when the SID commits first, which
+       happens only for a store that executed without being presented
    * - done, or another wrap bit
      - released with hit = 0
 
@@ -453,7 +456,10 @@ Commit and flush
 
 Commit and flush have no ready and act in every cycle, during BIST too. A commit
 sets the SID to done in every slice and clears every LFST entry that names it. The
-core commits only stores that have executed.
+core commits only stores that have executed. A presented store commits from the edge
+after its transfer on ``exe<k>_st``, and a store that is not presented from the edge
+after its transfer on ``steer``. A commit therefore never acts in a slice in the cycle
+in which the slice takes that store's execution.
 
 Flush
 ~~~~~

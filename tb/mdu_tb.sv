@@ -3,6 +3,7 @@ module mdu_tb;
 
   import mdu_pkg::*;
   import mdu_ref_pkg::*;
+  import mdu_fault_pkg::*;
 
   // CLOCKS AND RESETS
   real clk_period = 1.176;
@@ -341,7 +342,7 @@ module mdu_tb;
   fill_beat_t fill_queue[$];
   bit disp_hold = 0;
   bit commit_hold = 0;
-  bit commit_unexecuted = 0;            // lets a test commit a store that never executed
+  int executed_unseen[int];             // stores executed without a transfer on exe<k>_st: id to edge
 
   // flush request, sent in the next cycle
   bit flush_request = 0;
@@ -392,6 +393,7 @@ module mdu_tb;
   int fill_checked = 0;
   bit trn_ready_seen_low = 0;
   int credit_busy_until[4][$];
+  int check_edges[4][$];                // first load checks taken after a test cleared the list
   bit steer_fields_reported = 0;       // the idle-field rule is reported once a run          // verdict credits still on their way back, by edge
 
   // previous cycle, for held outputs
@@ -506,6 +508,13 @@ module mdu_tb;
     rec = model.new_instr(KIND_OTHER, pc, next_tag, '0, 2'd0);
     next_tag = next_tag + 1;
     return rec.id;
+  endfunction
+
+  // A store has executed once it was taken on exe<k>_st, or once the core executed it without presenting it.
+  function automatic int execution_edge(instr_rec rec);
+    if (rec.exec_edge >= 0) return rec.exec_edge;
+    if (executed_unseen.exists(rec.id)) return executed_unseen[rec.id];
+    return -1;
   endfunction
 
   // Lanes hold instruction ids in program order, -1 for an empty lane.
@@ -673,7 +682,7 @@ module mdu_tb;
       begin
         instr_rec rec;
         rec = model.instrs[cmt_queue[lane].id];
-        if (!commit_unexecuted && (rec.exec_edge < 0 || rec.exec_edge + cmt_queue[lane].delay >= edge_number)) break;
+        if (execution_edge(rec) < 0 || execution_edge(rec) + cmt_queue[lane].delay >= edge_number) break;
         cmt_valid[lane] = 1'b1;
         cmt_sid[8*lane +: 8] = rec.sid;
         cmt_ids[lane] = rec.id;
@@ -759,6 +768,7 @@ module mdu_tb;
     end
     for (int lane = 0; lane < 4; lane++)
       if (cmt_valid[lane]) begin
+        check_commit_order(edge_number, cmt_ids[lane]);
         model.commit(edge_number, cmt_sid[8*lane +: 8]);
         void'(cmt_queue.pop_front());
       end
@@ -913,9 +923,21 @@ module mdu_tb;
     instr_rec rec;
     rec = model.instrs[ld_queue[k][0].id];
     if (debug) $display("debug edge %0d exe%0d_ld tag %h sid %h", edge_number, k, rec.tag, rec.pred_sid);
+    if (check_edges[k].size() < 64) check_edges[k].push_back(edge_number);
     void'(model.check_accept(edge_number, k, rec.id, rec.tag, rec.pred_sid, ld_queue[k][0].addr,
                              ld_queue[k][0].size));
     void'(ld_queue[k].pop_front());
+  endtask
+
+  // The core commits only stores that have executed, and executes none before its steer transfer.
+  task automatic check_commit_order(int edge_number, int id);
+    instr_rec rec;
+    int executed;
+    rec = model.instrs[id];
+    executed = execution_edge(rec);
+    a_commit_after_execution: assert (executed >= 0 && executed > rec.steer_edge && executed < edge_number)
+      else bench_error($sformatf("bench committed store sid %h at edge %0d, executed at %0d, steered at %0d",
+                                 rec.sid, edge_number, executed, rec.steer_edge));
   endtask
 
   // The flush point survives, everything created after it is squashed.
@@ -1591,6 +1613,84 @@ module mdu_tb;
   localparam logic [31:0] ST_REFUSED_TAP = 32'h10;
   localparam logic [31:0] ST_ALL = 32'h0FFF_001F;
 
+  // PLANTED FAULTS
+  // Each macro takes another class in each of the two BIST tests, so every class meets both kinds of
+  // macro and both values. Rows and columns are spread over the array.
+  function automatic fault_t fault_plan(int macro, int test_index);
+    int rows = macro < 4 ? 256 : 128;
+    int address_bits = macro < 4 ? 8 : 7;
+    int turn = macro / 4 + test_index;
+    fault_t fault = NO_FAULT;
+    fault.kind = fault_kind_e'(1 + (macro + test_index) % 4);
+    fault.macro = macro;
+    fault.row = (53 * macro + 101 * test_index) % rows;
+    fault.column = (29 * macro + 17 * test_index) % 64;
+    fault.value = turn % 2 == 1;
+    fault.rising = turn < 2;
+    if (fault.kind == FAULT_DECODER) fault.column %= address_bits;
+    if (fault.kind == FAULT_COUPLING) begin
+      fault.aggressor_row = test_index == 1 ? fault.row + 1 : fault.row - 1;
+      fault.aggressor_column = fault.column;
+    end
+    return fault;
+  endfunction
+
+  function automatic string fault_name(fault_t fault);
+    case (fault.kind)
+      FAULT_STUCK:
+        return $sformatf("macro %0d row %0d bit %0d stuck at %0d", fault.macro, fault.row, fault.column, fault.value);
+      FAULT_TRANSITION:
+        return $sformatf("macro %0d row %0d bit %0d unable to change to %0d", fault.macro, fault.row, fault.column,
+                         fault.value);
+      FAULT_COUPLING:
+        return $sformatf("macro %0d row %0d bit %0d forced to %0d when row %0d %s", fault.macro, fault.row,
+                         fault.column, fault.value, fault.aggressor_row, fault.rising ? "rises" : "falls");
+      FAULT_DECODER:
+        return $sformatf("macro %0d row address bit %0d stuck at %0d", fault.macro, fault.column, fault.value);
+      default:
+        return "no fault";
+    endcase
+  endfunction
+
+  task automatic planted_fault_run(fault_t fault, bit through_tap, logic [31:0] kept);
+    string what;
+    logic [31:0] expected;
+    what = fault_name(fault);
+    expected = ST_DONE | ST_FAIL | (32'h1 << (16 + fault.macro)) | kept;
+    planted = fault;
+    if (through_tap) tap_start_bist();
+    else ahb_start_bist();
+    bist_expect_run(what, 300);
+    planted = NO_FAULT;
+    expect_status(what, expected, ST_ALL, through_tap);
+    expect_status({what, ", read through the other interface"}, expected, ST_ALL, !through_tap);
+  endtask
+
+  task automatic planted_faults(bit through_tap);
+    logic [31:0] kept;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      $display("fail_map bit %0d: %s", 16 + macro, model_paths[macro]);
+      if (model_claims[macro] != 1)
+        bench_error($sformatf("%0d memory models answer to fail_map bit %0d", model_claims[macro], 16 + macro));
+    end
+
+    // An accepted run clears the refusal bit of its own side only, so the other side's bit stays as the
+    // test left it.
+    expect_status("before the planted faults", ST_DONE, ST_BUSY | ST_DONE | ST_FAIL | 32'h0FFF_0000, through_tap);
+    kept = status_word & (through_tap ? ST_REFUSED_AHB : ST_REFUSED_TAP);
+
+    for (int macro = 0; macro < MACROS; macro++)
+      planted_fault_run(fault_plan(macro, through_tap ? 0 : 1), through_tap, kept);
+
+    // GOOD MEMORIES AGAIN
+    if (through_tap) tap_start_bist();
+    else ahb_start_bist();
+    bist_expect_run("good memories after the planted faults", 300);
+    expect_status("good memories after the planted faults", ST_DONE | kept, ST_ALL, through_tap);
+    expect_status("good memories after the planted faults, read through the other interface", ST_DONE | kept, ST_ALL,
+                  !through_tap);
+  endtask
+
   // COUNTERS
   task automatic check_counters(string what);
     step(20);
@@ -1640,6 +1740,7 @@ module mdu_tb;
     retired_model_errors += model.errors;
     model = new(WINDOW_ENTRIES);
     model.pred_en_values[0] = pred_en_now;
+    executed_unseen.delete();
     oldest_live = 0;
     trn_first_accept = -1;
     fill_seen = 0;
@@ -2417,6 +2518,57 @@ module mdu_tb;
     // a new group of four SIDs.
     commit_hold = 0;
     flush_sid_then_bist(0, "flush", 92);
+
+    // FLUSH_SID AT EVERY INDEX
+    flush_sid_sweep();
+  endtask
+
+  // Two stores squashed by flush_sid start at each SID index in turn, the wrap bit alternating. A start
+  // that is accepted shows that every slice set both to done. A core reset then ends the run and restarts
+  // the SIDs at the next index, which keeps the sweep short.
+  task automatic flush_sid_sweep();
+    int refused;
+    refused = 0;
+    auto_exec = 0;
+    for (int index = 0; index < SIDS; index++) begin
+      int point;
+      int stores[2];
+      int low_since;
+      bit accepted;
+      core_reset_assert();
+      step(3);
+      core_reset_release();
+      bist_window = 0;
+      next_sid = {1'(index % 2), 7'(index)};
+      dispatch_marker(point);
+      foreach (stores[i]) stores[i] = new_store(random_pc(), 2'd3, random_addr(), rand64());
+      push_group(stores[0], stores[1]);
+      wait_steered(stores[1]);
+      request_flush(point);
+      if (!flush_with_sid || flush_sid_value != model.instrs[stores[0]].sid)
+        bench_error($sformatf("flush sweep at index %0d: flush_sid not sent", index));
+      step(DONE_LATE);
+      ahb_start_bist();
+      low_since = -1;
+      accepted = 0;
+      for (int i = 0; i < 80 && !accepted; i++) begin
+        step();
+        if (low_since < 0 && all_st_ready(1'b0)) low_since = cycle;
+        if (low_since >= 0 && all_st_ready(1'b1)) break;
+        if (low_since >= 0 && cycle > low_since + 16) accepted = 1;
+      end
+      if (!accepted) begin
+        refused++;
+        bench_error($sformatf("flush sweep: no run after flush_sid %h squashed SIDs %h and %h", flush_sid_value,
+                              model.instrs[stores[0]].sid, model.instrs[stores[1]].sid));
+      end
+    end
+    core_reset_assert();
+    step(3);
+    core_reset_release();
+    bist_window = 0;
+    auto_exec = 1;
+    $display("flush_sid sweep: %0d of %0d starts refused", refused, SIDS);
   endtask
 
   // Stores after the flush point are squashed with flush_sid; their SIDs must all become done, so that the
@@ -2586,16 +2738,19 @@ module mdu_tb;
     for (int slice = 0; slice < 4; slice++) credit_probe(slice, "fill");
 
     // COMMIT RELEASES WAITING LOADS
-    // Older stores commit in the same cycle, so the waiting loads are released by each commit lane in turn.
+    // The core executes the loads' store without presenting it on exe<k>_st, so only its commit releases
+    // them. Older stores commit in the same cycle, which moves the store through every commit lane.
     k = 2;
     for (int position = 0; position < 4; position++) begin
       loads.delete();
-      auto_exec = 0;
       commit_hold = 1;
       for (int i = 0; i < position; i++) push_one(new_store(random_pc(), 2'd3, random_addr(), rand64()), i);
+      wait_idle_queues();
+      auto_exec = 0;
       addr = random_addr();
       store_id = new_store(probe_store_pc[k], 2'd3, addr, rand64());
       place_store(store_id, k);
+      executed_unseen[store_id] = model.instrs[store_id].steer_edge + 1;
       step(ENTRY_LATE + 3);
       for (int i = 0; i < WINDOW_ENTRIES; i++) begin
         int id;
@@ -2604,20 +2759,20 @@ module mdu_tb;
         push_one(id, 0);
       end
       wait_idle_queues();
-      step(20);
+
+      // wait out every commit delay, so that all the commits go together when the hold lifts
+      while (cycle < executed_unseen[store_id] + commit_delay_max + 2) step();
+      step(4);
       foreach (loads[i])
-        if (model.instrs[loads[i]].released) bench_error("load released while its store has neither executed nor committed");
-      commit_unexecuted = 1;
+        if (model.instrs[loads[i]].released) bench_error("load released before its store committed");
       commit_hold = 0;
       step();
       if (model.instrs[store_id].commit_edge < 0 || cmt_valid[position] !== 1'b1 ||
           cmt_sid[8*position +: 8] !== model.instrs[store_id].sid)
         bench_error($sformatf("the waiting loads' store did not commit in lane %0d", position));
-      while (cmt_queue.size() > 0) step();
-      commit_unexecuted = 0;
       foreach (loads[i]) wait_released(loads[i]);
       foreach (loads[i])
-        if (model.instrs[loads[i]].release_hit) bench_error("load released with data after its store committed unexecuted");
+        if (model.instrs[loads[i]].release_hit) bench_error("load released with data from a store never presented");
       auto_exec = 1;
       drain();
     end
@@ -3325,6 +3480,9 @@ module mdu_tb;
     train_flush_sets();
     flush_sid_then_bist(1, "TAP");
     check_counters("bist_tap");
+
+    // PLANTED FAULTS
+    planted_faults(1);
   endtask
 
   task automatic test_bist_ahb();
@@ -3474,6 +3632,88 @@ module mdu_tb;
     flush_sid_then_bist(0, "AHB-Lite");
     both_at_once(2.0);
     check_counters("bist_ahb");
+
+    // PLANTED FAULTS
+    planted_faults(0);
+  endtask
+
+  // READS AT A REFUSED START
+  // Every slice holds sixteen ready loads behind fwd_ready low, on two stores in turn, so that consecutive
+  // reads of either macro change rows. Releases resume as the request lowers disp_ready, and each load is
+  // checked one edge after its release, so both macros are read while the slices see bist_mode.
+  localparam int LOADS_AT_START = 16;
+
+  task automatic reads_under_refused_start();
+    int first[4];
+    int second[4];
+    int loads[4][$];
+    int request_edge;
+
+    commit_hold = 1;
+    for (int k = 0; k < 4; k++) begin
+      first[k] = new_store(probe_store_pc[k], 2'd3, random_addr(), rand64());
+      place_store(first[k], k);
+      second[k] = new_store(flush_store_pc[k], 2'd3, random_addr(), rand64());
+      place_store(second[k], k);
+    end
+    step(ENTRY_LATE + 4);
+    for (int k = 0; k < 4; k++) fwd_ready_pct[k] = 0;
+    check_min = 1;
+    check_max = 1;
+    for (int g = 0; g < LOADS_AT_START; g++) begin
+      int ids[4];
+      for (int k = 0; k < 4; k++) begin
+        int store_id;
+        store_id = g % 2 == 0 ? first[k] : second[k];
+        ids[k] = new_load(g % 2 == 0 ? probe_load_pc[k] : flush_load_pc[k], 2'(rand_range(0, 3)),
+                          model.instrs[store_id].addr);
+        loads[k].push_back(ids[k]);
+      end
+      push_group(ids[0], ids[1], ids[2], ids[3], 0);
+    end
+    wait_idle_queues();
+    step(ENTRY_LATE + 4);
+    foreach (loads[k, i])
+      if (!model.instrs[loads[k][i]].pred || model.instrs[loads[k][i]].cluster != k)
+        bench_error($sformatf("reads at a refused start: load %0d of cluster %0d not predicted there", i, k));
+
+    foreach (check_edges[k]) check_edges[k].delete();
+    fork
+      ahb_start_bist();
+      begin
+        wait_request_edge(request_edge);
+        for (int k = 0; k < 4; k++) fwd_ready_pct[k] = 100;
+      end
+    join
+    expect_refused("reads at a refused start", 100);
+    expect_status("reads at a refused start", ST_REFUSED_AHB, ST_BUSY | ST_REFUSED_AHB);
+    commit_hold = 0;
+    check_min = 0;
+    check_max = 2;
+    drain();
+
+    // The slices see bist_mode from two edges after the request edge. A load checked at edge +3 reads the
+    // bank under it, and so do the buffer reads of the releases from edge +6 until the refusal reaches the
+    // slices some ten edges later.
+    for (int k = 0; k < 4; k++) begin
+      int late_releases;
+      bit checked_at_edge;
+      late_releases = 0;
+      foreach (loads[k][i]) begin
+        instr_rec rec;
+        rec = model.instrs[loads[k][i]];
+        if (!rec.released || !rec.release_hit)
+          bench_error($sformatf("reads at a refused start: load %0d of cluster %0d released %0d with hit %0d", i, k,
+                                rec.released, rec.release_hit));
+        if (rec.release_edge > request_edge + 5 && rec.release_edge <= request_edge + 13) late_releases++;
+      end
+      checked_at_edge = request_edge + 3 inside {check_edges[k]};
+      $display("reads at a refused start, slice %0d: %0d releases read in the check window, check at the last ready edge %0d",
+               k, late_releases, checked_at_edge);
+      if (late_releases < 6 || !checked_at_edge)
+        bench_error($sformatf("reads at a refused start: slice %0d read its macros %0d times in the check window, check at the last ready edge %0d",
+                              k, late_releases, checked_at_edge));
+    end
   endtask
 
   // BACK-PRESSURE
@@ -3530,6 +3770,9 @@ module mdu_tb;
         if (model.instrs[held[k][i]].release_edge != model.instrs[held[k][i - 1]].release_edge + 1)
           bench_error($sformatf("fwd%0d: held release %0d at edge %0d, the one before at %0d", k, i,
                                 model.instrs[held[k][i]].release_edge, model.instrs[held[k][i - 1]].release_edge));
+
+    // READS AT A REFUSED START
+    reads_under_refused_start();
 
     // RANDOM READIES
     traffic_setup();
