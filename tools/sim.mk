@@ -9,7 +9,9 @@ SIM_RTL ?= rtl/mdu_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
 SIM_MODELS := models/fakeram_256x64.v models/fakeregfile_128x64.v
 SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
-SIM_BENCH := tb/mdu_ref_model.sv tb/mdu_tb.sv
+SIM_BENCH := tb/mdu_fault_pkg.sv tb/mdu_ref_model.sv tb/mdu_tb.sv
+# The memory models plant the bench's faults only with this define.
+SIM_DEFINES := MDU_MACRO_FAULTS
 SIM_FILES = $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) $(SIM_BENCH)
 
 # A run's last line decides, as in sign-off. Verilator's closing report lines start with "- ".
@@ -20,7 +22,8 @@ sim_verdict = grep -v "^- " $(1) | tail -n 1 | grep -qx "BENCH PASS"
 $(SIM_BUILD)/verilator/Vmdu_tb: $(SIM_FILES)
 	@mkdir -p $(SIM_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal --top-module mdu_tb -j $(THREADS) --build-jobs $(THREADS) \
-	  -Mdir $(SIM_BUILD)/verilator $(SIM_FILES) > $(SIM_BUILD)/verilator/build.log 2>&1 || \
+	  $(addprefix -D,$(SIM_DEFINES)) -Mdir $(SIM_BUILD)/verilator \
+	  $(SIM_FILES) > $(SIM_BUILD)/verilator/build.log 2>&1 || \
 	  { grep -m 20 "%Error" $(SIM_BUILD)/verilator/build.log; exit 1; }
 
 sim: $(SIM_BUILD)/verilator/Vmdu_tb
@@ -45,7 +48,8 @@ sim-poppy: $(SIM_BUILD)/poppy/files.f
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_BUILD)/poppy/$$run.log; start=$$(date +%s.%N); \
-	  poppy sim -f $(SIM_BUILD)/poppy/files.f --top mdu_tb --threads 1 --seed 1 --cache $(SIM_BUILD)/poppy/cache \
+	  poppy sim -f $(SIM_BUILD)/poppy/files.f $(addprefix -D ,$(SIM_DEFINES)) --top mdu_tb --threads 1 --seed 1 \
+	    --cache $(SIM_BUILD)/poppy/cache \
 	    $$( [ $$run = random ] && echo "+test=random +seed=1" || echo "+test=$$run" ) \
 	    +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  status=$$?; end=$$(date +%s.%N); \
