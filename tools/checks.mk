@@ -117,6 +117,7 @@ check-floorplans:
 	  END { ok = done == levels && failed == 0; \
 	    printf "floorplan %d 0 %s failed items over %d of %d levels, chain balance included\n", \
 	      failed, ok ? "PASS" : "FAIL", done, levels }' > $(CHECK_DIR)/floorplan.txt
+	@grep -h "^FAIL" $(CHECK_DIR)/floorplan/*.log || true
 	@cat $(CHECK_DIR)/floorplan.txt
 	@grep -q -w PASS $(CHECK_DIR)/floorplan.txt
 
