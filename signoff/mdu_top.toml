@@ -220,3 +220,48 @@ reason = "a DLLx1 lockup latch ends every scan segment and every change of clock
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# OWN CHECKS' FAULTS
+# Each project check is seen to fail on a planted fault at every run. IR at 1.25 times peak has
+# no entry: it reads this level's own sign-off report, which the run is still writing.
+[[fault]]
+name = "reset_lost"
+patch = "faults/reset_lost.patch"
+command = "make check-reset"
+says = "reset - - FAIL"
+
+[[fault]]
+name = "slvt_everywhere"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/mdu_top/final.def"
+command = "make check-slvt"
+says = "28 FAIL"
+needs = ["build/mdu_top/final.def", "build/mdu_slice/final.def"]
+
+[[fault]]
+name = "macro_moved"
+build = "python3 faults/move_macro.py build/mdu_slice/placed.def u_forward.u_forward_buffer.u_macro 20000 40000"
+command = "make check-floorplans"
+says = "FAIL  halos"
+needs = ["build/mdu_slice/placed.def", "build/mdu_top/placed.def"]
+
+[[fault]]
+name = "chain_open"
+build = "python3 faults/cut_scan.py build/mdu_slice/placed.def bist_addr_q[1]"
+command = "make check-floorplans"
+says = "FAIL  scan_chains"
+needs = ["build/mdu_slice/placed.def", "build/mdu_top/placed.def"]
+
+[[fault]]
+name = "core_clock_short"
+patch = "faults/core_clock_short.patch"
+command = "make check-flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_TOP_NETLIST=build/mdu_top/final.v FLAT_TOP_SPEF=build/mdu_top/final_CORNER.spef FLAT_SLICE_NETLIST=build/mdu_slice/final.v FLAT_SLICE_SPEF=build/mdu_slice/final_CORNER.spef"
+says = "0 FAIL ps"
+needs = ["build/mdu_top/final.v", "build/mdu_top/final_SS.spef", "build/mdu_slice/final.v", "build/mdu_slice/final_SS.spef"]
+
+[[fault]]
+name = "scan_input_cut"
+build = "python3 faults/cut_scan.py build/mdu_slice/final.v bist_addr_q[1]"
+command = "make check-scan"
+says = "0 FAIL 32 chains"
+needs = ["build/mdu_top/final.v", "build/mdu_slice/final.v"]
+release = true

@@ -198,6 +198,9 @@ if {$mode eq "shift"} {
 
   # A lockup latch passes the chain from one clock domain to the next. Outside shift mode these hops
   # join asynchronous clocks and carry no data, so they get the crossing bound and no hold check.
+  # Where a hop stays in one clock, it ends on SI pins and slice 0's scan input, which scan_en
+  # low disconnects. The equivalence checks prove it: with scan_en held low, the final netlist of
+  # each level equals its synthesized netlist, which has no scan path.
   set lockup_outputs [get_pins -quiet u_lockup_*/Q]
   if {[llength $lockup_outputs]} {
     set_max_delay 1176 -ignore_clock_latency -through $lockup_outputs
