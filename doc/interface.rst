@@ -189,7 +189,7 @@ Steering rules, applied to the lanes in order:
    the store's cluster has a window credit, and no older lane of the group already
    has a predicted load for that cluster. It goes to the store's cluster with
    ``steer_pred_sid`` set to that store's SID. Fields of a lane without a result, and
-``steer_pred_sid`` of a lane without a prediction, are 0.
+   ``steer_pred_sid`` of a lane without a prediction, are 0.
 2. A store whose SSIT entry hits (confidence not used) and whose store set has a
    live LFST entry goes to that entry's cluster. A store whose SSIT entry hits
    then becomes the set's last store, with its SID and cluster, for younger lanes

@@ -187,9 +187,9 @@ No legal stimulus shows the others, and each stays a known gap of the bench.
   a BIST read and a check reads its row afresh.
 - ``bist_clear_q`` stuck at 0 (slice 104) and ``sp_bist_clear`` stuck at 0 in cluster 2
   (top 92). The slice then never hands its macros to BIST, so a run neither writes nor
-  compares them. With fault-free macro models the run still passes, and no row is read
-  after a run before its store writes it again, since the run's end clears the SID table.
-  Only a run on a faulty macro would show it.
+  compares them, and with fault-free macro models it still passes. The BIST fault runs of
+  ``bench-03-bist-faults`` show both: a fault planted in a slice macro is then missed, or
+  its ``fail_map`` bit survives the next run. Both are caught in the combined runs below.
 - SSIT copy 0's chip enable held on while BIST owns the macros (top 20). It adds reads of a
   copy that lookups always read afresh before use.
 - ``~lookup_busy`` held in ``unit_idle`` (top 101). A group in the lookup pipeline reaches
@@ -241,6 +241,11 @@ lock check::
      - 12.3 s
      - 11.5 s
      - 13.4 s
+
+With the BIST fault runs of ``bench-03-bist-faults`` added (commit 152fe67, same commands),
+the slice catches 27 of 30 and 19 of 20, and the top 29 of 30 and 18 of 20, with coverage
+of 100% and 97.8% in the slice and 98.8% and 94.9% in the top. The survivors left are then
+slice 0, 7, 15 and 98 and top 20, 101 and 108, each argued above.
 
 ``make sim`` gives 15.3 s before and 15.6 to 16.7 s after for the twelve runs in
 Verilator on a shared machine, 1.1 s of the growth in ``test=flush``. All twelve runs also

@@ -73,9 +73,12 @@ Lines from the runs on the RTL before the fixes::
 Each sweep fails the run if too few of its trials reach the offsets it is meant for. The
 twelve runs take 12 s together in the simulator.
 
-Not covered
------------
+Not covered at the time
+-----------------------
 
-No run shows the slices' half of the hand-over, because a slice macro read in flight at
-a refused start needs a release or a check timed to the request's edge, which the bench
-does not aim for. Mutants of the clear pulse on the spine survive for that reason.
+No run then showed the slices' half of the hand-over, because a slice macro read in flight
+at a refused start needs a release or a check timed to the request's edge, which the bench
+did not aim for. Mutants of the clear pulse on the spine survived for that reason. Later
+tests close this: ``test=backpressure`` reads every slice's forward buffer and address
+bank while the slices see the mode at a refused start (``bench-01-mutants``), and the BIST
+fault runs show a slice that never takes its macros (``bench-03-bist-faults``).
