@@ -47,12 +47,12 @@ The timing group of the sign-off command on that layout
    * - exceptions that match no path
      - 3
      - 0
-   * - worst hold in shift mode, SS
-     - +30.4 ps (with the exceptions)
-     - +30.4 ps
-   * - worst hold in shift mode, FF
-     - +10.6 ps (with the exceptions)
+   * - worst hold, all modes, FF
+     - +10.6 ps
      - +10.5 ps
+   * - worst hold in shift mode, SS and FF
+     - not in the record
+     - +30.4 ps and +10.5 ps
 
 The worst shift-mode hold is the same path as in the functional modes, a port into the
 spine (SS) and the TAP snapshot into the TAP data register (FF), so ``scan_en`` no longer
