@@ -8,9 +8,9 @@
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) LEVEL=mdu_slice synth place route gds views picture
+	$(MAKE) LEVEL=mdu_slice synth place route gds views picture scan-report
 	signoff run signoff/mdu_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/mdu_slice
-	$(MAKE) LEVEL=mdu_top synth place route gds picture
+	$(MAKE) LEVEL=mdu_top synth place route gds picture scan-report
 	signoff run signoff/mdu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/mdu_top
 	$(MAKE) own-checks
 

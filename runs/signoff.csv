@@ -19,16 +19,16 @@ mdu_top,bench_cycles,1831
 mdu_top,bench_forward_rate,4
 mdu_top,bench_power_from_ns,1644.64
 mdu_top,bench_power_to_ns,2019.78
-mdu_top,cell_area_um2,4362.26
+mdu_top,cell_area_um2,4361.08
 mdu_top,core_area_um2,42609.3
 mdu_top,die_area_um2,43594.3
 mdu_top,excepted_endpoints,4614
-mdu_top,exceptions,28
-mdu_top,hold_slack_ns,0.010563
+mdu_top,exceptions,25
+mdu_top,hold_slack_ns,0.010485
 mdu_top,max_delays_ns,1.176
 mdu_top,period_ns,1.176
-mdu_top,power_mw,92.7831
-mdu_top,setup_slack_ns,0.048597
+mdu_top,power_mw,93.1498
+mdu_top,setup_slack_ns,0.064422
 mdu_top,synth_cells,20708
 mdu_top,timed_endpoints,59124
-mdu_top,wire_length_um,312492
+mdu_top,wire_length_um,313080
