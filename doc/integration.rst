@@ -54,8 +54,9 @@ mutually asynchronous, and every crossing inside the unit goes through a synchro
 one tester source, as given in "Test access".
 
 The port budgets count from the mean arrival of each clock at the unit's registers, which
-lags the clock port by the insertion delays below. The delays come from the sign-off run
-``top-07-signoff``, where the top's clock slew was 29 ps.
+lags the clock port by the insertion delays below. They are the mean arrivals that the
+sign-off clock check of the release run gives in functional mode (``release-1.0``), where
+the top's worst clock slew was 22.7 ps at TT.
 
 .. list-table::
    :header-rows: 1
@@ -66,17 +67,17 @@ lags the clock port by the insertion delays below. The delays come from the sign
      - TT (ns)
      - FF (ns)
    * - ``clk``
-     - 0.381
-     - 0.272
-     - 0.210
+     - 0.379
+     - 0.269
+     - 0.207
    * - ``hclk``
-     - 0.160
-     - 0.112
-     - 0.085
+     - 0.146
+     - 0.101
+     - 0.076
    * - ``tck``
-     - 0.230
-     - 0.165
-     - 0.126
+     - 0.204
+     - 0.147
+     - 0.114
 
 Inside the unit each slice is one clock sink whose latency is its own clock tree. The
 slice's Liberty models give it as the clock-tree path of the ``clk`` pin. At an input
@@ -315,20 +316,20 @@ levels are in the specification.
      - estimate
      - run
    * - power of the unit, slices included
-     - 92.8 mW
-     - ``top-07-signoff``
+     - 93.15 mW
+     - ``release-1.0``
    * - power of one slice
-     - 16.4 mW
-     - ``slice-03-signoff``
+     - 16.43 mW
+     - ``release-1.0``
    * - IR drop of the top at the workload's power, VDD / VSS
      - 1.54% / 1.32%
-     - ``top-07-signoff``
+     - ``release-1.0``
    * - IR drop of the slice at the workload's power, VDD / VSS
      - 0.55% / 0.51%
-     - ``slice-03-signoff``
-   * - IR drop at 1.25 times peak power, both levels added, VDD / VSS
-     - 2.61% / 2.29%
-     - ``make check-ir-peak`` on the two runs above
+     - ``release-1.0``
+   * - IR drop at 1.25 times peak power, both levels added, VDD
+     - 2.61%
+     - ``make check-ir-peak`` in ``release-1.0``
 
 The workload's power is the peak at both levels, above scan shift.
 
@@ -369,16 +370,12 @@ they come from.
 Known limitations
 -----------------
 
-* The top's last whole sign-off run, ``top-07-signoff``, failed one item. The command's
-  exception check found no path for three shift-mode hold exceptions on ``scan_en``. The
-  constraints now give ``scan_en`` one arrival in shift, at the core clock's mean, and
-  the exceptions are gone. The top was rebuilt on these constraints, and no whole
-  sign-off run of the rebuilt top has been made yet. The scan chains are listed from the rebuilt top's
-  netlist, and every other figure here is from the runs that it names.
-* The bench leaves three slice mutants and two of the top's whole draw alive, each
-  explained in the bench records. No run exercises the slices' half of the BIST hand-over.
-* One bench sequence commits a store before it has executed, which the interface
-  forbids, to reach the window's commit release.
+* The bench leaves three slice mutants and one of the top's whole draw alive, and one
+  slice and two top control mutants, each argued in the bench records.
+* The BIST fault runs plant two of the four fault classes in each macro, each class in six
+  macros. March C- with solid backgrounds does not find coupling between cells of one word.
+* The top's gate-level runs simulate the slices as RTL, and the slice's runs put its
+  netlist in the RTL top. Only the scan shift simulation runs both final netlists together.
 * Power and IR figures rest on the abstract SRAM models and are estimates.
 * The macros have a typical timing view only, which we derate by 10%, and the kit has no
   layout or antenna data for them.

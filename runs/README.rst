@@ -144,3 +144,30 @@ table.
      - 0
      - 0
      - core 42,609; the top's own cells 4,362.3
+   * - ``bench-03-bist-faults``
+     - both
+     - BIST runs with a planted fault in each of the twelve macros, RTL and gate level
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``top-08-scan-en``
+     - top
+     - ``scan_en`` with one arrival in shift, top rebuilt; timing group of sign-off passed
+     - +64.4 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - core 42,609; the top's own cells 4,361.1
+   * - ``release-1.0``
+     - both
+     - clean build and release run of both levels, SIGNOFF PASS, own checks pass
+     - slice +61.8, top +64.4 (sign-off)
+     - 0
+     - slice +9.9, top +10.5 (sign-off)
+     - 0
+     - 0
+     - slice core 5,207.5; top core 42,609
