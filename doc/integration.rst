@@ -232,7 +232,7 @@ ready. ``flush_*`` and ``cmt_*`` have no ready either and act in every cycle.
 The project's mode constraint files take the mean clock arrival from ``sdc.tcl`` of the
 sign-off command's installation, which they source. The hand-off copies are written out
 on the finished layout instead, so each budget there names the register clock pin that
-carries its clock's mean arrival, and they need no helper script.
+carries its clock's mean arrival, and they need no procedure of the sign-off command.
 
 What the chip provides
 ----------------------
