@@ -8,11 +8,11 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # parasitics in well under a minute, where sta takes several.
 CHECK_PNR = laypnr -exit -no_splash -threads $(THREADS)
 
-.PHONY: own-checks check-scan check-slvt check-ir-peak check-flat-timing check-floorplans check-reset
+.PHONY: own-checks check-scan check-slvt check-ir-peak check-flat-timing check-floorplans check-reset check-bist
 
 # Every check leaves one line in $(CHECK_DIR)/NAME.txt (name, figure, limit, verdict, note), also
 # when its inputs are missing, and own-checks fails if any line says FAIL.
-OWN_RESULTS := scan.txt slvt.txt ir_peak.txt flat_timing.txt floorplan.txt reset.txt
+OWN_RESULTS := scan.txt slvt.txt ir_peak.txt flat_timing.txt floorplan.txt reset.txt bist.txt
 
 own-checks:
 	-@$(CHECK_MAKE) check-scan
@@ -21,6 +21,7 @@ own-checks:
 	-@$(CHECK_MAKE) check-flat-timing
 	-@$(CHECK_MAKE) check-floorplans
 	-@$(CHECK_MAKE) check-reset
+	-@$(CHECK_MAKE) check-bist
 	@cd $(CHECK_DIR) && cat $(OWN_RESULTS)
 	@cd $(CHECK_DIR) && ! grep -q -w FAIL $(OWN_RESULTS)
 
@@ -130,3 +131,37 @@ check-reset:
 	  > $(CHECK_DIR)/reset.txt
 	@cat $(CHECK_DIR)/reset.txt
 	@grep -q -w PASS $(CHECK_DIR)/reset.txt
+
+# MEMORY BIST ON THE FINAL NETLISTS
+# The top and its four slices run as their final netlists with the memory models. Each start route
+# takes a good run, one fault in a slice macro and one in a top macro, and a good run again. Release
+# 1.1 doubles the run and adds a coupling between neighbouring bits of one word, which only its
+# checkerboard pass finds. Its models and fault package come from the patched bench, and
+# BIST_WORD_KIND must name that class as the patched fault package does. The 1.1 run length was
+# counted on the patched RTL.
+BIST_TOP_NETLIST ?= $(BUILD_ROOT)/mdu_top/final.v
+BIST_SLICE_NETLIST ?= $(BUILD_ROOT)/mdu_slice/final.v
+BIST_MODELS ?= models/fakeram_256x64.v models/fakeregfile_128x64.v
+BIST_FAULT_PACKAGE ?= tb/mdu_fault_pkg.sv
+BIST_RELEASE ?= 1.0
+BIST_CYCLES_1.0 := 2586
+BIST_CYCLES_1.1 := 5147
+BIST_CYCLES ?= $(BIST_CYCLES_$(BIST_RELEASE))
+BIST_TOLERANCE ?= 1
+BIST_TIMEOUT ?= 300
+# A fault is ROUTE=KIND:MACRO:ROW:COLUMN:VALUE[:AGGRESSOR_ROW:AGGRESSOR_COLUMN:RISING], with MACRO
+# numbered as in fail_map. The top's fault entry cuts read bit 13 of the store-address bank from
+# its compare, which hides the first fault of the TAP route.
+BIST_FAULTS ?= tap=stuck:9:40:13:1 tap=transition:1:200:50:0 ahb=coupling:6:77:21:0:78:21:1 ahb=decoder:3:0:5:1
+BIST_WORD_KIND ?= word_coupling
+BIST_FAULTS_1.1 := tap=$(BIST_WORD_KIND):5:90:30:0:90:31:0 ahb=$(BIST_WORD_KIND):2:33:8:0:33:7:0
+BIST_DEFINES ?= MDU_MACRO_FAULTS
+BIST_SIMULATE = poppy sim -nospecify --threads $(THREADS) $(addprefix -D ,$(BIST_DEFINES)) \
+  -f {files} --top {top} {plusargs}
+
+check-bist:
+	@rm -rf $(CHECK_DIR)/bist.txt $(CHECK_DIR)/bist
+	$(CHECK_PYTHON) scripts/bist_gate_sim.py --top-netlist $(BIST_TOP_NETLIST) --slice-netlist $(BIST_SLICE_NETLIST) \
+	  --models $(BIST_MODELS) --fault-package $(BIST_FAULT_PACKAGE) --cycles $(BIST_CYCLES) \
+	  --tolerance $(BIST_TOLERANCE) --timeout $(BIST_TIMEOUT) $(addprefix --fault ,$(BIST_FAULTS) $(BIST_FAULTS_$(BIST_RELEASE))) \
+	  --simulate '$(BIST_SIMULATE)' --out $(CHECK_DIR)/bist --result $(CHECK_DIR)/bist.txt
