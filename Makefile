@@ -13,6 +13,7 @@ export THREADS BUILD_ROOT
 .SECONDARY:
 
 include tools/tools.mk
+include tools/views.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include model/model.mk

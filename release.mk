@@ -18,13 +18,14 @@ signoff:
 HANDOFF := $(BUILD_ROOT)/handoff
 
 handoff: $(BUILD_ROOT)/mdu_top/final.gds $(BUILD_ROOT)/mdu_slice/final.gds \
-    $(BUILD_ROOT)/mdu_top/mdu_top.lef $(BUILD_ROOT)/mdu_slice/mdu_slice.lef $(VIEW_CORNERS:%=$(BUILD_ROOT)/mdu_slice/mdu_slice_%.lib) \
+    $(BUILD_ROOT)/mdu_top/mdu_top.lef $(BUILD_ROOT)/mdu_slice/mdu_slice.lef \
+    $(foreach level,$(LEVELS),$(VIEW_CORNERS:%=$(BUILD_ROOT)/$(level)/$(level)_%.lib)) \
     $(foreach level,$(LEVELS),$(MODES:%=$(BUILD_ROOT)/$(level)/sdc/%.sdc))
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
 	cp $(BUILD_ROOT)/mdu_top/final.gds $(HANDOFF)/gds/mdu_top.gds
 	cp $(BUILD_ROOT)/mdu_slice/final.gds $(HANDOFF)/gds/mdu_slice.gds
 	cp $(BUILD_ROOT)/mdu_top/mdu_top.lef $(BUILD_ROOT)/mdu_slice/mdu_slice.lef $(HANDOFF)/lef/
-	cp $(VIEW_CORNERS:%=$(BUILD_ROOT)/mdu_slice/mdu_slice_%.lib) $(HANDOFF)/lib/
+	cp $(foreach level,$(LEVELS),$(VIEW_CORNERS:%=$(BUILD_ROOT)/$(level)/$(level)_%.lib)) $(HANDOFF)/lib/
 	cp $(BUILD_ROOT)/mdu_top/final.v $(HANDOFF)/netlist/mdu_top.v
 	cp $(BUILD_ROOT)/mdu_slice/final.v $(HANDOFF)/netlist/mdu_slice.v
 	for corner in $(VIEW_CORNERS); do \

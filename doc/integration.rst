@@ -355,6 +355,10 @@ they come from.
      - abstract of the unit for the chip floorplan and router (``build/mdu_top/mdu_top.lef``)
    * - ``lef/mdu_slice.lef``
      - abstract of the slice, with which the top was placed and routed
+   * - ``lib/mdu_top_SS.lib``, ``_TT``, ``_FF``
+     - timing models of the unit with its slices, for timing the core with the unit as a
+       block. They keep the arcs that the unit's constraints leave untimed, such as those
+       from ``test_mode`` and the resets to the readies and ``tdo``.
    * - ``lib/mdu_slice_SS.lib``, ``_TT``, ``_FF``
      - timing models of the slice, for timing the top's netlist with the slices as blocks
    * - ``netlist/mdu_top.v``, ``netlist/mdu_slice.v``

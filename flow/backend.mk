@@ -71,11 +71,27 @@ $(VIEW_CORNERS:%=$(BUILD_ROOT)/mdu_slice/mdu_slice_%.lib): $(BUILD_ROOT)/mdu_sli
     $(call key,mdu_slice,abstract_lib,$(call backend_files,mdu_slice,abstract))
 	$(call run_pnr,mdu_slice,abstract,$*)
 
-# TOP VIEW
+# TOP VIEWS
 # The top's abstract, for the parent's floorplan.
 $(BUILD_ROOT)/mdu_top/mdu_top.lef: $(BUILD_ROOT)/mdu_top/14_finish.odb \
     $(call key,mdu_top,abstract_lef,$(call backend_files,mdu_top,abstract))
 	$(call run_pnr,mdu_top,abstract,LEF)
+
+# One timing model a corner for a level (1) in its build folder (2), each in a session of
+# its own, from the finished layout, its extracted parasitics and the models of the blocks
+# inside it. Another build calls it with its own folder.
+timing_model_key = $(shell sh flow/key.sh $(2)/keys/timing_model tools/views.mk \
+  $(call backend_files,$(1),timing_model) $(TOOL_VERSIONS) $(THREADS))
+
+define timing_model_rules
+$(VIEW_CORNERS:%=$(2)/$(1)_%.lib): $(2)/$(1)_%.lib: $(2)/14_finish.odb $(2)/final_%.spef \
+    $(BACKEND_VIEWS_$(1)) $(call timing_model_key,$(1),$(2))
+	@mkdir -p $(2)/logs && echo "$(1): timing model $$*" && \
+	  LEVEL=$(1) BUILD_DIR=$(2) FLOW_SDC=$(FLOW_SDC_$(1)) STAGE=timing_model CORNER=$$* \
+	  $(MODEL_PNR) > $(2)/logs/timing_model_$$*.log 2>&1 || \
+	  { tail -40 $(2)/logs/timing_model_$$*.log; exit 1; }
+endef
+$(eval $(call timing_model_rules,mdu_top,$(BUILD_ROOT)/mdu_top))
 
 # HAND-OFF CONSTRAINTS
 define sdc_rules
