@@ -108,6 +108,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 -include flow/backend.mk
 include release.mk
+include eco/eco.mk
 
 # TARGETS
 .PHONY: synth place views timing equiv check-floorplan scan-report chain-table early bench ci clean-level
