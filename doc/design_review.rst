@@ -167,3 +167,69 @@ specification.
      - ``flush_sid_valid`` and ``flush_sid`` added. Every SID from ``flush_sid`` to
        the youngest allocated is set to done.
      - ``bist_ahb``, ``flush``
+
+Release 1.1
+-----------
+
+The plan for release 1.1, a checkerboard background for memory BIST added as a
+functional ECO on the 1.0 layouts, was reviewed and four cases were found. DR-13 and
+DR-14 are fixed in the release 1.1 RTL and the specification. DR-15 sets the order in
+which the ECO is tried, and DR-16 sets which faults inside a word the bench must find.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - Above the slices' 128 rows the spine clears ``sp_bist_valid`` alone, so every
+       March write to controller rows 128 to 255 reaches the slices with valid low and
+       write high, as a background word. In the solid pass the w1 of element 1 at row
+       128 sets the select in every slice, element 2 reads row 0 against a
+       checkerboard, and a good die fails.
+     - high
+     - The spine clears ``sp_bist_write`` for rows 128 to 255 as well. No spine word
+       other than the background word has valid low and write high.
+     - bench check that the slices' background select never changes inside a pass,
+       ``bist_tap`` and ``bist_ahb`` on good memories, on the RTL and on the ECO
+       netlists of the top and the four slices together
+   * - DR-14
+     - The compare takes the select in the cycle after the read. The select rises at
+       the end of the solid pass, so that pass's last read (element 5, row 255,
+       *d* = 0) is compared against a checkerboard and the four SSIT fail bits set on
+       a good die. The end of the run has the same hazard the other way round.
+     - medium
+     - At each read the wrapper registers one expected value for the even bits and one
+       for the odd bits, and the compare uses only these.
+     - good-memory BIST runs with the select changing at the first edge after each
+       pass's last read
+   * - DR-15
+     - The functional ECO is more than a few reconnected pins. In the routed 1.0 slice
+       each wrapper's compare is 32 AND-OR cells, each checking an even and an odd
+       read bit against one expected net, and the BIST write data is 64 AND-OR cells on
+       one shared BIST term. The checkerboard rewires or replaces all of the compare
+       cells and half of the write-data inputs in the twelve wrappers, at the macro pin
+       faces where the fill bus already uses many M4 to M6 tracks. Functional ECOs
+       have not been tried in the layout flow.
+     - medium
+     - The ECO is first tried on one slice database, up to extraction and timing. If
+       the touched nets cannot be routed clean or their timing cannot be closed, the
+       patched RTL is rebuilt with the 1.0 floorplan, macro, pin and grid scripts, the
+       outline and pins are held in ``[frozen]``, and the reason is recorded.
+     - the ECO record in the run records, the ``frozen`` check of the ECO sign-off
+       configurations
+   * - DR-16
+     - A write-time coupling inside one word (bit 5 of row 10 set to 0 when bit 6
+       falls) cannot be found. Both cells are written at the same edge in both passes,
+       so the result depends on the write priority of the array model.
+     - medium
+     - The fault required inside a word is a state coupling between neighbouring bits,
+       in both directions. Write-time couplings inside a word, and couplings between
+       bits two apart, which hold equal values in both passes, are listed as outside
+       the test.
+     - ``bist_tap`` and ``bist_ahb`` fault runs, started through the TAP and through
+       AHB-Lite

@@ -665,7 +665,10 @@ Memory BIST
 A run tests all twelve macros with March C-: ascending w0; ascending r0 w1;
 ascending r1 w0; descending r0 w1; descending r1 w0; ascending r0. All macros run in
 parallel on one address sequence of 256 rows, and the 128-row macros take the
-first 128. A run takes under 3,000 ``clk`` cycles.
+first 128. In release 1.0 a run is one pass with the solid background and takes under
+3,000 ``clk`` cycles. In release 1.1 a run is two passes, solid and then checkerboard,
+as defined under "Memory BIST" in the specification, and takes about twice as long.
+The run lengths are given in "Test access".
 
 A start request lowers the functional readies at once and is accepted when the unit
 stays idle for the following 8 cycles. A refused request raises the readies again.
@@ -683,6 +686,66 @@ While a run is in progress ``disp_ready``, ``trn_ready``, ``exe<k>_st_ready`` an
 ``exe<k>_ld_ready`` are low. Commits and flushes still act, and ``steer``,
 ``fwd<k>`` and ``rpl<k>`` drain. At the end of a run the SID tables, the LFST, the
 window and verdict credits and the SSIT row-valid vector are as after a reset.
+
+Background word
+~~~~~~~~~~~~~~~
+
+In release 1.1 the slices receive the background select over the spine ports of 1.0,
+and their pins and spine timing are unchanged. While ``sp_bist_mode`` is high, a spine
+word with ``sp_bist_valid`` low and ``sp_bist_write`` high is the background word, and
+its ``sp_bist_data`` is the select (0 solid, 1 checkerboard). The slice keeps the select
+in one flop.
+
+The controller sends the background word one cycle ahead of the first March operation
+of each pass, through the same spine-out and spine-in registers as the operations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - after the edge
+   * - *e*
+     - background word loaded into the top's spine-out register, on the slice's
+       ``sp_bist_*`` pins
+   * - *e* + 1
+     - background word in the slice's spine-in register, the pass's first write on the
+       pins
+   * - *e* + 2
+     - select flop loaded, first write in the spine-in register
+   * - *e* + 3
+     - first write taken by the macros with the new select
+
+The background word must be the only spine word with ``sp_bist_valid`` low and
+``sp_bist_write`` high. The slice macros have 128 rows, so the spine clears
+``sp_bist_valid`` for controller rows 128 to 255. Release 1.0 cleared only that bit, and
+every March write to the upper rows reached the slices as valid low and write high. In
+the solid pass the w1 of element 1 at row 128 would then set every slice's select, and
+element 2 would compare row 0 against a checkerboard (DR-13). In release 1.1 the spine
+clears ``sp_bist_write`` for rows 128 to 255 as well.
+
+The select flop is cleared by the slice's reset and at every edge at which the
+registered ``sp_bist_mode`` is low. At the end of a run it is therefore cleared at the
+second edge after ``sp_bist_mode`` falls. A word with valid low and write high while
+``sp_bist_mode`` is low is ignored. Inside a pass the select does not change.
+
+The controller's own select, which the SSIT wrappers take directly, changes at the edge
+that loads the background word into its output register, and returns to 0 at the end of
+the run.
+
+Expected values
+~~~~~~~~~~~~~~~
+
+Each macro wrapper forms its BIST data from *d*, the select *s* and bit 0 of the row,
+*r*\ :sub:`0`. The even bits of the word take *e* = *d* XOR (*s* AND *r*\ :sub:`0`) and
+the odd bits *e* XOR *s*. With *s* = 0 every bit is *d*, as in 1.0.
+
+A write takes both values at the edge of the write. At each read the wrapper registers
+both values, in two flops, at the edge at which the macro takes the read. Release 1.0
+registered *d* alone. The compare in the next cycle uses only these flops, so the
+select may change at any edge after a pass's last read (DR-14). At the top it changes
+at the very edge that registers the expected values of the first pass's last read, row
+255 of element 5.
 
 BIST status word
 ~~~~~~~~~~~~~~~~
@@ -719,7 +782,51 @@ BIST status word
      - 0
      -
 
-A new run clears ``fail`` and ``fail_map`` when it starts.
+A new run clears ``fail`` and ``fail_map`` when it starts. In release 1.1 both
+collect the two passes, and ``done`` rises after the second.
+
+Resets during a run
+~~~~~~~~~~~~~~~~~~~
+
+The controller, its select, the SSIT wrappers and the spine-out registers are on the
+core reset. The slice's ``rst_n`` is the synchronized core reset registered once in the
+top's spine-out register, so it has no other source and never asserts alone. The
+AHB-Lite and TAP resets act only in their own clock domains, each of which holds one
+side of a start handshake and one copy of the status. A reset in the middle of either
+pass therefore acts as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - reset
+     - clears
+     - the run
+   * - core (``rst_n``)
+     - at the first ``clk`` edge with the core reset asserted: the controller, which
+       goes idle with the BIST mode low and the SSIT copies back on their functional
+       ports, the top's select, ``busy``, ``done``, ``fail``, ``fail_map``, both
+       refusal bits, and the SSIT wrappers' expected values and fail bits
+     - stops with no result. The next accepted start begins with the solid pass.
+   * - slice, from the spine
+     - one edge after the top's flops: the spine-in registers, the select flop, the
+       hand-over flop (FB and SAB back on their functional ports), and the FB and SAB
+       wrappers' expected values and fail bits
+     - comes only with a core reset
+   * - AHB-Lite (``hresetn``)
+     - the register block, the AHB-Lite side of the start handshake and the ``hclk``
+       copy of the status, which reads 0 until the next copy arrives
+     - runs on through both passes
+   * - TAP (``trst_n``)
+     - the TAP (Test-Logic-Reset, IDCODE), the TAP side of the start handshake and the
+       ``tck`` copy of the status
+     - runs on through both passes
+
+The macros' contents are not reset. After a core reset in a run the status copies
+keep the last word taken before the reset for a while (see `AHB-Lite registers`_), so a
+poll can read ``busy`` = 1 once more and then ``busy`` = 0 with ``done`` = 0. The run
+must then be started again. After an AHB-Lite or TAP reset the result of the run can be
+read through either side once its copy has been taken again.
 
 Scan
 ----
@@ -826,11 +933,12 @@ slice has no ``test_mode`` input, because it has no reset synchronizer, and
    * - ``sp_bist_valid``
      - 1
      - in
-     - a BIST operation
+     - a BIST operation, rows 0 to 127 only
    * - ``sp_bist_write``
      - 1
      - in
-     - 1: write, 0: read and compare
+     - with valid 1: 1 write, 0 read and compare. With valid 0: 1 marks the background
+       word (release 1.1).
    * - ``sp_bist_addr``
      - 7
      - in
@@ -838,7 +946,7 @@ slice has no ``test_mode`` input, because it has no reset synchronizer, and
    * - ``sp_bist_data``
      - 1
      - in
-     - background bit, written to or expected in all 64 bits
+     - March data value *d*. In the background word, the background select.
    * - ``sp_bist_clear``
      - 1
      - in

@@ -117,7 +117,8 @@ The messages are these.
      - FIFO entries freed this cycle
    * - BIST command
      - top to all
-     - mode, operation, row, background bit, fail clear, re-initialization
+     - mode, operation, row, data bit, fail clear, re-initialization, and in
+       release 1.1 the background word
    * - core reset
      - top to all
      - the synchronized core reset, as an ordinary registered signal
@@ -445,16 +446,71 @@ Memory BIST
 
 The controller at the top runs March C- on all twelve macros in parallel, with the
 elements and the row sequence given in the interface. It drives its four SSIT copies
-directly and the eight slice macros through the BIST command bus on the spine. Each
-SRAM wrapper in a slice compares its read data with the background bit that the
-command carries and keeps a sticky fail bit, which returns over the spine. The
-controller waits for the spine to drain before it collects the fail bits.
+directly and the eight slice macros through the BIST command bus on the spine. Every
+operation carries the March data value *d*. Each SRAM wrapper writes the pattern that
+*d* and the background give for the row, compares its read data with the expected
+pattern and keeps a sticky fail bit. The slices' fail bits return over the spine, and
+the controller waits for the spine to drain before it collects them.
 
 A start is accepted only when the unit is idle (the idle rule is in the interface) and
 is otherwise refused and reported in the status. During a run the functional readies
 are low, and commits and flushes still act. At the end the controller pulses the
 re-initialization on the spine and clears the LFST, the window credit counts and the
 SSIT row-valid vector, so the unit is as after a reset.
+
+Data backgrounds
+~~~~~~~~~~~~~~~~
+
+Release 1.0 has the solid background only. Every bit of a word is written and expected
+as *d*, so the 64 cells of a word always hold the same value and change at the same
+edge. A coupling between two cells of one word is therefore never set up with the cells
+at opposite values, and the run record "Planted faults for the memory BIST" lists it as
+outside the test.
+
+Release 1.1 adds a checkerboard background for the neighbouring bits. An accepted start
+runs March C- twice over every macro, first with the solid background of 1.0 and then
+with the checkerboard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 50
+
+   * - pass
+     - background
+     - select
+     - value of bit *i* in row *r*
+   * - 1
+     - solid
+     - 0
+     - *d*
+   * - 2
+     - checkerboard
+     - 1
+     - *d* XOR (*i* mod 2) XOR (*r* mod 2)
+
+In the second pass neighbouring bits of a word, and the same bit of neighbouring rows,
+always hold opposite values. Bits an even distance apart hold equal values in both
+passes.
+
+The controller keeps the background select in a register, changes it only between
+the passes and clears it at the end of the run. The four SSIT wrappers take it
+directly. The slices have no pin for it and take it from the background word, a spine
+word with ``sp_bist_valid`` low and ``sp_bist_write`` high, which the controller sends
+one cycle ahead of each pass's first March operation. The word, the slice's select flop and the wrappers' expected values are
+defined in the interface under "Memory BIST".
+
+On the command bus the background word of the second pass sits between the first pass's
+last read and the second pass's first write. The fail bits are cleared once, when the
+run is accepted, and the drain and the collection of the fail bits come once, after the
+second pass. ``fail`` and ``fail_map`` therefore cover both passes and stay sticky as in
+1.0, and ``done`` rises only after the second pass. The status does not say which pass
+found a fault.
+
+The refusal, idle check, drain and restore rules of 1.0 are unchanged, and so are the
+TAP instructions and codes, the AHB-Lite registers and the bit positions of the status
+word. Only the run length grows, to about twice the 2,586 ``clk`` cycles of 1.0. The
+1.1 figure, measured in the bench, is TODO(cycles) ``clk`` cycles. The count by state
+is in "Test access".
 
 TAP and AHB-Lite
 ----------------

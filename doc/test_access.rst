@@ -449,3 +449,49 @@ MBIST_STATUS between the repeats. The TAP is clocked only by ``tck``, so a slowe
 Before a run we recommend reading IDCODE once to check the TAP connection. From
 Run-Test/Idle after reset, ``tms`` 1 0 0 reaches Shift-DR, and 32 edges (``tms`` 0 for
 31 of them, then 1) shift out 0x10AC5001, least significant bit first.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds a checkerboard pass to every run, as described under "Memory BIST" in
+the specification. Test access is otherwise as in 1.0: the TAP instructions and codes,
+the AHB-Lite registers, the status word with its bit positions and the two sequences
+above are unchanged. ``fail`` and ``fail_map`` cover both passes and do not say which
+pass found a fault.
+
+The run is about twice as long. It goes through the states of the table under
+`Run length`_ with CLEAR and MARCH once per pass, and DRAIN and FINISH once after the
+second pass. In each CLEAR the controller loads the background word for the coming
+pass, and only the first CLEAR clears the fail bits. The waits before the first status
+read grow with the run. The 1.1 figures are measured in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - BIST mode held (``clk`` cycles)
+     - 2,586
+     - TODO(cycles)
+   * - ``busy`` set (``clk`` cycles)
+     - 2,578
+     - TODO(cycles)
+   * - wait after the ``bist_ctrl`` write (``hclk`` cycles)
+     - 1,240
+     - TODO(cycles)
+   * - wait in step 8 after Update-DR (``tck`` cycles)
+     - 170
+     - TODO(cycles)
+
+The solid pass finds the faults that 1.0 finds. In the checkerboard pass neighbouring
+bits of every word hold opposite values, so a state coupling between neighbouring bits
+of one word (the victim reads as the aggressor's value while the two differ) now shows
+in either direction and in every macro. Two kinds of coupling inside a word stay outside
+the test:
+
+* couplings between bits two apart, or any even distance apart, because those bits hold
+  equal values in both passes
+* write-time couplings inside a word, because aggressor and victim are written at the
+  same edge and whether the fault shows depends on the array's write priority
