@@ -107,8 +107,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 -include flow/backend.mk
-include release.mk
 include eco/eco.mk
+include release.mk
 
 # TARGETS
 .PHONY: synth place views timing equiv check-floorplan scan-report chain-table early bench ci clean-level

@@ -1,38 +1,51 @@
 # SIGN-OFF
-# Every level from a clean build to GDS, then the sign-off command on each level and the
-# project's own checks. A whole run of a level can take most of the machine's memory,
-# so the levels run one after the other.
-.PHONY: signoff handoff
+# Release 1.1 is signed off: every level of release 1.0 from a clean build to GDS, the ECO of
+# each level on it, then the sign-off command on each ECO configuration and the project's own
+# checks on the ECO outputs. signoff-1.0 signs off release 1.0 alone. A whole run of a level
+# can take most of the machine's memory, so the levels run one after the other.
+.PHONY: build-1.0 signoff signoff-1.0 handoff handoff-1.0
 
 # SIGNOFF_FLAGS passes --release or --record to both runs.
 SIGNOFF_FLAGS ?=
 
-signoff:
+build-1.0:
 	$(MAKE) LEVEL=mdu_slice synth place route gds views picture scan-report
-	signoff run signoff/mdu_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/mdu_slice
 	$(MAKE) LEVEL=mdu_top synth place route gds picture scan-report
+
+signoff: build-1.0
+	$(MAKE) eco
+	signoff run signoff/mdu_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_ROOT)/signoff/mdu_slice
+	signoff run signoff/mdu_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_ROOT)/signoff/mdu_top
+	$(MAKE) own-checks-1.1
+
+signoff-1.0: build-1.0
+	signoff run signoff/mdu_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/mdu_slice
 	signoff run signoff/mdu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/mdu_top
 	$(MAKE) own-checks
 
 # HAND-OFF VIEWS
+# handoff gathers release 1.1's views from the ECO outputs, handoff-1.0 release 1.0's.
 HANDOFF := $(BUILD_ROOT)/handoff
+HANDOFF_1.0 := $(BUILD_ROOT)/handoff-1.0
 
-handoff: $(BUILD_ROOT)/mdu_top/final.gds $(BUILD_ROOT)/mdu_slice/final.gds \
-    $(BUILD_ROOT)/mdu_top/mdu_top.lef $(BUILD_ROOT)/mdu_slice/mdu_slice.lef \
-    $(foreach level,$(LEVELS),$(VIEW_CORNERS:%=$(BUILD_ROOT)/$(level)/$(level)_%.lib)) \
-    $(foreach level,$(LEVELS),$(MODES:%=$(BUILD_ROOT)/$(level)/sdc/%.sdc))
-	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(BUILD_ROOT)/mdu_top/final.gds $(HANDOFF)/gds/mdu_top.gds
-	cp $(BUILD_ROOT)/mdu_slice/final.gds $(HANDOFF)/gds/mdu_slice.gds
-	cp $(BUILD_ROOT)/mdu_top/mdu_top.lef $(BUILD_ROOT)/mdu_slice/mdu_slice.lef $(HANDOFF)/lef/
-	cp $(foreach level,$(LEVELS),$(VIEW_CORNERS:%=$(BUILD_ROOT)/$(level)/$(level)_%.lib)) $(HANDOFF)/lib/
-	cp $(BUILD_ROOT)/mdu_top/final.v $(HANDOFF)/netlist/mdu_top.v
-	cp $(BUILD_ROOT)/mdu_slice/final.v $(HANDOFF)/netlist/mdu_slice.v
-	for corner in $(VIEW_CORNERS); do \
-	  cp $(BUILD_ROOT)/mdu_top/final_$$corner.spef $(HANDOFF)/spef/mdu_top_$$corner.spef; \
-	  cp $(BUILD_ROOT)/mdu_slice/final_$$corner.spef $(HANDOFF)/spef/mdu_slice_$$corner.spef; \
-	done
+handoff_views = $(1)/mdu_top/final.gds $(1)/mdu_slice/final.gds $(1)/mdu_top/mdu_top.lef $(1)/mdu_slice/mdu_slice.lef \
+  $(foreach level,$(LEVELS),$(VIEW_CORNERS:%=$(1)/$(level)/$(level)_%.lib) $(MODES:%=$(1)/$(level)/sdc/%.sdc))
+
+define gather_handoff
+	@mkdir -p $(2)/gds $(2)/lef $(2)/lib $(2)/netlist $(2)/spef $(2)/sdc
 	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/sdc/$$level && cp $(BUILD_ROOT)/$$level/sdc/*.sdc $(HANDOFF)/sdc/$$level/; \
+	  cp $(1)/$$level/final.gds $(2)/gds/$$level.gds && \
+	  cp $(1)/$$level/$$level.lef $(2)/lef/ && \
+	  cp $(VIEW_CORNERS:%=$(1)/$$level/$${level}_%.lib) $(2)/lib/ && \
+	  cp $(1)/$$level/final.v $(2)/netlist/$$level.v && \
+	  for corner in $(VIEW_CORNERS); do cp $(1)/$$level/final_$$corner.spef $(2)/spef/$${level}_$$corner.spef || exit 1; done && \
+	  mkdir -p $(2)/sdc/$$level && cp $(1)/$$level/sdc/*.sdc $(2)/sdc/$$level/ || exit 1; \
 	done
-	@echo "hand-off views in $(HANDOFF)"
+	@echo "hand-off views in $(2): $$(find $(2) -type f | wc -l) files"
+endef
+
+handoff: $(call handoff_views,$(ECO_ROOT))
+	$(call gather_handoff,$(ECO_ROOT),$(HANDOFF))
+
+handoff-1.0: $(call handoff_views,$(BUILD_ROOT))
+	$(call gather_handoff,$(BUILD_ROOT),$(HANDOFF_1.0))
