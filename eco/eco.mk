@@ -129,7 +129,7 @@ check-%-1.1: $(ECO_SRC)/.patched
 # FROZEN TABLES
 # The sign-off configurations of release 1.1 include these, written from the ECO's outputs.
 FROZEN_REASON_mdu_slice := the removed cells are the gates of the old write data and compare cones of the two macro wrappers, and the moved ones those that timing repair displaced
-FROZEN_REASON_mdu_top := the removed cells are the gates of the old BIST controller and of the SSIT wrappers' write data and compare cones, and the moved ones those that timing repair displaced
+FROZEN_REASON_mdu_top := the removed cells are the gates of the old BIST controller and of the write data and compare cones of the SSIT wrappers, and the moved ones those that timing repair displaced
 
 .PHONY: frozen-tables
 frozen-tables: $(foreach level,$(LEVELS),$(ECO_ROOT)/$(level)/final.def)

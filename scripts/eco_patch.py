@@ -108,6 +108,12 @@ class Netlist:
                     self.loads[net].append((name, pin))
 
 
+def stem(name):
+    """A register's name without the suffix that synthesis gives for its kind of flop, which
+    changes when a register gains or loses a reset or an enable."""
+    return re.sub(r"\$_[A-Z0-9]+(_[A-Z0-9]+)*_$", "", name)
+
+
 def base(master):
     """The logic function of a cell: its name without drive and threshold voltage."""
     match = re.match(r"^([A-Z]+[A-Z0-9]*?)(x\w+)?_ASAP7_75t_\w+$", master)
@@ -156,6 +162,10 @@ class Routed(Netlist):
         super().__init__(path)
         self._root = {}
         self.parent = {}
+        self.by_stem = {}
+        for name, (master, _) in self.cells.items():
+            if sequential(master):
+                self.by_stem.setdefault(stem(name), name)
         self.by_root = collections.defaultdict(list)
         nets = set(self.driver) | set(self.loads)
         for net in nets:
@@ -255,10 +265,11 @@ def match(reference, routed, log):
             for pin, net in pins.items():
                 mapped[net] = "CONST1" if base(master) == "TIEHI" else "CONST0"
         elif sequential(master):
-            if name in routed.cells:
+            twin = routed.by_stem.get(stem(name))
+            if twin:
                 for pin, net in pins.items():
                     if is_output(master, pin):
-                        other = routed.cells[name][1].get(pin)
+                        other = routed.cells[twin][1].get(pin)
                         if other:
                             mapped[net] = routed.root(other)
     for port, direction in reference.ports.items():
@@ -588,9 +599,10 @@ def main():
 
     # ENDPOINTS
     changed, new_registers, touched = [], [], set()
-    for inst, pin, net in endpoints(reference):
+    for ref_inst, pin, net in endpoints(reference):
+        inst = routed.by_stem.get(stem(ref_inst), ref_inst) if ref_inst else ref_inst
         if inst and inst not in routed.cells:
-            new_registers.append(inst)
+            new_registers.append(ref_inst)
             continue
         if not any(fnmatch.fnmatchcase(f"{inst}/{pin}", p) for p in args.endpoints):
             continue
@@ -604,8 +616,9 @@ def main():
     unused = [p for p in args.endpoints if not any(fnmatch.fnmatchcase(t, p) for t in touched)]
     if unused:
         raise PatchError(f"endpoint patterns that match nothing: {unused}")
+    reference_stems = set(stem(n) for n, (m, _) in reference.cells.items() if sequential(m))
     removed_registers = [n for n, (m, _) in routed.cells.items()
-                         if base(m).startswith(("DFF", "SDF")) and n not in reference.cells]
+                         if base(m).startswith(("DFF", "SDF")) and stem(n) not in reference_stems]
     if removed_registers:
         raise PatchError(f"registers of the routed netlist not in the reference: {removed_registers[:5]}")
     log.append(f"{len(changed)} of {len(touched)} named endpoints differ; {len(new_registers)} new registers")
@@ -614,8 +627,8 @@ def main():
     # A new register is built beside the register whose name it extends, if any.
     flop_near = {}
     for cell in new_registers:
-        stem = cell.split("$")[0]
-        kin = [n for n in routed.cells if n.split("$")[0] and stem.startswith(n.split("$")[0]) and n in positions]
+        prefix = cell.split("$")[0]
+        kin = [n for n in routed.cells if n.split("$")[0] and prefix.startswith(n.split("$")[0]) and n in positions]
         if kin:
             flop_near[cell] = max(kin, key=len)
     patch = Patch(reference, routed, mapped, args.prefix, positions, flop_near)
