@@ -104,10 +104,15 @@ check-flat-timing:
 # FLOORPLAN AND CHAIN BALANCE
 # The floorplan check of each level also judges the scan chains' count and length spread. It
 # reads the placed layouts and the scan reports that the flow has written.
+# FLOORPLAN_EXCLUDE names, with LEVEL for the level, a list of cells that the utilization
+# leaves out, for a finished layout judged at its placement.
+FLOORPLAN_EXCLUDE ?=
+
 check-floorplans:
 	@rm -f $(CHECK_DIR)/floorplan.txt
 	@mkdir -p $(CHECK_DIR)/floorplan
 	@for level in $(LEVELS); do \
+	  UTILIZATION_EXCLUDE=$$(echo "$(FLOORPLAN_EXCLUDE)" | sed "s/LEVEL/$$level/") \
 	  LEVEL=$$level DEF=$(BUILD_ROOT)/$$level/placed.def openroad -exit -no_splash -threads $(THREADS) \
 	    scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan/$$level.log 2>&1 || true; \
 	done
