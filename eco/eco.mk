@@ -24,7 +24,7 @@ eco_run_pnr = @mkdir -p $(ECO_ROOT)/$(1)/logs && echo "$(1) 1.1: $(2) $(3)" && \
   MODE=$(4) START_DB=$(BUILD_ROOT)/$(1)/14_finish.odb $(5) > $(ECO_ROOT)/$(1)/logs/$(2)$(3)$(4).log 2>&1 || \
   { tail -40 $(ECO_ROOT)/$(1)/logs/$(2)$(3)$(4).log; exit 1; }
 
-eco_files = $(call backend_files,$(1),$(2)) eco/eco.mk
+eco_files = $(call backend_files,$(1),$(2))
 
 define eco_rules
 # The reference: the patched RTL, synthesized as release 1.0 was.
@@ -55,9 +55,9 @@ $(ECO_ROOT)/$(1)/14_finish.odb: $(ECO_ROOT)/$(1)/13_eco.odb $(call key,eco/$(1),
 $(ECO_ROOT)/$(1)/final.def $(ECO_ROOT)/$(1)/final.v $(ECO_ROOT)/$(1)/gds_inputs.txt \
 $(VIEW_CORNERS:%=$(ECO_ROOT)/$(1)/final_%.spef): $(ECO_ROOT)/$(1)/14_finish.odb
 
-# The floorplan and scan reports read the finished layout.
-$(ECO_ROOT)/$(1)/placed.def: $(ECO_ROOT)/$(1)/final.def
-	cp $$< $$@
+# The floorplan and scan reports read the finished layout without its fill.
+$(ECO_ROOT)/$(1)/placed.def: $(ECO_ROOT)/$(1)/final.def scripts/def_without_fill.py
+	python3 scripts/def_without_fill.py $$< $$@
 
 $(ECO_ROOT)/$(1)/final.gds: $(ECO_ROOT)/$(1)/final.def $(ECO_ROOT)/$(1)/gds_inputs.txt $(ECO_GDS_$(1)) flow/gds.py
 	@echo "$(1) 1.1: gds"
@@ -116,15 +116,24 @@ eco-chain-table:
 # The own checks on the outputs of release 1.1: its netlists, layouts and sign-off runs, the
 # patched RTL for the reset check and the patched models for the BIST runs. check-NAME-1.1
 # runs one of them.
-ECO_CHECK_VARS = BUILD_ROOT=$(ECO_ROOT) XCHECK_RTL="$(addprefix $(ECO_SRC)/,$(SIM_RTL))" \
+ECO_CHECK_VARS = BUILD_ROOT=$(ECO_ROOT) FLOORPLAN_EXCLUDE=$(ECO_ROOT)/LEVEL/post_placement.txt XCHECK_RTL="$(addprefix $(ECO_SRC)/,$(SIM_RTL))" \
   SIM_MODELS="$(addprefix $(ECO_SRC)/,$(SIM_MODELS))" BIST_RELEASE=1.1 \
   BIST_MODELS="$(addprefix $(ECO_SRC)/,$(BIST_MODELS))" BIST_FAULT_PACKAGE=$(ECO_SRC)/tb/mdu_fault_pkg.sv
 
-own-checks-1.1: $(ECO_SRC)/.patched
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+# The floorplan check judges each ECO layout at its placement: the cells that release 1.0's
+# clock tree and repairs added after placement are not counted.
+ECO_POST_PLACEMENT := $(foreach level,$(LEVELS),$(ECO_ROOT)/$(level)/post_placement.txt)
+
+$(ECO_ROOT)/%/post_placement.txt: $(BUILD_ROOT)/%/placed.def $(BUILD_ROOT)/%/final.def scripts/post_placement_cells.py
+	python3 scripts/post_placement_cells.py $(BUILD_ROOT)/$*/placed.def $(BUILD_ROOT)/$*/final.def $@
+
+check-floorplans-1.1: $(ECO_POST_PLACEMENT)
+
+own-checks-1.1: $(ECO_SRC)/.patched $(ECO_POST_PLACEMENT)
+	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 
 check-%-1.1: $(ECO_SRC)/.patched
-	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_VARS)
+	@$(MAKE) --no-print-directory check-$* $(ECO_CHECK_VARS)
 
 # FROZEN TABLES
 # The sign-off configurations of release 1.1 include these, written from the ECO's outputs.

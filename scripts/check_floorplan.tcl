@@ -72,8 +72,25 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 foreach inst $blocks {
   set core_area [expr {$core_area - [halo_area $inst]}]
 }
+# A finished layout, such as an ECO's, is judged at its placement: the cells that the clock
+# tree and the repairs after placement added to its start are listed in the file that
+# UTILIZATION_EXCLUDE names, and are not counted.
+set excluded [dict create]
+if {[info exists ::env(UTILIZATION_EXCLUDE)] && $::env(UTILIZATION_EXCLUDE) ne ""} {
+  set stream [open $::env(UTILIZATION_EXCLUDE)]
+  foreach name [split [read $stream] "\n"] {
+    if {$name ne ""} {
+      dict set excluded $name 1
+    }
+  }
+  close $stream
+  puts "utilization: [dict size $excluded] cells added after placement are not counted"
+}
 set cell_area 0.0
 foreach inst $cells {
+  if {[dict exists $excluded [$inst getName]]} {
+    continue
+  }
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
