@@ -159,7 +159,32 @@ BIST_TIMEOUT ?= 300
 # its compare, which hides the first fault of the TAP route.
 BIST_FAULTS ?= tap=stuck:9:40:13:1 tap=transition:1:200:50:0 ahb=coupling:6:77:21:0:78:21:1 ahb=decoder:3:0:5:1
 BIST_WORD_KIND ?= word_coupling
-BIST_FAULTS_1.1 := tap=$(BIST_WORD_KIND):5:90:30:0:90:31:0 ahb=$(BIST_WORD_KIND):2:33:8:0:33:7:0
+# Release 1.1 adds a neighbouring-bit coupling in every macro on both routes, the victim below
+# its aggressor on one route and above it on the other.
+BIST_FAULTS_1.1 := tap=$(BIST_WORD_KIND):0:10:5:0:10:6:0 \
+  ahb=$(BIST_WORD_KIND):0:10:5:0:10:4:0 \
+  tap=$(BIST_WORD_KIND):1:19:10:0:19:9:0 \
+  ahb=$(BIST_WORD_KIND):1:19:10:0:19:11:0 \
+  tap=$(BIST_WORD_KIND):2:28:15:0:28:16:0 \
+  ahb=$(BIST_WORD_KIND):2:28:15:0:28:14:0 \
+  tap=$(BIST_WORD_KIND):3:37:20:0:37:19:0 \
+  ahb=$(BIST_WORD_KIND):3:37:20:0:37:21:0 \
+  tap=$(BIST_WORD_KIND):4:46:25:0:46:26:0 \
+  ahb=$(BIST_WORD_KIND):4:46:25:0:46:24:0 \
+  tap=$(BIST_WORD_KIND):5:55:30:0:55:29:0 \
+  ahb=$(BIST_WORD_KIND):5:55:30:0:55:31:0 \
+  tap=$(BIST_WORD_KIND):6:64:35:0:64:36:0 \
+  ahb=$(BIST_WORD_KIND):6:64:35:0:64:34:0 \
+  tap=$(BIST_WORD_KIND):7:73:40:0:73:39:0 \
+  ahb=$(BIST_WORD_KIND):7:73:40:0:73:41:0 \
+  tap=$(BIST_WORD_KIND):8:82:45:0:82:46:0 \
+  ahb=$(BIST_WORD_KIND):8:82:45:0:82:44:0 \
+  tap=$(BIST_WORD_KIND):9:91:50:0:91:49:0 \
+  ahb=$(BIST_WORD_KIND):9:91:50:0:91:51:0 \
+  tap=$(BIST_WORD_KIND):10:100:55:0:100:56:0 \
+  ahb=$(BIST_WORD_KIND):10:100:55:0:100:54:0 \
+  tap=$(BIST_WORD_KIND):11:109:60:0:109:59:0 \
+  ahb=$(BIST_WORD_KIND):11:109:60:0:109:61:0
 BIST_DEFINES ?= MDU_MACRO_FAULTS
 BIST_SIMULATE = poppy sim -nospecify --threads $(THREADS) $(addprefix -D ,$(BIST_DEFINES)) \
   -f {files} --top {top} {plusargs}
