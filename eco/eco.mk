@@ -13,10 +13,19 @@ ECO_GDS_mdu_slice :=
 ECO_GDS_mdu_top := $(ECO_ROOT)/mdu_slice/final.gds
 
 # PATCHED SOURCES
-$(ECO_SRC)/.patched: $(call key,eco,src,$(ECO_PATCHES) $(ECO_SOURCES))
-	@echo "release 1.1: patched sources"
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb models $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+# The RTL copy takes the RTL patch; the bench's and the memory models' copies take the bench
+# patch. Synthesis reads only the first.
+$(ECO_SRC)/rtl/.patched: $(call key,eco,src_rtl,eco/rtl.patch $(filter rtl/%,$(ECO_SOURCES)))
+	@echo "release 1.1: patched RTL"
+	@rm -rf $(ECO_SRC)/rtl && mkdir -p $(ECO_SRC) && cp -r rtl $(ECO_SRC)/
+	@patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
+	@touch $@
+
+$(ECO_SRC)/.patched: $(ECO_SRC)/rtl/.patched $(call key,eco,src_bench,$(ECO_PATCHES) $(filter-out rtl/%,$(ECO_SOURCES)))
+	@echo "release 1.1: patched bench and models"
+	@rm -rf $(ECO_SRC)/tb $(ECO_SRC)/models && cp -r tb models $(ECO_SRC)/
+	@for patch in $(filter-out eco/rtl.patch,$(ECO_PATCHES)); do \
+	  patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	@touch $@
 
 eco_run_pnr = @mkdir -p $(ECO_ROOT)/$(1)/logs && echo "$(1) 1.1: $(2) $(3)" && \
@@ -28,7 +37,7 @@ eco_files = $(call backend_files,$(1),$(2))
 
 define eco_rules
 # The reference: the patched RTL, synthesized as release 1.0 was.
-$(ECO_ROOT)/$(1)/synth.v: $(ECO_SRC)/.patched $(ECO_VIEWS_$(1)) $(call key,eco/$(1),v11_synth,tools/tools.mk \
+$(ECO_ROOT)/$(1)/synth.v: $(ECO_SRC)/rtl/.patched $(ECO_VIEWS_$(1)) $(call key,eco/$(1),v11_synth,tools/tools.mk \
     tools/synth.tcl flow/platform.tcl flow/$(1)/design.tcl $(SDC_$(1)))
 	@mkdir -p $(ECO_ROOT)/$(1)/logs
 	@echo "$(1) 1.1: synthesis of the reference"
