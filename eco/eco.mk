@@ -113,7 +113,7 @@ $(VIEW_CORNERS:%=$(ECO_ROOT)/mdu_top/mdu_top_%.lib): $(ECO_ROOT)/mdu_top/mdu_top
 .PHONY: eco eco-sources eco-chain-table signoff-1.0 own-checks-1.1
 
 ECO_OUTPUTS = $(foreach level,$(LEVELS),$(addprefix $(ECO_ROOT)/$(level)/,final.gds final.png scan_report.txt \
-  $(level).lef $(VIEW_CORNERS:%=$(level)_%.lib) $(MODES:%=sdc/%.sdc)))
+  post_placement.txt $(level).lef $(VIEW_CORNERS:%=$(level)_%.lib) $(MODES:%=sdc/%.sdc)))
 
 eco-sources: $(ECO_SRC)/.patched
 
@@ -131,14 +131,11 @@ ECO_CHECK_VARS = BUILD_ROOT=$(ECO_ROOT) FLOORPLAN_EXCLUDE=$(ECO_ROOT)/LEVEL/post
 
 # The floorplan check judges each ECO layout at its placement: the cells that release 1.0's
 # clock tree and repairs added after placement are not counted.
-ECO_POST_PLACEMENT := $(foreach level,$(LEVELS),$(ECO_ROOT)/$(level)/post_placement.txt)
 
 $(ECO_ROOT)/%/post_placement.txt: $(BUILD_ROOT)/%/placed.def $(BUILD_ROOT)/%/final.def scripts/post_placement_cells.py
 	python3 scripts/post_placement_cells.py $(BUILD_ROOT)/$*/placed.def $(BUILD_ROOT)/$*/final.def $@
 
-check-floorplans-1.1: $(ECO_POST_PLACEMENT)
-
-own-checks-1.1: $(ECO_SRC)/.patched $(ECO_POST_PLACEMENT)
+own-checks-1.1: $(ECO_SRC)/.patched
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 
 check-%-1.1: $(ECO_SRC)/.patched
