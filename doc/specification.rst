@@ -509,8 +509,8 @@ found a fault.
 The refusal, idle check, drain and restore rules of 1.0 are unchanged, and so are the
 TAP instructions and codes, the AHB-Lite registers and the bit positions of the status
 word. Only the run length grows, to about twice the 2,586 ``clk`` cycles of 1.0. The
-1.1 figure, measured in the bench, is TODO(cycles) ``clk`` cycles. The count by state
-is in "Test access".
+1.1 figure, measured in the bench, is 5,147 ``clk`` cycles of BIST mode. The count by
+state is in "Test access".
 
 TAP and AHB-Lite
 ----------------

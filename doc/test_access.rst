@@ -463,7 +463,15 @@ The run is about twice as long. It goes through the states of the table under
 `Run length`_ with CLEAR and MARCH once per pass, and DRAIN and FINISH once after the
 second pass. In each CLEAR the controller loads the background word for the coming
 pass, and only the first CLEAR clears the fail bits. The waits before the first status
-read grow with the run. The 1.1 figures are measured in the bench.
+read grow with the run.
+
+The BIST mode figure is measured: the release 1.1 bench (``runs/bench-04-bist-checkerboard.rst``)
+held every accepted run to 5,147 cycles, and the BIST runs on the five final netlists of
+release 1.1 measured the same. The ``busy`` figure is the sum of the states, not a
+measurement. The two waits are worked out as 1.0's are: the bench's start-to-done counts
+(5,152 ``clk`` cycles from an AHB-Lite write, 5,167 from Update-DR, 6.06 us and 6.08 us)
+plus the copy of the status to ``hclk`` (at most 12 cycles) or to ``tck`` (about 9
+cycles), rounded up.
 
 .. list-table::
    :header-rows: 1
@@ -474,16 +482,16 @@ read grow with the run. The 1.1 figures are measured in the bench.
      - 1.1
    * - BIST mode held (``clk`` cycles)
      - 2,586
-     - TODO(cycles)
+     - 5,147
    * - ``busy`` set (``clk`` cycles)
      - 2,578
-     - TODO(cycles)
-   * - wait after the ``bist_ctrl`` write (``hclk`` cycles)
-     - 1,240
-     - TODO(cycles)
-   * - wait in step 8 after Update-DR (``tck`` cycles)
-     - 170
-     - TODO(cycles)
+     - 5,139
+   * - wait after the ``bist_ctrl`` write
+     - 3.1 us (1,240 ``hclk`` cycles)
+     - 6.1 us (2,440 ``hclk`` cycles)
+   * - wait in step 8 after Update-DR
+     - 3.4 us (170 ``tck`` cycles at 20 ns)
+     - 6.4 us (320 ``tck`` cycles at 20 ns)
 
 The solid pass finds the faults that 1.0 finds. In the checkerboard pass neighbouring
 bits of every word hold opposite values, so a state coupling between neighbouring bits
