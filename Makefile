@@ -161,6 +161,7 @@ bench:
 	  --out $(BUILD_ROOT)/signoff/mdu_top.bench
 
 ci: bench
+	$(MAKE) bench-1.1
 	$(MAKE) LEVEL=mdu_slice synth place equiv check-floorplan early
 	$(MAKE) LEVEL=mdu_top synth place check-floorplan early
 

@@ -154,3 +154,9 @@ frozen-tables: $(foreach level,$(LEVELS),$(ECO_ROOT)/$(level)/final.def)
 	    --reason "release 1.1 is a functional ECO on the routed 1.0 layout, whose outline, pins and cell places stay; $$(case $$level in mdu_slice) echo '$(FROZEN_REASON_mdu_slice)';; *) echo '$(FROZEN_REASON_mdu_top)';; esac)" \
 	    --output signoff/$${level}_eco.frozen.toml || exit 1; \
 	done
+
+# The release 1.1 bench on the patched sources, as CI runs it.
+.PHONY: bench-1.1
+bench-1.1: $(ECO_SRC)/.patched
+	signoff run signoff/mdu_top_eco.toml -j $(THREADS) --only lock,design,bench \
+	  --out $(BUILD_ROOT)/signoff/mdu_top_eco.bench
