@@ -456,9 +456,9 @@ class Patch:
                 return self.tie(root, near)
             # Of the routed nets that carry the value (the net itself, its buffered copies and
             # the outputs of its clones), the one driven nearest to the new load serves.
-            carriers = [n for n in self.routed.by_canonical.get(root, []) if n not in self.routed.ports
-                        or root == n]
-            carriers = [n for n in carriers if self.routed.driver.get(n) or n in self.routed.ports]
+            # A port's own net serves only where no cell drives a copy of it, so that the
+            # port keeps its buffer.
+            carriers = [n for n in self.routed.by_canonical.get(root, []) if self.routed.driver.get(n)]
             if carriers:
                 return min(carriers, key=lambda n: (self.distance(n, near), n))
             if not root.startswith("~"):
