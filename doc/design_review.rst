@@ -172,7 +172,7 @@ Release 1.1
 -----------
 
 The plan for release 1.1, a checkerboard background for memory BIST added as a
-functional ECO on the 1.0 layouts, was reviewed and four cases were found. DR-13 and
+functional ECO on the 1.0 layouts, has four findings. DR-13 and
 DR-14 are fixed in the release 1.1 RTL and the specification. DR-15 sets the order in
 which the ECO is tried, and DR-16 sets which faults inside a word the bench must find.
 
@@ -194,9 +194,10 @@ which the ECO is tried, and DR-16 sets which faults inside a word the bench must
      - high
      - The spine clears ``sp_bist_write`` for rows 128 to 255 as well. No spine word
        other than the background word has valid low and write high.
-     - bench check that the slices' background select never changes inside a pass,
-       ``bist_tap`` and ``bist_ahb`` on good memories, on the RTL and on the ECO
-       netlists of the top and the four slices together
+     - the bench's March monitor, which fails a background change inside a pass, in
+       ``bist_tap`` and ``bist_ahb`` on the RTL; good-memory runs there and in the BIST
+       own check on the final netlists of the top and the four slices together
+       (``make check-bist``)
    * - DR-14
      - The compare takes the select in the cycle after the read. The select rises at
        the end of the solid pass, so that pass's last read (element 5, row 255,
@@ -205,8 +206,9 @@ which the ECO is tried, and DR-16 sets which faults inside a word the bench must
      - medium
      - At each read the wrapper registers one expected value for the even bits and one
        for the odd bits, and the compare uses only these.
-     - good-memory BIST runs with the select changing at the first edge after each
-       pass's last read
+     - good-memory BIST runs with the select changing at the first edge after the
+       solid pass's last read, which the March monitor holds to that edge; the end of
+       the run, where the select falls 16 edges after the last read, is not exercised
    * - DR-15
      - The functional ECO is more than a few reconnected pins. In the routed 1.0 slice
        each wrapper's compare is 32 AND-OR cells, each checking an even and an odd
@@ -220,8 +222,8 @@ which the ECO is tried, and DR-16 sets which faults inside a word the bench must
        the touched nets cannot be routed clean or their timing cannot be closed, the
        patched RTL is rebuilt with the 1.0 floorplan, macro, pin and grid scripts, the
        outline and pins are held in ``[frozen]``, and the reason is recorded.
-     - the ECO record in the run records, the ``frozen`` check of the ECO sign-off
-       configurations
+     - the run record "Release 1.1 as a functional ECO"; the ``frozen`` check of the
+       ECO sign-off configurations
    * - DR-16
      - A write-time coupling inside one word (bit 5 of row 10 set to 0 when bit 6
        falls) cannot be found. Both cells are written at the same edge in both passes,
@@ -232,4 +234,4 @@ which the ECO is tried, and DR-16 sets which faults inside a word the bench must
        bits two apart, which hold equal values in both passes, are listed as outside
        the test.
      - ``bist_tap`` and ``bist_ahb`` fault runs, started through the TAP and through
-       AHB-Lite
+       AHB-Lite, in all twelve macros; the BIST own check on the final netlists

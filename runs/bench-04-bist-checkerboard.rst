@@ -57,7 +57,7 @@ as FIGURE lines, and the sign-off command takes them as figures.
 
 The 1.0 figures come from the 1.1 bench run on the 1.0 RTL, which prints them before it
 fails. The crossing adds 20 cycles through the TAP and 5 through AHB-Lite in both
-releases. The test access description, section Run length, needs the new counts.
+releases. The test access description gives the new counts under Run length.
 
 Neighbouring bits of one word
 -----------------------------
@@ -299,7 +299,9 @@ Not checked
 
 - The bench is at or over the 40 s aim of the sign-off command, which notes it and does
   not fail.
-- The gate-level, coverage and mutant checks were not run on the patched copy, nor the
-  runs on the ECO netlists.
+- This record's runs were on the RTL alone. The sign-off runs of the release 1.1
+  configurations run the gate-level, coverage and mutant checks on the patched copy, and
+  the BIST own check plants a neighbouring-bit coupling in every macro, through both
+  interfaces, on the final netlists (``runs/eco-01-checkerboard.rst``).
 - Each macro meets each neighbouring-bit direction through one interface's start only.
   Its status is read through both.
