@@ -243,14 +243,14 @@ name = "macro_moved"
 build = "python3 faults/move_macro.py build/eco/mdu_slice/placed.def u_forward.u_forward_buffer.u_macro 20000 40000"
 command = "make check-floorplans-1.1"
 says = "FAIL  halos"
-needs = ["build/eco/mdu_slice/placed.def", "build/eco/mdu_top/placed.def"]
+needs = ["build/eco/mdu_slice/placed.def", "build/eco/mdu_top/placed.def", "build/eco/mdu_slice/post_placement.txt", "build/eco/mdu_top/post_placement.txt"]
 
 [[fault]]
 name = "chain_open"
 build = "python3 faults/cut_scan.py build/eco/mdu_slice/placed.def bist_addr_q[1]"
 command = "make check-floorplans-1.1"
 says = "FAIL  scan_chains"
-needs = ["build/eco/mdu_slice/placed.def", "build/eco/mdu_top/placed.def"]
+needs = ["build/eco/mdu_slice/placed.def", "build/eco/mdu_top/placed.def", "build/eco/mdu_slice/post_placement.txt", "build/eco/mdu_top/post_placement.txt"]
 
 [[fault]]
 name = "core_clock_short"
