@@ -108,6 +108,12 @@ class Netlist:
                     self.loads[net].append((name, pin))
 
 
+def odb_name(name):
+    """A name as the layout database holds it: a Verilog escaped name keeps its brackets
+    escaped there."""
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
 def stem(name):
     """A register's name without the suffix that synthesis gives for its kind of flop, which
     changes when a register gains or loses a reset or an enable."""
@@ -549,16 +555,16 @@ class Patch:
         if not match:
             raise PatchError(f"new register {cell} is a {master}, which has no scan twin")
         scan_master = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
-        self.commands.append(f"eco_add_cell {{{cell}}} {scan_master}")
+        self.commands.append(f"eco_add_cell {{{odb_name(cell)}}} {scan_master}")
         self.added.append((cell, scan_master, None))
         self.new_flops.append(cell)
         net = self.fresh("n")
         self.commands.append(f"eco_new_net {{{net}}}")
-        self.commands.append(f"eco_connect {{{cell}}} QN {{{net}}}")
+        self.commands.append(f"eco_connect {{{odb_name(cell)}}} QN {{{net}}}")
         self.new_nets[pins["QN"]] = net
         self.clock_of[cell] = self.net_for_clock(pins["CLK"])
         d_net = self.net_for(pins["D"], self.flop_near.get(cell))
-        self.commands.append(f"eco_connect {{{cell}}} D {{{d_net}}}")
+        self.commands.append(f"eco_connect {{{odb_name(cell)}}} D {{{d_net}}}")
         self.links[cell].update({net, d_net})
 
     def net_for_clock(self, ref_net):
@@ -715,19 +721,19 @@ def main():
             raise PatchError(f"no flop on the clock of {flop} ({clock})")
         donor = nearest(flops_by_clock[clock], estimate[flop])[0]
         dpins = routed.cells[donor][1]
-        patch.commands.append(f"eco_connect {{{flop}}} CLK {{{dpins['CLK']}}}")
-        patch.commands.append(f"eco_connect {{{flop}}} SE {{{dpins['SE']}}}")
-        at = next(i for i, r in enumerate(rows) if r[2] == donor)
+        patch.commands.append(f"eco_connect {{{odb_name(flop)}}} CLK {{{dpins['CLK']}}}")
+        patch.commands.append(f"eco_connect {{{odb_name(flop)}}} SE {{{dpins['SE']}}}")
+        at = next(i for i, r in enumerate(rows) if r[2] == odb_name(donor))
         chain = rows[at][0]
         previous_q = patch.qn_net(flop_name=rows[at][2])
-        patch.commands.append(f"eco_connect {{{flop}}} SI {{{previous_q}}}")
+        patch.commands.append(f"eco_connect {{{odb_name(flop)}}} SI {{{previous_q}}}")
         follower = rows[at + 1] if at + 1 < len(rows) and rows[at + 1][0] == chain else None
         if follower is None:
             raise PatchError(f"the chain of {donor} ends on it")
         cell = follower[3]
         pin = "SI" if cell.startswith("SDFH") else "D" if cell.startswith("DLL") else f"scan_in[{chain}]"
         patch.commands.append(f"eco_reconnect {{{follower[2]}}} {{{pin}}} {{{patch.qn_net(flop_name=flop)}}}")
-        rows.insert(at + 1, [chain, "", flop, patch.master_of(flop), rows[at][4] if len(rows[at]) > 4 else ""])
+        rows.insert(at + 1, [chain, "", odb_name(flop), patch.master_of(flop), rows[at][4] if len(rows[at]) > 4 else ""])
     for chain in sorted(set(r[0] for r in rows), key=int):
         position = 0
         for r in rows:
@@ -748,7 +754,7 @@ def main():
             out.write(f"eco_remove {{{name}}}\n")
         for name, _, _ in patch.added:
             x, y = estimate[name]
-            out.write(f"eco_place {{{name}}} {x} {y}\n")
+            out.write(f"eco_place {{{odb_name(name)}}} {x} {y}\n")
     with open(args.new_chains, "w") as out:
         out.write("\t".join(header) + "\n")
         for r in rows:
