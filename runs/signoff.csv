@@ -15,6 +15,25 @@ mdu_slice,setup_slack_ns,0.061832
 mdu_slice,synth_cells,12848
 mdu_slice,timed_endpoints,24326
 mdu_slice,wire_length_um,103915
+mdu_slice_eco,bench_bist_ahb_start_to_done,5152
+mdu_slice_eco,bench_bist_mode_cycles,5147
+mdu_slice_eco,bench_bist_tap_start_to_done,5167
+mdu_slice_eco,bench_cycles,1831
+mdu_slice_eco,bench_forward_rate,4
+mdu_slice_eco,bench_power_from_ns,1644.64
+mdu_slice_eco,bench_power_to_ns,2019.78
+mdu_slice_eco,cell_area_um2,2303.96
+mdu_slice_eco,core_area_um2,5207.54
+mdu_slice_eco,die_area_um2,5544.05
+mdu_slice_eco,excepted_endpoints,0
+mdu_slice_eco,exceptions,7
+mdu_slice_eco,hold_slack_ns,0.010807
+mdu_slice_eco,period_ns,1.176
+mdu_slice_eco,power_mw,16.5086
+mdu_slice_eco,setup_slack_ns,0.061291
+mdu_slice_eco,synth_cells,12911
+mdu_slice_eco,timed_endpoints,24352
+mdu_slice_eco,wire_length_um,111262
 mdu_top,bench_cycles,1831
 mdu_top,bench_forward_rate,4
 mdu_top,bench_power_from_ns,1644.64
