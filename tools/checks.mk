@@ -155,8 +155,8 @@ BIST_CYCLES ?= $(BIST_CYCLES_$(BIST_RELEASE))
 BIST_TOLERANCE ?= 1
 BIST_TIMEOUT ?= 300
 # A fault is ROUTE=KIND:MACRO:ROW:COLUMN:VALUE[:AGGRESSOR_ROW:AGGRESSOR_COLUMN:RISING], with MACRO
-# numbered as in fail_map. The top's fault entry cuts read bit 13 of the store-address bank from
-# its compare, which hides the first fault of the TAP route.
+# numbered as in fail_map. The top's fault entry holds the store-address bank's fail flop low,
+# which hides the first fault of the TAP route.
 BIST_FAULTS ?= tap=stuck:9:40:13:1 tap=transition:1:200:50:0 ahb=coupling:6:77:21:0:78:21:1 ahb=decoder:3:0:5:1
 BIST_WORD_KIND ?= word_coupling
 # Release 1.1 adds a neighbouring-bit coupling in every macro on both routes, the victim below
