@@ -51,3 +51,23 @@ mdu_top,setup_slack_ns,0.064422
 mdu_top,synth_cells,20708
 mdu_top,timed_endpoints,59124
 mdu_top,wire_length_um,313080
+mdu_top_eco,bench_bist_ahb_start_to_done,5152
+mdu_top_eco,bench_bist_mode_cycles,5147
+mdu_top_eco,bench_bist_tap_start_to_done,5167
+mdu_top_eco,bench_cycles,1831
+mdu_top_eco,bench_forward_rate,4
+mdu_top_eco,bench_power_from_ns,1644.64
+mdu_top_eco,bench_power_to_ns,2019.78
+mdu_top_eco,cell_area_um2,4383.1
+mdu_top_eco,core_area_um2,42609.3
+mdu_top_eco,die_area_um2,43594.3
+mdu_top_eco,excepted_endpoints,4624
+mdu_top_eco,exceptions,25
+mdu_top_eco,hold_slack_ns,0.012089
+mdu_top_eco,max_delays_ns,1.176
+mdu_top_eco,period_ns,1.176
+mdu_top_eco,power_mw,27.5161
+mdu_top_eco,setup_slack_ns,0.034658
+mdu_top_eco,synth_cells,20854
+mdu_top_eco,timed_endpoints,59169
+mdu_top_eco,wire_length_um,322305

@@ -163,6 +163,8 @@ name = "mdu_slice"
 lef = "$slice_dir/mdu_slice.lef"
 gds = "$slice_dir/final.gds"
 lib = { SS = "$slice_dir/mdu_slice_SS.lib", TT = "$slice_dir/mdu_slice_TT.lib", FF = "$slice_dir/mdu_slice_FF.lib" }
+# The slice's own sign-off run of release 1.1, which make signoff writes there.
+report = "build/eco/signoff/mdu_slice/report.json"
 
 # TEST LOGIC
 [[inserted]]
@@ -260,8 +262,8 @@ says = "0 FAIL ps"
 needs = ["build/eco/mdu_top/final.v", "build/eco/mdu_top/final_SS.spef", "build/eco/mdu_slice/final.v", "build/eco/mdu_slice/final_SS.spef"]
 
 [[fault]]
-name = "bist_compare_cut"
-build = "python3 faults/cut_compare.py build/eco/mdu_slice/final.v u_check.u_address_bank 13"
+name = "bist_fail_stuck"
+build = "python3 faults/fail_stuck.py build/eco/mdu_slice/final.v u_check.u_address_bank"
 command = "make check-bist-1.1"
 says = "stuck:9:40:13:1: status 00000002, expected 02000006"
 needs = ["build/eco/mdu_top/final.v", "build/eco/mdu_slice/final.v"]
