@@ -117,7 +117,7 @@ ECO_OUTPUTS = $(foreach level,$(LEVELS),$(addprefix $(ECO_ROOT)/$(level)/,final.
 
 eco-sources: $(ECO_SRC)/.patched
 
-eco: $(ECO_OUTPUTS)
+eco: $(ECO_SRC)/.patched $(ECO_OUTPUTS)
 
 eco-chain-table:
 	python3 scripts/chain_table.py --slice $(ECO_ROOT)/mdu_slice --top $(ECO_ROOT)/mdu_top --output $(CHAIN_TABLE)
