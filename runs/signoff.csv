@@ -66,7 +66,7 @@ mdu_top_eco,exceptions,25
 mdu_top_eco,hold_slack_ns,0.012089
 mdu_top_eco,max_delays_ns,1.176
 mdu_top_eco,period_ns,1.176
-mdu_top_eco,power_mw,27.5161
+mdu_top_eco,power_mw,93.5507
 mdu_top_eco,setup_slack_ns,0.034658
 mdu_top_eco,synth_cells,20854
 mdu_top_eco,timed_endpoints,59169
