@@ -11,6 +11,29 @@ memory-dependence unit". Scan and BIST access are in "Test access" and "Scan cha
 Figures that come from a run name it. The runs are listed in the run table ("Runs"), and
 a later clean run will replace their figures.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the checkerboard pass to memory BIST as a functional ECO on the routed
+release 1.0 layouts. For the chip it changes little:
+
+* The outline, the pins, their layers and order, and the bumps are those of 1.0; the
+  sign-off ``frozen`` check holds them, with the place of every 1.0 cell that the ECO kept.
+* The functional behaviour and the port budgets are those of 1.0. Only a BIST run is
+  longer: 5,147 ``clk`` cycles of BIST mode in place of 2,586, so a test program waits
+  6.1 us after the ``bist_ctrl`` write and 6.4 us after the TAP's Update-DR before the
+  first status read ("Test access", "Release 1.1").
+* The scan chains keep their ports and clocks. Six of the unit's sixteen chains hold one
+  to four more flops, three of them through one more flop in each slice; the unit's
+  chains are 897 to 905 flops long ("Scan chains", which is written from the release 1.1
+  netlists).
+* The hand-off views are rebuilt from the ECO layouts, and now include the unit's
+  Liberty at SS, TT and FF. The slice's setup slack at SS is +61.3 ps and hold at FF
+  +10.8 ps; the unit's +34.7 ps and +12.1 ps (``release-1.1``).
+* Power and static IR drop moved by less than 1% (estimates).
+
+Release 1.0's views are built by ``make handoff-1.0`` from the same tree.
+
 Pins
 ----
 
@@ -376,13 +399,14 @@ Known limitations
 
 * The bench leaves three slice mutants and one of the top's whole draw alive, and one
   slice and two top control mutants, each argued in the bench records.
-* The BIST fault runs plant two of the four fault classes in each macro, each class in six
-  macros. March C- with solid backgrounds does not find coupling between cells of one word.
-* The top's gate-level runs simulate the slices as RTL, and the slice's runs put its
-  netlist in the RTL top. Only the scan shift simulation runs both final netlists together.
+* The BIST fault runs plant two of the four 1.0 fault classes in each macro, each class in
+  six macros, beside a neighbouring-bit coupling in every macro. Couplings between bits
+  two apart and write-time couplings inside one word are outside what March C- with the
+  solid and checkerboard backgrounds finds.
+* The sign-off command's gate-level runs of the top simulate the slices as RTL, and the
+  slice's runs put its netlist in the RTL top. The scan shift and BIST own checks run the
+  final netlists of the top and all four slices together.
 * Power and IR figures rest on the abstract SRAM models and are estimates.
-* The macros have a typical timing view only, which we derate by 10%, and the kit has no
+* The macros have a typical timing view only, which is derated by 10%, and the kit has no
   layout or antenna data for them.
-* The locked ``cells`` limits of the sign-off command (48,000 for the slice, 28,000 for
-  the top) are twice the requirements' estimates. The measured sizes are far below
-  either.
+

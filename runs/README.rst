@@ -171,3 +171,32 @@ table.
      - 0
      - 0
      - slice core 5,207.5; top core 42,609
+   * - ``bench-04-bist-checkerboard``
+     - both
+     - release 1.1 bench on the patched RTL: neighbouring-bit couplings in all twelve
+       macros, March monitor, four broken variants seen to fail
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``eco-01-checkerboard``
+     - both
+     - release 1.1 as a functional ECO on the finished 1.0 databases; whole sign-off with
+       ``--record`` of both ECO configurations
+     - slice +61.3, top +34.7 (sign-off)
+     - 0
+     - slice +10.8, top +12.1 (sign-off)
+     - 0
+     - 0
+     - as 1.0; slice cells 2,304.0
+   * - ``release-1.1``
+     - both
+     - clean build of 1.0, ECO of both levels and release run of the ECO configurations
+     - slice +61.3, top +34.7 (sign-off)
+     - 0
+     - slice +10.8, top +12.1 (sign-off)
+     - 0
+     - 0
+     - slice core 5,207.5; top core 42,609
