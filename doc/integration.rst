@@ -397,8 +397,8 @@ they come from.
 Known limitations
 -----------------
 
-* The bench leaves three slice mutants and one of the top's whole draw alive, and one
-  slice and two top control mutants, each argued in the bench records.
+* The release 1.1 bench leaves three mutants of the slice's whole draw and two of the
+  top's control draw alive, each argued in the bench records.
 * The BIST fault runs plant two of the four 1.0 fault classes in each macro, each class in
   six macros, beside a neighbouring-bit coupling in every macro. Couplings between bits
   two apart and write-time couplings inside one word are outside what March C- with the
