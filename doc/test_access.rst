@@ -465,8 +465,8 @@ second pass. In each CLEAR the controller loads the background word for the comi
 pass, and only the first CLEAR clears the fail bits. The waits before the first status
 read grow with the run.
 
-The BIST mode figure is measured: the release 1.1 bench (``runs/bench-04-bist-checkerboard.rst``)
-held every accepted run to 5,147 cycles, and the BIST runs on the five final netlists of
+The BIST mode figure is measured: the release 1.1 bench (the run record "Checkerboard
+background in the BIST bench") held every accepted run to 5,147 cycles, and the BIST runs on the five final netlists of
 release 1.1 measured the same. The ``busy`` figure is the sum of the states, not a
 measurement. The two waits are worked out as 1.0's are: the bench's start-to-done counts
 (5,152 ``clk`` cycles from an AHB-Lite write, 5,167 from Update-DR, 6.06 us and 6.08 us)
