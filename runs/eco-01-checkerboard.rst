@@ -220,5 +220,32 @@ Power and IR drop are estimates: the SRAMs are abstract models. Chain lengths ar
 ``make scan-report`` on the 1.0 and 1.1 layouts. The slice's wire grew by 7%: the router
 rerouted 1,447 nets around the 643 touched ones, and some took longer ways.
 
+BIST on the final netlists
+--------------------------
+
+``make check-bist`` runs memory BIST through the TAP and AHB-Lite on the final netlist of
+the top with all four slices as their final netlist, with the memory models and planted
+faults. Three runs, on the working build (whose layouts the release run rebuilt bit for
+bit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlists and expectations
+     - result
+   * - 1.0 netlists, 1.0 expectations (``make check-bist``)
+     - PASS, 8 runs, 4 planted faults, every run 2,586 cycles
+   * - 1.1 netlists, 1.1 expectations (``make check-bist-1.1``)
+     - PASS, 32 runs, 28 planted faults (a neighbouring-bit coupling in every macro on both
+       routes, in opposite directions), every run 5,147 cycles
+   * - 1.0 netlists, 1.1 expectations and the patched models
+     - FAIL, as it must: every neighbouring-bit coupling went unseen (for example
+       ``word_coupling:9:91:50:0:91:49:0: status 00000002, expected 02000006``) and every run
+       took 2,586 cycles of 5,147 expected
+
+The check's fault entry in the top's configuration holds the store-address bank's fail
+flop low in the slice's final netlist; the release run's ``faults`` check saw the check
+fail on it.
+
 The fallback of a rebuild with the 1.0 floorplan scripts was not needed: the router
 finished the touched nets clean on both levels and timing closed.
