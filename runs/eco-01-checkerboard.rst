@@ -69,7 +69,7 @@ What the ECO changed
      - 784, 904
    * - nets whose wires were removed
      - 643
-     - 1,457
+     - 1,447
    * - repair rounds on extracted wires
      - 1
      - 2
