@@ -137,7 +137,9 @@ What failed on the way
   the root of a buffer tree (the slice's ``bist_run_q`` drove the write-data gates
   directly, through 613 ps), and the new 64-load terms were unbuffered. The ECO now takes
   the carrier net nearest to the new logic, and repairs on extracted wires. The slice
-  then met timing after the first round.
+  then met timing before any repair (+60.4 ps, and hold +4.3 ps at FF, which the first
+  round raised to +11.0 ps). The top's first extraction still missed setup by 175 ps at
+  SS, on its unbuffered new logic, and the first repair round closed it.
 - On the top, the spine's write register came out of synthesis with another suffix, and
   the match failed to pair it. Registers now also match on their names without the
   suffix.
