@@ -121,3 +121,10 @@ Hand-off
 GDS, LEF, final netlist and SPEF at SS, TT and FF of both levels, the Liberty of both
 levels at SS, TT and FF, and each mode's constraints of both levels. Release 1.0's views
 are gathered by ``make handoff-1.0``, which this run did not do.
+
+CI
+--
+
+``.ci/run`` (``make ci``, which now also runs the release 1.1 bench under the sign-off
+command) passed on a fresh clone of commit f29e000 with an empty ``HOME`` in 1,128 s.
+Later commits change records and documents only.
