@@ -14,6 +14,7 @@ export THREADS BUILD_ROOT
 
 include tools/tools.mk
 include tools/views.mk
+include tools/spares.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include model/model.mk
@@ -108,6 +109,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 -include flow/backend.mk
 include eco/eco.mk
+include spares/spares.mk
 include release.mk
 
 # TARGETS
