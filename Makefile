@@ -110,6 +110,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/backend.mk
 include eco/eco.mk
 include spares/spares.mk
+include spares/check.mk
 include release.mk
 
 # TARGETS

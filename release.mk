@@ -1,9 +1,10 @@
 # SIGN-OFF
-# Release 1.1 is signed off: every level of release 1.0 from a clean build to GDS, the ECO of
-# each level on it, then the sign-off command on each ECO configuration and the project's own
-# checks on the ECO outputs. signoff-1.0 signs off release 1.0 alone. A whole run of a level
-# can take most of the machine's memory, so the levels run one after the other.
-.PHONY: build-1.0 signoff signoff-1.0 handoff handoff-1.0
+# Release 1.2 is signed off: every level of release 1.0 from a clean build to GDS, release
+# 1.1's ECO of each level on it, release 1.2's spare stage on that, then the sign-off command
+# on each release 1.2 configuration and the project's own checks on the 1.2 outputs.
+# signoff-1.1 and signoff-1.0 sign off the earlier releases alone. A whole run of a level can
+# take most of the machine's memory, so the levels run one after the other.
+.PHONY: build-1.0 signoff signoff-1.1 signoff-1.0 handoff handoff-1.1 handoff-1.0
 
 # SIGNOFF_FLAGS passes --release or --record to both runs.
 SIGNOFF_FLAGS ?=
@@ -13,6 +14,13 @@ build-1.0:
 	$(MAKE) LEVEL=mdu_top synth place route gds picture scan-report
 
 signoff: build-1.0
+	$(MAKE) eco
+	$(MAKE) spares
+	signoff run signoff/mdu_slice_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SPARE_ROOT)/signoff/mdu_slice
+	signoff run signoff/mdu_top_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SPARE_ROOT)/signoff/mdu_top
+	$(MAKE) own-checks-1.2
+
+signoff-1.1: build-1.0
 	$(MAKE) eco
 	signoff run signoff/mdu_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_ROOT)/signoff/mdu_slice
 	signoff run signoff/mdu_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_ROOT)/signoff/mdu_top
@@ -24,8 +32,10 @@ signoff-1.0: build-1.0
 	$(MAKE) own-checks
 
 # HAND-OFF VIEWS
-# handoff gathers release 1.1's views from the ECO outputs, handoff-1.0 release 1.0's.
+# handoff gathers release 1.2's views and its list of spare cells, handoff-1.1 and handoff-1.0
+# those of the earlier releases.
 HANDOFF := $(BUILD_ROOT)/handoff
+HANDOFF_1.1 := $(BUILD_ROOT)/handoff-1.1
 HANDOFF_1.0 := $(BUILD_ROOT)/handoff-1.0
 
 handoff_views = $(1)/mdu_top/final.gds $(1)/mdu_slice/final.gds $(1)/mdu_top/mdu_top.lef $(1)/mdu_slice/mdu_slice.lef \
@@ -44,8 +54,13 @@ define gather_handoff
 	@echo "hand-off views in $(2): $$(find $(2) -type f | wc -l) files"
 endef
 
-handoff: $(call handoff_views,$(ECO_ROOT))
-	$(call gather_handoff,$(ECO_ROOT),$(HANDOFF))
+handoff: $(call handoff_views,$(SPARE_ROOT)) $(SPARE_ROOT)/spare_cells.tsv
+	$(call gather_handoff,$(SPARE_ROOT),$(HANDOFF))
+	cp $(SPARE_ROOT)/spare_cells.tsv $(HANDOFF)/
+	@echo "hand-off views in $(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
+
+handoff-1.1: $(call handoff_views,$(ECO_ROOT))
+	$(call gather_handoff,$(ECO_ROOT),$(HANDOFF_1.1))
 
 handoff-1.0: $(call handoff_views,$(BUILD_ROOT))
 	$(call gather_handoff,$(BUILD_ROOT),$(HANDOFF_1.0))

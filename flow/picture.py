@@ -23,6 +23,7 @@ STYLES = {
     "taps": (0xdadada, 0xc4c4c4, 0, 1),
     "logic": (0x9ecae1, 0x6a9ec4, 0, 1),
     "registers": (0xf4a261, 0xd0783a, 0, 1),
+    "spares": (0xd62ad6, 0x7a0f7a, 0, 2),
     "straps": (0xb4b4b4, 0xb4b4b4, 1, 1),
     "macros": (0xeeeeee, 0x000000, 0, 2),
     "labels": (0x000000, 0x000000, 0, 1),
@@ -245,11 +246,13 @@ def main():
     # The key's height depends on the scale, and the scale on the key's height, so the
     # picture is sized twice.
     key_height = 0
+    has_spares = any(str(i.property("instance")).startswith("spare_") for i in top.each_inst())
     for _ in range(2):
         micron = max(die.width(), die.height() + key_height) / (args.size - 2 * MARGIN)
         key = [
             ("logic", "logic"),
             ("registers", "registers"),
+            *([("spares", "spare cells")] if has_spares else []),
             ("taps", "well taps"),
             ("macros", "macros"),
             ("straps", "straps " + ", ".join(name for name, _ in straps)),
@@ -266,6 +269,7 @@ def main():
 
     # CELLS AND MACROS
     macros = []
+    spares = []
     for instance in top.each_inst():
         if instance.property("instance") is None:
             continue
@@ -281,11 +285,19 @@ def main():
             name = "macros"
         elif kind.startswith("CORE WELLTAP"):
             name = "taps"
+        elif str(instance.property("instance")).startswith("spare_"):
+            spares.append(box)
+            continue
         elif REGISTER_CELLS.search(master):
             name = "registers"
         else:
             name = "logic"
         canvas.shapes(layers[name]).insert(box)
+
+    # Spare cells stand over the rest, each drawn a little larger so that a cluster shows.
+    for box in spares:
+        pad = round(2 * micron / layout.dbu)
+        canvas.shapes(layers["spares"]).insert(box.enlarged(pad, pad))
 
     for text, box in macros:
         for line in label(text, box, 24 * micron):

@@ -3,6 +3,9 @@ source $root/flow/backend.tcl
 source $root/flow/$level/route.tcl
 source $root/eco/eco.tcl
 source $root/spares/spares.tcl
+if {[file exists $root/spares/$level.tcl]} {
+  source $root/spares/$level.tcl
+}
 
 # Release 1.2's spare clusters on the finished release 1.1 database, timed on its extracted
 # wires.

@@ -19,7 +19,7 @@ define spare_rules
 # repaired without moving or removing a cell.
 $(SPARE_ROOT)/$(1)/13_eco.odb: $(ECO_ROOT)/$(1)/14_finish.odb $(VIEW_CORNERS:%=$(ECO_ROOT)/$(1)/final_%.spef) \
     $(SPARE_VIEWS_$(1)) $(call key,spares/$(1),v12_spares,$(call backend_files,$(1),spares) eco/eco.tcl \
-    spares/spares.tcl scripts/spare_plan.py tools/spares.mk)
+    spares/spares.tcl $(wildcard spares/$(1).tcl) scripts/spare_plan.py tools/spares.mk)
 	$(call spare_run_pnr,$(1),spares,,,$(SPARE_PNR))
 	@grep -E "^(spares|spare plan)" $(SPARE_ROOT)/$(1)/logs/spares.log
 
@@ -81,10 +81,28 @@ $(VIEW_CORNERS:%=$(SPARE_ROOT)/mdu_top/mdu_top_%.lib): $(SPARE_ROOT)/mdu_top/mdu
     $(call key,spares/mdu_top,v12_timing_model,$(call backend_files,mdu_top,timing_model) tools/views.mk)
 	$(call spare_run_pnr,mdu_top,timing_model,$*,,$(MODEL_PNR))
 
+# SPARE LIST
+$(SPARE_ROOT)/spare_cells.tsv: $(foreach level,$(LEVELS),$(SPARE_ROOT)/$(level)/final.def) scripts/spare_list.py
+	python3 scripts/spare_list.py $(foreach level,$(LEVELS),$(SPARE_ROOT)/$(level)/final.def) --output $@
+
 # TARGETS
 .PHONY: spares own-checks-1.2
 
 SPARE_OUTPUTS = $(foreach level,$(LEVELS),$(addprefix $(SPARE_ROOT)/$(level)/,final.gds final.png scan_report.txt \
   post_placement.txt $(level).lef $(VIEW_CORNERS:%=$(level)_%.lib) $(MODES:%=sdc/%.sdc)))
 
-spares: $(ECO_SRC)/.patched $(SPARE_OUTPUTS)
+spares: $(ECO_SRC)/.patched $(SPARE_OUTPUTS) $(SPARE_ROOT)/spare_cells.tsv
+
+# OWN CHECKS
+# The own checks on the outputs of release 1.2, with release 1.1's patched RTL, models and BIST
+# expectations, and the spare-cluster check. check-NAME-1.2 runs one of them.
+SPARE_CHECK_VARS = BUILD_ROOT=$(SPARE_ROOT) FLOORPLAN_EXCLUDE=$(SPARE_ROOT)/LEVEL/post_placement.txt \
+  XCHECK_RTL="$(addprefix $(ECO_SRC)/,$(SIM_RTL))" SIM_MODELS="$(addprefix $(ECO_SRC)/,$(SIM_MODELS))" BIST_RELEASE=1.1 \
+  BIST_MODELS="$(addprefix $(ECO_SRC)/,$(BIST_MODELS))" BIST_FAULT_PACKAGE=$(ECO_SRC)/tb/mdu_fault_pkg.sv
+
+own-checks-1.2: $(ECO_SRC)/.patched
+	@status=0; $(MAKE) --no-print-directory own-checks $(SPARE_CHECK_VARS) || status=1; \
+	  $(MAKE) --no-print-directory check-spares $(SPARE_CHECK_VARS) || status=1; exit $$status
+
+check-%-1.2: $(ECO_SRC)/.patched
+	@$(MAKE) --no-print-directory check-$* $(SPARE_CHECK_VARS)

@@ -24,6 +24,7 @@ set spare_arrival_tolerance 10.0  ;# ps from the domain's mean, at SS and FF
 set spare_plan_tolerance 8.0      ;# ps, what the plan accepts for a leaf with its added wire
 
 set spare_cells {}
+set spare_points {}
 set spare_touched_nets [dict create]
 
 proc spare_block {} {
@@ -267,6 +268,7 @@ proc spare_cluster {index x y flops} {
   set db [ord::get_db]
   set vt [spare_flavour_cached]
   set prefix [format "spare_c%02d" $index]
+  lappend ::spare_points [list $x $y]
   set cells {}
   foreach {role cell} $spare_roles {
     lappend cells [spare_add ${prefix}_$role [$db findMaster ${cell}_ASAP7_75t_$vt] $x $y]
@@ -316,9 +318,20 @@ proc spare_legalize {keepouts} {
   foreach inst $spare_cells {
     dict set new [$inst getName] 1
   }
+  # A channel that the plan gave a cluster, for a logic cell in it that nothing else
+  # reaches, stays open.
   set blockages {}
   foreach keepout $keepouts {
-    lassign $keepout x0 y0 x1 y1
+    lassign $keepout x0 y0 x1 y1 kind
+    set planned 0
+    foreach point $::spare_points {
+      lassign $point x y
+      set planned [expr {$planned || ($kind eq "channel" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1)}]
+    }
+    if {$planned} {
+      puts "spares: the $kind at [microns $x0] [microns $y0] stays open for a planned cluster"
+      continue
+    }
     lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   }
   set held {}

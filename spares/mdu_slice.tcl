@@ -1,0 +1,3 @@
+# The slice's logic is dense and its clusters small: a lattice of 13 um gives about 15
+# clusters, near 2% of the slice's cell area, where the top's 18 um already gives more.
+set spare_plan_spacing 13
