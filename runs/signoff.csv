@@ -34,6 +34,25 @@ mdu_slice_eco,setup_slack_ns,0.061291
 mdu_slice_eco,synth_cells,12911
 mdu_slice_eco,timed_endpoints,24352
 mdu_slice_eco,wire_length_um,111262
+mdu_slice_spares,bench_bist_ahb_start_to_done,5152
+mdu_slice_spares,bench_bist_mode_cycles,5147
+mdu_slice_spares,bench_bist_tap_start_to_done,5167
+mdu_slice_spares,bench_cycles,1831
+mdu_slice_spares,bench_forward_rate,4
+mdu_slice_spares,bench_power_from_ns,1644.64
+mdu_slice_spares,bench_power_to_ns,2019.78
+mdu_slice_spares,cell_area_um2,2344.86
+mdu_slice_spares,core_area_um2,5207.54
+mdu_slice_spares,die_area_um2,5544.05
+mdu_slice_spares,excepted_endpoints,0
+mdu_slice_spares,exceptions,7
+mdu_slice_spares,hold_slack_ns,0.010953
+mdu_slice_spares,period_ns,1.176
+mdu_slice_spares,power_mw,16.5575
+mdu_slice_spares,setup_slack_ns,0.060193
+mdu_slice_spares,synth_cells,12911
+mdu_slice_spares,timed_endpoints,24352
+mdu_slice_spares,wire_length_um,111671
 mdu_top,bench_cycles,1831
 mdu_top,bench_forward_rate,4
 mdu_top,bench_power_from_ns,1644.64

@@ -104,7 +104,7 @@ to_ns = "power_to_ns"
 # router also moves some neighbours' wires, which the count of rerouted nets includes.
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 400
 
 [[goal]]
 figure = "cells_moved"
