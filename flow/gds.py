@@ -74,7 +74,11 @@ def main():
     if len(layout.top_cells()) != 1:
         sys.exit(f"gds: {len(layout.top_cells())} top cells")
 
-    layout.write(args.output)
+    # Without timestamps the same inputs give the same bytes, so a rebuilt GDS matches the
+    # one that a sign-off run judged.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"gds: {args.output}, top cell {top.name}, {len(used_cells(layout, top))} cells below it")
 
 

@@ -26,6 +26,10 @@ MAIN_CLOCK = "clk"
 # first trial routes gave about 0.23 ps/um in the slice (43 um) and 0.16 ps/um in the top
 # (110 um); the plan takes the larger.
 WIRE_PS_PER_UM = 0.23
+# Beyond this branch length (um) the flops take a spare clock buffer, whose output branch
+# the choice of leaf weighs at BUFFER_PS_PER_UM.
+BUFFER_UM = 70.0
+BUFFER_PS_PER_UM = 0.15
 
 
 def wire_delay(distance):
@@ -372,7 +376,10 @@ def main():
     def leaf_for(cluster, domain, share=True):
         """The leaf for a cluster's flops of one domain: the nearest whose estimated arrival
         at the cluster fits the tolerance, a leaf of its own where one fits; else the leaf
-        with the least estimated gap, which the spare check then judges."""
+        with the least estimated gap, which the spare check then judges. Where even that
+        leaf lies beyond BUFFER_UM, a spare clock buffer beside the leaf's nearest register
+        drives the flops: a branch that long breaks the clock slew limit at the flops and
+        slows the leaf's own registers."""
         px = x0 + (cluster["x"] + 0.5) * dbu
         py = y0 + (cluster["y"] + 0.5) * dbu
         best = None
@@ -399,6 +406,19 @@ def main():
             best = fallback
         if best is None:
             sys.exit(f"spare plan: no ungated leaf of {domain} drives registers alone")
+        if best[4] != "direct" and best[3] > BUFFER_UM:
+            for net in sorted(leaves):
+                leaf = leaves[net]
+                if leaf["root"] != domain or leaf["gated"] or not leaf["pure"]:
+                    continue
+                sinks = data["sinks"][net]
+                arrivals = np.array([a for _, _, _, a in sinks])
+                near = min(sinks, key=lambda k: abs(k[1] - px) + abs(k[2] - py))
+                distance = (abs(near[1] - px) + abs(near[2] - py)) / dbu
+                own_gap = arrivals.mean(axis=0) - domain_mean[domain]
+                key = (share and net in used, float(own_gap.max()) + BUFFER_PS_PER_UM * distance)
+                if best[4] != "buffer" or key < best[0]:
+                    best = (key, net, own_gap, distance, "buffer", near)
         used.add(best[1])
         return best[1:]
 
@@ -409,7 +429,8 @@ def main():
         report.write(f"# domain {domain}: {len(domain_arrivals[domain])} registers, mean arrival "
                      + ", ".join(f"{m:.1f}" for m in mean) + " ps\n")
     report.write("# gap: the leaf's registers' mean arrival less the domain's, plus the added wire's estimate\n")
-    report.write("# outside: no leaf's estimate fits the tolerance; the flops take the least gap\n")
+    report.write("# outside: no leaf's estimate fits the tolerance; the flops take the least gap\n"
+                 "# buffer: beyond BUFFER_UM, a spare clock buffer beside the leaf drives the flops; gap is the leaf's own\n")
     report.write("cluster\tx_um\ty_um\tcovers\tdomain\tleaf\tgap_ps\tdistance_um\tclocking\n")
     tcl_lines = []
     clock_nets = set()
@@ -431,7 +452,10 @@ def main():
             net, gap, distance, mode, near = chosen_leaves[(index - 1, domain)]
             clock_nets.add(net)
             buffers += mode != "direct"
-            flops.append(f"{{{domain} {net}}}")
+            if mode == "buffer":
+                flops.append(f"{{{domain} {net} {near[1]} {near[2]}}}")
+            else:
+                flops.append(f"{{{domain} {net}}}")
             rows.append((domain, net, gap, distance, mode))
         x = x0 + int((cluster["x"] + 0.5) * dbu)
         y = y0 + int((cluster["y"] + 0.5) * dbu)
@@ -445,7 +469,8 @@ def main():
         out.write(f"spare_plan_clocks {{{' '.join(sorted(clock_nets))}}}\n")
         out.write("\n".join(tcl_lines) + "\n")
     print(f"spare plan: {len(clusters)} clusters, {sum(len(c['domains']) for c in clusters) * 2} flops, "
-          f"{len(clock_nets)} clock leaves, {buffers} clusters' flops outside the tolerance")
+          f"{len(clock_nets)} clock leaves, {buffers} clusters' flops outside the tolerance, "
+          f"{sum(1 for v in chosen_leaves.values() if v[3] == 'buffer')} of them on a spare clock buffer")
 
 
 if __name__ == "__main__":

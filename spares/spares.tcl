@@ -15,6 +15,8 @@ set spare_roles {
   tielo TIELOx1  tiehi TIEHIx1
 }
 set spare_flop SDFHx1
+set spare_clock_buffer BUFx12f_ASAP7_75t_R  ;# as the tree's leaf drivers
+set spare_clock_nets_new {}
 set spare_flops_per_domain 2
 set spare_reach 25.0        ;# um, Manhattan, from any logic cell
 set spare_plan_reach 20.0   ;# um, what the plan covers, leaving room for the cluster's spread
@@ -263,7 +265,7 @@ proc spare_add {name master x y} {
 # A cluster of the roles' cells and its flops about (x, y), every input tied low through
 # the cluster's own tie cell and each flop clocked from its leaf.
 proc spare_cluster {index x y flops} {
-  global spare_roles spare_flop spare_flops_per_domain
+  global spare_roles spare_flop spare_flops_per_domain spare_clock_buffer
   set block [spare_block]
   set db [ord::get_db]
   set vt [spare_flavour_cached]
@@ -275,12 +277,24 @@ proc spare_cluster {index x y flops} {
   }
   set number 0
   foreach flop $flops {
-    lassign $flop domain net
+    lassign $flop domain net bx by
     set clock [$block findNet $net]
     if {$clock eq "NULL"} {
       error "spares: no clock net $net for $prefix"
     }
     spare_touch $clock
+    # Where the plan gives a place, a spare clock buffer there, beside a register of the
+    # leaf, drives the flops over their long branch.
+    if {$bx ne ""} {
+      set name [format "spare_ckbuf_c%02d_%s" $index $domain]
+      set buffer [spare_add $name [$db findMaster $spare_clock_buffer] $bx $by]
+      [$buffer findITerm A] connect $clock
+      set clock [odb::dbNet_create $block ${name}_clk]
+      $clock setSigType CLOCK
+      [$buffer findITerm Y] connect $clock
+      spare_touch $clock
+      lappend ::spare_clock_nets_new [$clock getName]
+    }
     for {set i 0} {$i < $spare_flops_per_domain} {incr i} {
       set inst [spare_add ${prefix}_ff$number [$db findMaster ${spare_flop}_ASAP7_75t_$vt] $x $y]
       lappend cells $inst
@@ -460,7 +474,8 @@ proc spare_run {} {
   puts "spares: [llength $spare_cells] cells, [spare_unroute] nets to route"
   eco_route
   eco_extract spares_0
-  spare_report_clocks $build_dir/spare_clocks_after.tsv $repair_corners $::spare_clock_nets
+  spare_report_clocks $build_dir/spare_clocks_after.tsv $repair_corners \
+    [concat $::spare_clock_nets $::spare_clock_nets_new]
   report_corner_slacks "spares round 0"
   for {set round 1} {$round <= 2 && [spare_misses]} {incr round} {
     spare_repair
