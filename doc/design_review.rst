@@ -3,8 +3,10 @@ Design review
 
 The architecture was reviewed before design work, from the requirements and the
 architecture alone, by reviewers who had no part in it. Each fault below was shown
-with a concrete failing case and was accepted. All twelve are fixed in the
-architecture and the specification.
+with a concrete failing case and was accepted. DR-1 to DR-12 were found before release
+1.0, DR-13 to DR-16 in the plan of release 1.1 and DR-17 to DR-21 in the plan of release
+1.2; all of them are fixed in the architecture and the specification. DR-22 was found when
+the release 1.2 spare stage first ran on the top, and is open.
 
 Bench runs are named by their ``+test`` argument. "make model" runs the protocol
 models described in "Protocol model check".
@@ -235,3 +237,69 @@ which the ECO is tried, and DR-16 sets which faults inside a word the bench must
        the test.
      - ``bist_tap`` and ``bist_ahb`` fault runs, started through the TAP and through
        AHB-Lite, in all twelve macros; the BIST own check on the final netlists
+   * - DR-17
+     - The slice's two macros face each other across a 31 um gap in its north half, and a
+       plan that keeps clusters out of every pin face has no legal site above y = 69.5 um;
+       the cluster ports' buffers along the north edge are then 34 um from a cluster. In
+       the top the SSIT pair gaps and the band above the slices are out of reach too.
+     - high
+     - Clusters keep out only of the macros' halos (which have no rows), the hold-buffer
+       bands and the channels between slices; they go into the macro gap, along the
+       slice's north edge, into the SSIT pair gaps, the side bands and the north band.
+       Reach is measured from logic cells only. A channel takes a cluster only where a
+       1.1 cell stands in it that no other place reaches (one repair inverter between
+       slices 0 and 1).
+     - the spare-cluster check on both final layouts: worst reach 20.3 um (slice) and
+       22.7 um (top)
+   * - DR-18
+     - "The nearest ungated net" is often a trunk or the net to a slice's clock pin,
+       which arrives up to 200 ps before the registers. A spare flop there, once used,
+       misses hold at FF, and a metal-only change has no delay cells to mend it.
+     - high
+     - Spare flops hang on an ungated leaf that already drives register clock pins only,
+       chosen for an arrival within 10 ps of the domain's mean at SS and FF, never on a
+       trunk, a slice's clock net or a macro branch. The stage reports the arrival at
+       every sink of each leaf that gained a flop, before and after.
+     - the spare-cluster check (leaf, gate, trunk and arrival of every spare flop); the
+       stage's arrival reports; clocks and slack in sign-off
+   * - DR-19
+     - The metal-only trial wants a spare buffer on a path with little setup slack. A
+       spare 25 um away adds 35 to 80 ps with its detour at SS, nothing can be repaired
+       afterwards, and a top path at +34.7 ps would miss.
+     - medium
+     - Every metal-only change is predicted before it is made. The trial's timed insertion
+       uses a path whose slack is under 150 ps but above the prediction plus 10 ps, and
+       the record compares prediction and extracted result.
+     - the metal-only trial's sign-off runs and its record
+   * - DR-20
+     - The 1.1 ECO's repair rounds resize and remove buffers and legalize with the 1.1
+       cells free, which can move 1.1 cells and spares; the 1.2 ``[frozen]`` table
+       excepts only the spares, so ``placement`` would fail.
+     - medium
+     - Every 1.1 cell and every spare is locked through each legalization of the spare
+       stage; its repair round, run only where a corner misses, may insert buffers and
+       resize, and removes nothing.
+     - ``frozen`` of the release 1.2 configurations (placement and logic kept, spares
+       excepted); ``cells_moved`` at 0
+   * - DR-21
+     - The clusters near the AHB-Lite block and the TAP had both flops on ``hclk`` or
+       ``tck``. A fix to a crossing there needs a ``clk`` flop too, which could be over
+       25 um away while the check still passed.
+     - medium
+     - Every cluster holds two ``clk`` flops; those that reach ``hclk`` or ``tck`` logic
+       hold two flops of that clock as well. The check counts spare flops per domain
+       within reach of each logic cell.
+     - the spare-cluster check (reach to a spare flop of each domain)
+   * - DR-22
+     - The top's north band and side bands hold port buffers only, and the nearest
+       ungated leaf lies 40 to 140 um from their clusters. On the earliest leaf such a
+       branch still arrives 14 to 25 ps after the ``clk`` mean at SS (10 to 19 ps at FF),
+       and it moves the leaf's own registers by up to 9.6 ps. A spare clock buffer hung
+       on a leaf makes the flops later still: tried on the slice's farthest cluster, it
+       gave +49.5 ps against +7.8 ps for the branch alone.
+     - high
+     - Open. A flop there within 10 ps needs a clock source that DR-18 rules out (a trunk
+       with a matched delay), new clock cells in the base layers, or clusters without
+       flops, which breaks the reach to a complete cluster. Release 1.2's top carries
+       the branches; the spare-cluster check fails on those flops' arrival.
+     - the spare-cluster check on the top (arrivals of 15 clusters' flops)

@@ -11,6 +11,27 @@ memory-dependence unit". Scan and BIST access are in "Test access" and "Scan cha
 Figures that come from a run name it. The runs are listed in the run table ("Runs"), and
 a later clean run will replace their figures.
 
+Release 1.2
+-----------
+
+Release 1.2 places clusters of spare cells in the base layers of both levels, on the
+finished release 1.1 layouts, so that a logic fix found after tape-out can be made on the
+metal and via layers alone. For the chip:
+
+* The outline, pins, their layers and order, the floorplan, the power grid, the bumps and
+  the scan chains are those of 1.1. The sign-off ``frozen`` check holds the outline, pins,
+  pin order, the place of every 1.1 cell and the logic, with only the spare cells excepted.
+* The function and the port budgets are those of 1.1. The spares add no function: their
+  inputs are tied low, their outputs are open and their flops are on no chain.
+* The slice holds 15 clusters (330 cells), the unit 48 of its own (1,066 cells and 13 spare
+  clock buffers) besides the slices' 60. The hand-off list ``spare_cells.tsv`` names every
+  spare cell with its cluster, kind, master, place, orientation and, for a flop, its clock
+  net. Where the clusters stand is shown in the specification ("Spare clusters").
+* The spare flops of the unit's north band and side bands arrive 30 to 49 ps after the
+  ``clk`` mean, and two clusters in the east of the strip 11 to 14 ps after it, against the
+  10 ps that the spare check allows (design review, DR-22). A fix that uses one of them
+  must be timed with that clock.
+
 Release 1.1
 -----------
 

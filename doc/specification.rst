@@ -674,6 +674,44 @@ the west edge and ``fill_out`` on the east edge at the band's height, and everyt
 else (``disp``, ``steer``, ``rpl``, ``cmt``, ``flush``, ``trn``, ``ahb``, TAP, scan)
 on the south edge.
 
+Spare clusters
+~~~~~~~~~~~~~~
+
+From release 1.2 both levels carry clusters of spare cells in their base layers, so that a
+later logic fix can be made on metal and via layers alone (integration notes, "Release
+1.2"). A cluster holds four inverters (two x1, two x4), two buffers, two NAND2, two NOR2,
+a NAND3, a NOR3, an XOR2, an XNOR2, an AOI22, an OAI22, an AO21, an OA21, two scan flops
+on ``clk``, and its own tie-low and tie-high cells, all RVT like most of the logic.
+Clusters that reach ``hclk`` or ``tck`` logic hold two flops of that clock as well. Every
+input is tied low through the cluster's tie-low cell, outputs are open, and the flops are
+on no chain; each flop is clocked from an ungated leaf of its domain's tree that drives
+registers only.
+
+The clusters stand on a diamond lattice over each level's logic, moved to the nearest
+place with room, with more where the lattice leaves a logic cell beyond 20 um; every
+logic cell then lies within 25 um of a complete cluster and of spare flops of its clock
+domains. They keep out of the macros' halos, the hold-buffer bands and the channels
+between slices, except for one cluster in the channel between slices 0 and 1, beside a
+repair inverter there that nothing else reaches.
+
+* Slice: 15 clusters (330 cells) on a 13 um lattice, over the logic below the macros and
+  in the gap between them; the highest stands about 7 um below the north edge.
+* Top: 48 clusters (1,066 cells) on an 18 um lattice over the south strip, in the SSIT
+  pair gaps, beside the slices in the fill bands and along the north band above the
+  slices.
+
+The top's north band and side bands hold no registers, and the spare flops there are
+clocked from leaves 40 to 140 um away; they arrive up to 25 ps after the ``clk`` mean
+(design review, DR-22).
+
+.. image:: images/mdu_slice.png
+   :alt: Slice with its spare clusters in purple
+   :width: 250
+
+.. image:: images/mdu_top.png
+   :alt: Top with its spare clusters in purple
+   :width: 500
+
 Layers and power
 ----------------
 

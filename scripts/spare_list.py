@@ -7,7 +7,8 @@ import os
 import re
 import sys
 
-SPARE = re.compile(r"^spare_(c\d{2,})_\S+$")
+# A spare clock buffer, which drives a far cluster's flops, belongs to that cluster.
+SPARE = re.compile(r"^spare_(?:ckbuf_)?(c\d{2,})_\S+$")
 MASTER = re.compile(r"^([A-Z0-9]+?)x(p?\d[\dp]*)[A-Za-z]*_ASAP7_75t_[A-Z]+$")
 KINDS = {
     "INV": "inverter", "CKINVDC": "inverter", "BUF": "buffer", "NAND2": "nand2", "NOR2": "nor2",
@@ -59,6 +60,8 @@ def spare_cells(path, sizes):
         net = statement.split()[1]
         for instance in re.findall(r"\(\s+(spare_c\d{2,}_\S+)\s+CLK\s+\)", statement):
             clocks[instance] = net
+        for instance in re.findall(r"\(\s+(spare_ckbuf_\S+)\s+A\s+\)", statement):
+            clocks[instance] = net
 
     rows = []
     for statement in section(text, "COMPONENTS", path):
@@ -78,8 +81,8 @@ def spare_cells(path, sizes):
             width, height = height, width
         x = int(place[1]) / dbu + width / 2
         y = int(place[2]) / dbu + height / 2
-        kind = kind_of(master)
-        clock = clocks.get(instance, "open") if kind == "scan_flop" else ""
+        kind = "clock_buffer" if instance.startswith("spare_ckbuf_") else kind_of(master)
+        clock = clocks.get(instance, "open") if kind in ("scan_flop", "clock_buffer") else ""
         rows.append((design[1], match[1], instance, kind, master, f"{x:.3f}", f"{y:.3f}", orientation, clock))
     return rows
 
