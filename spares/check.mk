@@ -29,4 +29,4 @@ check-spares:
 	  > $(CHECK_DIR)/spares.txt
 	@grep -h "^spares" $(CHECK_DIR)/spares/*.result 2>/dev/null || true
 	@cat $(CHECK_DIR)/spares.txt
-	@grep -q -w PASS $(CHECK_DIR)/spares.txt
+	@awk '$$1 == "spares" && $$4 == "PASS" { ok = 1 } END { exit !ok }' $(CHECK_DIR)/spares.txt
