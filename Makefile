@@ -111,6 +111,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include eco/eco.mk
 include spares/spares.mk
 include spares/check.mk
+include metal/metal.mk
 include release.mk
 
 # TARGETS

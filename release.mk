@@ -20,6 +20,17 @@ signoff: build-1.0
 	signoff run signoff/mdu_top_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SPARE_ROOT)/signoff/mdu_top
 	$(MAKE) own-checks-1.2
 
+# The metal-only trial on copies of the release 1.2 databases, signed off on its own
+# configurations; it tests the base and is not released. The top's run reads the slice's
+# release 1.2 sign-off report, which make signoff writes.
+.PHONY: signoff-metal-trial
+signoff-metal-trial: build-1.0
+	$(MAKE) eco
+	$(MAKE) spares
+	$(MAKE) metal-trial
+	signoff run signoff/mdu_slice_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(METAL_ROOT)/signoff/mdu_slice
+	signoff run signoff/mdu_top_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(METAL_ROOT)/signoff/mdu_top
+
 signoff-1.1: build-1.0
 	$(MAKE) eco
 	signoff run signoff/mdu_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_ROOT)/signoff/mdu_slice

@@ -1,0 +1,63 @@
+# RELEASE 1.2 METAL-ONLY CHANGES
+# A change list reconnects spare cells and existing nets of the finished release 1.2
+# database, which the spares stage leaves in $(SPARES_ROOT). Only the touched nets are
+# routed again; the base layers stay. Every output stands in $(METAL_ROOT).
+METAL_ROOT := $(BUILD_ROOT)/metal
+SPARES_ROOT ?= $(BUILD_ROOT)/spares
+METAL_CHANGE_mdu_slice ?= metal/trial_mdu_slice.tcl
+METAL_CHANGE_mdu_top ?= metal/trial_mdu_top.tcl
+METAL_VIEWS_mdu_slice :=
+METAL_VIEWS_mdu_top := $(SPARES_ROOT)/mdu_slice/mdu_slice.lef \
+  $(VIEW_CORNERS:%=$(SPARES_ROOT)/mdu_slice/mdu_slice_%.lib)
+METAL_GDS_mdu_slice :=
+METAL_GDS_mdu_top := $(SPARES_ROOT)/mdu_slice/final.gds
+
+# The top reads the slice's release 1.2 views, which stand beside the slice's database
+# under $(SPARES_ROOT).
+metal_run_pnr = @mkdir -p $(METAL_ROOT)/$(1)/logs && echo "$(1) metal: $(2)" && \
+  LEVEL=$(1) BUILD_ROOT=$(SPARES_ROOT) BUILD_DIR=$(METAL_ROOT)/$(1) FLOW_SDC=$(FLOW_SDC_$(1)) STAGE=$(2) \
+  START_DB=$(SPARES_ROOT)/$(1)/14_finish.odb METAL_CHANGE=$(METAL_CHANGE_$(1)) $(3) \
+  $(PNR) > $(METAL_ROOT)/$(1)/logs/$(2).log 2>&1 || \
+  { tail -40 $(METAL_ROOT)/$(1)/logs/$(2).log; exit 1; }
+
+metal_files = $(call backend_files,$(1),$(2)) eco/eco.tcl metal/metal.tcl
+
+define metal_rules
+# The change: predicted, made, routed and timed on extracted wires.
+$(METAL_ROOT)/$(1)/13_eco.odb: $(SPARES_ROOT)/$(1)/14_finish.odb $(VIEW_CORNERS:%=$(SPARES_ROOT)/$(1)/final_%.spef) \
+    $(METAL_VIEWS_$(1)) $(call key,metal/$(1),change,$(call metal_files,$(1),metal_change) $(METAL_CHANGE_$(1)))
+	$(call metal_run_pnr,$(1),metal_change)
+	@grep -E "^metal" $(METAL_ROOT)/$(1)/logs/metal_change.log
+
+$(METAL_ROOT)/$(1)/metal_prediction.tsv $(METAL_ROOT)/$(1)/metal_delays.tsv: $(METAL_ROOT)/$(1)/13_eco.odb
+
+$(METAL_ROOT)/$(1)/14_finish.odb: $(METAL_ROOT)/$(1)/13_eco.odb $(call key,metal/$(1),finish,$(call metal_files,$(1),finish))
+	$(call metal_run_pnr,$(1),finish)
+	@grep -E "^(finish:|final (SS|FF):)" $(METAL_ROOT)/$(1)/logs/finish.log
+
+$(METAL_ROOT)/$(1)/final.def $(METAL_ROOT)/$(1)/final.v $(METAL_ROOT)/$(1)/gds_inputs.txt \
+$(VIEW_CORNERS:%=$(METAL_ROOT)/$(1)/final_%.spef): $(METAL_ROOT)/$(1)/14_finish.odb
+
+$(METAL_ROOT)/$(1)/final.gds: $(METAL_ROOT)/$(1)/final.def $(METAL_ROOT)/$(1)/gds_inputs.txt $(METAL_GDS_$(1)) flow/gds.py
+	@echo "$(1) metal: gds"
+	@$(PYTHON_EXE) flow/gds.py --inputs $(METAL_ROOT)/$(1)/gds_inputs.txt --tech $(LAYOUT_TECH) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --output $$@ > $(METAL_ROOT)/$(1)/logs/gds.log 2>&1 || \
+	  { tail -20 $(METAL_ROOT)/$(1)/logs/gds.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call metal_rules,$(level))))
+
+# TARGETS
+.PHONY: metal-trial metal-trial-lists $(LEVELS:%=metal-trial-list-%)
+
+metal-trial: $(foreach level,$(LEVELS),$(METAL_ROOT)/$(level)/final.gds)
+
+# The trial's change lists are written from the finished release 1.2 databases and
+# committed; metal-trial does not rewrite them.
+define metal_list_rules
+metal-trial-list-$(1): $(SPARES_ROOT)/$(1)/14_finish.odb $(VIEW_CORNERS:%=$(SPARES_ROOT)/$(1)/final_%.spef) $(METAL_VIEWS_$(1))
+	$(call metal_run_pnr,$(1),metal_trial_list,METAL_LIST=metal/trial_$(1).tcl)
+	@grep "^trial list" $(METAL_ROOT)/$(1)/logs/metal_trial_list.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call metal_list_rules,$(level))))
+
+metal-trial-lists: $(LEVELS:%=metal-trial-list-%)
