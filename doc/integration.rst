@@ -32,6 +32,35 @@ metal and via layers alone. For the chip:
   10 ps that the spare check allows (design review, DR-22). A fix that uses one of them
   must be timed with that clock.
 
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A later fix is made on the finished release 1.2 database of the level that it touches, and
+changes metal and via layers alone:
+
+1. Write the change as a list of ``metal_new_net``, ``metal_connect`` and
+   ``metal_disconnect`` calls (``metal/metal.tcl``) that reconnects spare cells and
+   existing nets; a spare's input leaves its tie net when it is connected. No cell may be
+   added, removed, resized or moved.
+2. Name the list as the level's ``METAL_CHANGE_<level>`` and run ``make metal-trial``
+   (``metal/metal.mk``). The stage checks the list (one driver on every touched net, no
+   open input, no cell changed), writes ``metal_prediction.tsv`` with each inserted
+   spare's delay and detour predicted from placement estimates and the setup slack left,
+   then applies it, routes the touched nets again, extracts, and writes
+   ``metal_delays.tsv`` with the extracted delay beside the prediction. Nothing is
+   repaired afterwards, so a change whose predicted slack is not at least 10 ps positive
+   is redrawn before it is made.
+3. Sign off with the level's metal configuration (``signoff/mdu_slice_metal.toml``,
+   ``signoff/mdu_top_metal.toml``): its ``[frozen]`` table keeps ``base_layers`` (every
+   cell, fill included, in its place), ``pins``, ``pin_order`` and ``outline`` of the 1.2
+   layout, its goals allow no added or moved cell, and ``equiv`` proves the result against
+   the reference netlist of the intended logic. ``make signoff-metal-trial`` runs both.
+4. A change in the slice needs the slice's views rebuilt from the changed layout before
+   the top is signed off on them.
+
+The trial of this stage (a function-preserving change in three clusters of each level) is
+recorded in ``runs/metal-01-trial.rst``; it is a test of the base and is not released.
+
 Release 1.1
 -----------
 

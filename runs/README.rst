@@ -200,3 +200,13 @@ table.
      - 0
      - 0
      - slice core 5,207.5; top core 42,609
+   * - ``metal-01-trial``
+     - both
+     - release 1.2 metal-only trial: three spare insertions at each level on the 1.2
+       databases; ``frozen``, ``equiv`` and timing of the sign-off command pass
+     - slice +60.2, top +28.9 (sign-off)
+     - 0
+     - slice +11.0, top +8.4 (sign-off)
+     - \-
+     - 0 (router)
+     - as 1.2; no cell added or moved
