@@ -292,14 +292,18 @@ which the ECO is tried, and DR-16 sets which faults inside a word the bench must
      - the spare-cluster check (reach to a spare flop of each domain)
    * - DR-22
      - The top's north band and side bands hold port buffers only, and the nearest
-       ungated leaf lies 40 to 140 um from their clusters. On the earliest leaf such a
-       branch still arrives 14 to 25 ps after the ``clk`` mean at SS (10 to 19 ps at FF),
-       and it moves the leaf's own registers by up to 9.6 ps. A spare clock buffer hung
+       ungated leaf lies 77 to 138 um from their clusters. Hung on a leaf directly, such a
+       branch arrived 14 to 25 ps after the ``clk`` mean at SS (10 to 19 ps at FF; its own
+       wire is 11 to 17 ps at FF whatever the leaf), moved the leaf's own registers by up
+       to 9.6 ps, and broke the clock slew limit at 138 um (62.9 ps at TT). A spare clock buffer hung
        on a leaf makes the flops later still: tried on the slice's farthest cluster, it
        gave +49.5 ps against +7.8 ps for the branch alone.
      - high
      - Open. A flop there within 10 ps needs a clock source that DR-18 rules out (a trunk
        with a matched delay), new clock cells in the base layers, or clusters without
-       flops, which breaks the reach to a complete cluster. Release 1.2's top carries
-       the branches; the spare-cluster check fails on those flops' arrival.
-     - the spare-cluster check on the top (arrivals of 15 clusters' flops)
+       flops, which breaks the reach to a complete cluster. Release 1.2's top hangs those
+       flops on spare clock buffers beside their leaves, which keeps the leaves' own
+       arrivals and the clock slew limit; the spare-cluster check fails on their arrival,
+       and on two clusters in the east of the strip, where every leaf is late.
+     - the spare-cluster check on the top: 15 clusters' flops 10.6 to 48.6 ps after the
+       mean at SS (``runs/spares-01-clusters.rst``)

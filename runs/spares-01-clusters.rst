@@ -5,7 +5,7 @@ Release 1.2 places clusters of spare cells on the finished release 1.1 layouts o
 levels (architecture plan "Release 1.2", design review DR-17 to DR-22). ``make spares``
 builds everything under ``build/spares/``; the stage is ``flow/spares.tcl`` with
 ``spares/spares.tcl`` and the plan ``scripts/spare_plan.py``. Figures are from the build of
-commit 234ea9d unless a line names a sign-off run.
+commit 234ea9d, whose layouts the sign-off runs below judged, unless a line says otherwise.
 
 How the stage works
 -------------------
@@ -71,9 +71,69 @@ What it placed
      - 856 sinks, +0.6 to +5.8 ps at SS, +0.3 to +3.7 ps at FF
    * - spare flop arrival against the ``clk`` mean
      - within 7.5 ps
-     - 33 clusters within 10 ps; c07 +14.2 and c32 +11.1 ps at SS (east of the strip,
-       where every leaf is late); the 13 clusters on spare clock buffers +38 to +49 ps at
-       SS, +21 to +32 ps at FF
+     - 33 clusters within 10 ps; c07 +13.8 and c32 +10.6 ps at SS (east of the strip,
+       where every leaf is late); the 13 clusters on spare clock buffers +37.9 to +48.6 ps
+       at SS, +20.8 to +32.1 ps at FF (spare check, against its mean of 376.2 ps at SS)
+
+Before and after
+----------------
+
+Release 1.1's figures are from its release run (``release-1.1``), release 1.2's from the
+whole sign-off runs of ``mdu_slice_spares`` and ``mdu_top_spares`` on this build (figures
+in ``runs/signoff.csv``) and from ``make own-checks-1.2``. Power and IR are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - slice 1.1
+     - slice 1.2
+     - top 1.1
+     - top 1.2
+   * - cells in the final netlist (standard cells, fill aside)
+     - 17,680
+     - 18,010
+     - 35,779
+     - 36,858
+   * - cell area (sign-off)
+     - 2,304.0 um2
+     - 2,344.9 um2 (+1.8%)
+     - 4,383.1 um2
+     - 4,521.0 um2 (+3.1%)
+   * - placement utilization (floorplan check)
+     - 55.9%
+     - 56.6%
+     - 40.0%
+     - 40.7%
+   * - setup at SS (sign-off)
+     - +61.3 ps
+     - +60.2 ps
+     - +34.7 ps
+     - +28.9 ps
+   * - hold at FF (sign-off)
+     - +10.8 ps
+     - +11.0 ps
+     - +12.1 ps
+     - +8.4 ps
+   * - static IR drop, VDD and VSS
+     - 0.55%, 0.51%
+     - 0.55%, 0.51%
+     - 1.54%, 1.32%
+     - 1.55%, 1.33%
+   * - power on the workload at TT
+     - 16.51 mW
+     - 16.56 mW
+     - 93.55 mW
+     - 94.05 mW
+   * - ``frozen`` (outline, pins, pin order, placement, logic)
+     - \-
+     - pass; 30 changes (the spare registers) excepted
+     - \-
+     - pass; 106 changes (the spare registers) excepted
+
+The top loses 5.8 ps of setup and 3.7 ps of hold: the leaves that gained branches of 20 to
+62 um moved their own registers by up to 5.8 ps. Flat timing of the whole unit stays
+positive (worst +10.2 ps, hold in capture mode at FF).
 
 What failed on the way
 ----------------------
