@@ -135,6 +135,16 @@ The top loses 5.8 ps of setup and 3.7 ps of hold: the leaves that gained branche
 62 um moved their own registers by up to 5.8 ps. Flat timing of the whole unit stays
 positive (worst +10.2 ps, hold in capture mode at FF).
 
+Rebuild from a clean clone
+--------------------------
+
+A fresh clone of commit c73ba3c with an empty build folder ran ``make build-1.0``, ``make
+eco`` and ``make spares`` in 693 s. Its final DEFs of releases 1.0, 1.1 and 1.2 at both
+levels, its release 1.2 GDS of both levels and its spare list equal those of the working
+build that the sign-off runs judged, byte for byte. (The working build's 1.0 and 1.1 GDS
+were merged before the merge dropped its timestamps, so only their DEFs were compared.) No
+sign-off run was made on the clone.
+
 What failed on the way
 ----------------------
 
