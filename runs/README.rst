@@ -200,6 +200,17 @@ table.
      - 0
      - 0
      - slice core 5,207.5; top core 42,609
+   * - ``spares-01-clusters``
+     - both
+     - release 1.2 spare clusters on the finished 1.1 databases; whole sign-off with
+       ``--record`` of both release 1.2 configurations, SIGNOFF PASS; the spare check
+       fails on the top's arrivals (DR-22)
+     - slice +60.2, top +28.9 (sign-off)
+     - 0
+     - slice +11.0, top +8.4 (sign-off)
+     - 0
+     - 0
+     - as 1.1; slice cells 2,344.9, top cells 4,521.0
    * - ``metal-01-trial``
      - both
      - release 1.2 metal-only trial: three spare insertions at each level on the 1.2
