@@ -214,7 +214,8 @@ table.
    * - ``metal-01-trial``
      - both
      - release 1.2 metal-only trial: three spare insertions at each level on the 1.2
-       databases; ``frozen``, ``equiv`` and timing of the sign-off command pass
+       databases; whole sign-off with ``--record`` of both metal configurations, SIGNOFF
+       PASS
      - slice +60.2, top +28.9 (sign-off)
      - 0
      - slice +11.0, top +8.4 (sign-off)
