@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
-"""The hand-off list of release 1.2's spare cells: cluster, kind, place and clock of each,
-read from the levels' final DEFs."""
+"""The hand-off list of release 1.2's spare cells: cluster, class, kind, place and clock of
+each, read from the levels' final DEFs. A logic cluster's cells also name the nearest spare
+flop of clk and its distance."""
 import argparse
 import glob
 import os
 import re
 import sys
 
-# A spare clock buffer, which drives a far cluster's flops, belongs to that cluster.
-SPARE = re.compile(r"^spare_(?:ckbuf_)?(c\d{2,})_\S+$")
+SPARE = re.compile(r"^spare_(c\d{2,})_\S+$")
+# An ungated leaf of the tree carries its clock port's name.
+LEAF = re.compile(r"^clknet_leaf_\d+_(\w+)$")
 MASTER = re.compile(r"^([A-Z0-9]+?)x(p?\d[\dp]*)[A-Za-z]*_ASAP7_75t_[A-Z]+$")
 KINDS = {
     "INV": "inverter", "CKINVDC": "inverter", "BUF": "buffer", "NAND2": "nand2", "NOR2": "nor2",
@@ -16,7 +18,9 @@ KINDS = {
     "OAI22": "oai22", "AO21": "ao21", "OA21": "oa21", "SDFH": "scan_flop", "TIELO": "tie_low",
     "TIEHI": "tie_high",
 }
-COLUMNS = ("level", "cluster", "instance", "kind", "master", "x", "y", "orientation", "clock_net")
+COLUMNS = ("level", "cluster", "class", "instance", "kind", "master", "x", "y", "orientation", "clock_net",
+           "nearest_clk_flop", "distance_um")
+MAIN_CLOCK = "clk"
 
 
 def kind_of(master):
@@ -60,13 +64,14 @@ def spare_cells(path, sizes):
         net = statement.split()[1]
         for instance in re.findall(r"\(\s+(spare_c\d{2,}_\S+)\s+CLK\s+\)", statement):
             clocks[instance] = net
-        for instance in re.findall(r"\(\s+(spare_ckbuf_\S+)\s+A\s+\)", statement):
-            clocks[instance] = net
+    ports = {statement.split()[1] for statement in section(text, "PINS", path)}
 
-    rows = []
+    cells = []
     for statement in section(text, "COMPONENTS", path):
         words = statement.split()
         instance, master = words[1], words[2]
+        if instance.startswith("spare_") and not SPARE.match(instance):
+            raise ValueError(f"{instance} in {path} belongs to no cluster")
         match = SPARE.match(instance)
         if not match:
             continue
@@ -81,9 +86,35 @@ def spare_cells(path, sizes):
             width, height = height, width
         x = int(place[1]) / dbu + width / 2
         y = int(place[2]) / dbu + height / 2
-        kind = "clock_buffer" if instance.startswith("spare_ckbuf_") else kind_of(master)
-        clock = clocks.get(instance, "open") if kind in ("scan_flop", "clock_buffer") else ""
-        rows.append((design[1], match[1], instance, kind, master, f"{x:.3f}", f"{y:.3f}", orientation, clock))
+        kind = kind_of(master)
+        clock = clocks.get(instance, "open") if kind == "scan_flop" else ""
+        domain = ""
+        if kind == "scan_flop":
+            leaf = LEAF.match(clock)
+            if not leaf or leaf[1] not in ports:
+                raise ValueError(f"{instance} in {path} is clocked from {clock}, no ungated leaf of a clock port")
+            domain = leaf[1]
+        cells.append([design[1], match[1], instance, kind, master, x, y, orientation, clock, domain])
+
+    # Class of each cluster, and the nearest clk flop of each logic cluster's cells
+    domains = {}
+    for cell in cells:
+        domains.setdefault(cell[1], set())
+        if cell[9]:
+            domains[cell[1]].add(cell[9])
+    clk_flops = [cell for cell in cells if cell[9] == MAIN_CLOCK]
+    rows = []
+    for cell in cells:
+        level, cluster, instance, kind, master, x, y, orientation, clock, domain = cell
+        group = "+".join(sorted(domains[cluster])) or "logic"
+        nearest, distance = "", ""
+        if group == "logic":
+            if not clk_flops:
+                raise ValueError(f"{path} holds no spare flop of {MAIN_CLOCK}")
+            best = min(clk_flops, key=lambda flop: abs(flop[5] - x) + abs(flop[6] - y))
+            nearest, distance = best[2], f"{abs(best[5] - x) + abs(best[6] - y):.1f}"
+        rows.append((level, cluster, group, instance, kind, master, f"{x:.3f}", f"{y:.3f}", orientation, clock,
+                     nearest, distance))
     return rows
 
 
@@ -105,7 +136,7 @@ def main():
             cells = spare_cells(path, sizes)
             if not cells:
                 raise ValueError(f"{path} holds no spare cell")
-            rows.extend(sorted(cells, key=lambda row: (row[1], row[2])))
+            rows.extend(sorted(cells, key=lambda row: (row[1], row[3])))
     except (OSError, ValueError) as error:
         sys.exit(f"spare_list: {error}")
 
@@ -117,8 +148,9 @@ def main():
             stream.write(text)
     else:
         sys.stdout.write(text)
-    flops = sum(row[3] == "scan_flop" for row in rows)
-    print(f"spare_list: {len(rows)} spare cells, {flops} flops, {len({row[:2] for row in rows})} clusters",
+    flops = sum(row[4] == "scan_flop" for row in rows)
+    logic = len({row[:2] for row in rows if row[2] == "logic"})
+    print(f"spare_list: {len(rows)} spare cells, {flops} flops, {len({row[:2] for row in rows})} clusters, {logic} of them logic clusters",
           file=sys.stderr)
 
 

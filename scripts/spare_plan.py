@@ -6,11 +6,12 @@ every clock leaf with its registers' arrivals) and writes the Tcl that builds th
 with a readable report.
 
 Places: a greedy cover of every logic cell by Manhattan balls of the plan's reach, from
-places with room for a cluster outside the keep-outs. Clock domains other than the main one
-get flops in the clusters that reach their cells, and clusters of their own where none does.
-Leaves: a clock net of the domain with no gate above it, register clock pins as its only
-loads, and its registers' mean arrival within the tolerance of the domain's mean at every
-corner; of those, the one whose nearest register is nearest to the cluster.
+places with room for a cluster outside the keep-outs. A cluster takes two flops of each
+domain that a logic cell within the rule's reach has, and none where no such cell stands.
+Leaves: a clock net of the domain with no gate above it and register clock pins as its only
+loads, whose estimated arrival at the cluster fits both the local mean (the domain's
+registers about the cluster) and the domain's mean at every corner; of those, the one whose
+nearest register is nearest to the cluster.
 """
 import argparse
 import collections
@@ -18,22 +19,17 @@ import sys
 
 import numpy as np
 
-MAIN_CLOCK = "clk"
-
-
-# What a spare flop's branch adds to its leaf's arrival, in ps per um of Manhattan distance
-# from the leaf's nearest register: mostly the leaf driver charging the branch's wire. The
-# first trial routes gave about 0.23 ps/um in the slice (43 um) and 0.16 ps/um in the top
-# (110 um); the plan takes the larger.
-WIRE_PS_PER_UM = 0.23
-# Beyond this branch length (um) the flops take a spare clock buffer, whose output branch
-# the choice of leaf weighs at BUFFER_PS_PER_UM.
-BUFFER_UM = 70.0
-BUFFER_PS_PER_UM = 0.15
-
-
-def wire_delay(distance):
-    return WIRE_PS_PER_UM * distance
+# The local mean takes the domain's registers within the rule's reach of the cluster, or the
+# nearest LOCAL_REGISTERS where fewer stand there.
+LOCAL_REGISTERS = 8
+FIT_GRID = 2
+# How much more than the least miss, as a share of the tolerance, a place for cells that no
+# fitting place reaches may miss by, to reach more of them.
+MISS_SLACK = 0.25
+# A domain's nearest cell within CLOSE_UM of the rule's reach moves the cluster by up to
+# MOVE_UM.
+CLOSE_UM = 1.5
+MOVE_UM = 3
 
 
 # Room for a cluster: free sites within ROOM_UM and ROOM_ROWS of its place, as a multiple
@@ -43,7 +39,7 @@ ROOM_UM, ROOM_ROWS, ROOM_FACTOR = 4.0, 5, 1.5
 
 def parse(path):
     data = {"rows": [], "insts": {}, "pins": [], "ports": [], "keepouts": [], "spares": {},
-            "leaves": {}, "sinks": collections.defaultdict(list)}
+            "leaves": {}, "sinks": collections.defaultdict(list), "macro_clocks": []}
     with open(path) as handle:
         for line in handle:
             f = line.split()
@@ -70,6 +66,8 @@ def parse(path):
                 data["leaves"][f[1]] = {"root": f[2], "gated": f[3] == "1", "pure": f[4] == "1"}
             elif key == "sink":
                 data["sinks"][f[1]].append((f[2], int(f[3]), int(f[4]), [float(v) for v in f[5:]]))
+            elif key == "macro_clock":
+                data["macro_clocks"].append((f[1], f[2], int(f[3]), int(f[4]), [float(v) for v in f[5:]]))
             else:
                 sys.exit(f"spare plan: unknown line: {line.strip()}")
     for key in ("dbu", "core"):
@@ -160,7 +158,8 @@ class Cover:
 def lattice_cover(cover, targets, cx, cy, spacing, snap, last_resort):
     """A regular diamond lattice of the given spacing over the targets, each point moved to
     the nearest place with room within the snap distance; the greedy cover then reaches what
-    the lattice leaves. Of the lattice's offsets, the one that needs fewest clusters wins."""
+    the lattice leaves, from the last resort's tiers in turn. Of the lattice's offsets, the
+    one that needs fewest clusters wins."""
     height, width = targets.shape
     step = max(1, spacing // 4)
     best = None
@@ -179,16 +178,23 @@ def lattice_cover(cover, targets, cx, cy, spacing, snap, last_resort):
                         continue
                     if reached[nearest] == 0:
                         continue
-                    points.append((int(cx[nearest]), int(cy[nearest]), int(reached[nearest])))
+                    point = (int(cx[nearest]), int(cy[nearest]), int(reached[nearest]))
+                    if point not in points:
+                        points.append(point)
             counts = targets.copy()
             for px, py, n in points:
                 cover.clear(counts, px, py)
             extra, left = cover.greedy(counts, cx, cy)
-            if left.sum():
-                more, left = cover.greedy(left, *last_resort)
-                extra += more
+            for tier in last_resort:
+                if left.sum():
+                    more, left = tier(left)
+                    extra += more
             if left.sum():
                 continue
+            # A later tier may take a place that an earlier one took already.
+            places = {(px, py) for px, py, n in points}
+            extra = [e for i, e in enumerate(extra)
+                     if (e[0], e[1]) not in places and (e[0], e[1]) not in {(f[0], f[1]) for f in extra[:i]}]
             total = len(points) + len(extra)
             if best is None or total < best[0]:
                 best = (total, points, extra, (ox, oy))
@@ -199,11 +205,76 @@ def lattice_cover(cover, targets, cx, cy, spacing, snap, last_resort):
     return points + extra
 
 
+class Arrivals:
+    """Clock arrivals of one level in um and ps: every register of each domain, and the
+    ungated leaves that a spare flop may take, with the estimate of a flop's arrival on a
+    leaf. A flop adds its load and a branch from the leaf's nearest register, which the
+    model takes as an offset and a slope at each corner."""
+
+    def __init__(self, data, roots, model, reach):
+        dbu = data["dbu"]
+        x0, y0 = data["core"][:2]
+        self.reach = reach
+        self.offset = np.array(model[0::2])
+        self.slope = np.array(model[1::2])
+        places = collections.defaultdict(list)
+        times = collections.defaultdict(list)
+        for net, sinks in data["sinks"].items():
+            if roots.get(net):
+                for name, sx, sy, arrivals in sinks:
+                    places[roots[net]].append(((sx - x0) / dbu, (sy - y0) / dbu))
+                    times[roots[net]].append(arrivals)
+        for name, root, mx, my, arrivals in data["macro_clocks"]:
+            places[root].append(((mx - x0) / dbu, (my - y0) / dbu))
+            times[root].append(arrivals)
+        self.places = {d: np.array(p) for d, p in places.items()}
+        self.times = {d: np.array(t) for d, t in times.items()}
+        self.mean = {d: t.mean(axis=0) for d, t in self.times.items()}
+        self.leaves = {}
+        for domain in self.places:
+            nets = sorted(n for n, leaf in data["leaves"].items()
+                          if leaf["root"] == domain and not leaf["gated"] and leaf["pure"])
+            sinks = [data["sinks"][n] for n in nets]
+            self.leaves[domain] = (
+                nets,
+                np.array([((sx - x0) / dbu, (sy - y0) / dbu) for group in sinks for _, sx, sy, _ in group]),
+                np.cumsum([0] + [len(group) for group in sinks])[:-1],
+                np.array([np.mean([a for _, _, _, a in group], axis=0) for group in sinks]))
+
+    def local_mean(self, x, y, domain):
+        place = self.places[domain]
+        distance = np.abs(place[:, 0] - x) + np.abs(place[:, 1] - y)
+        near = distance <= self.reach
+        if near.sum() < LOCAL_REGISTERS:
+            near = np.argsort(distance, kind="stable")[:LOCAL_REGISTERS]
+            return self.times[domain][near].mean(axis=0), len(near), True
+        return self.times[domain][near].mean(axis=0), int(near.sum()), False
+
+    def estimates(self, x, y, domain):
+        """Each ungated leaf of the domain: its name, the branch's length and the estimated
+        arrival of a flop at (x, y) at each corner."""
+        nets, place, starts, means = self.leaves[domain]
+        if not nets:
+            return nets, np.zeros(0), np.zeros((0, len(self.offset)))
+        distance = np.minimum.reduceat(np.abs(place[:, 0] - x) + np.abs(place[:, 1] - y), starts)
+        return nets, distance, means + self.offset + np.outer(distance, self.slope)
+
+    def excess(self, x, y, domain, local_tolerance, domain_tolerance):
+        """The least, over the leaves, of the larger gap to a bound as a share of it."""
+        nets, distance, estimate = self.estimates(x, y, domain)
+        if not nets:
+            return float("inf")
+        local = self.local_mean(x, y, domain)[0]
+        share = np.maximum(np.abs(estimate - local).max(axis=1) / local_tolerance,
+                           np.abs(estimate - self.mean[domain]).max(axis=1) / domain_tolerance)
+        return float(share.min())
+
+
 def domains_of(data, clock_roots):
     """Clock domains of every cell. A register's is its own clock's, and a memory macro's the
-    main clock. A combinational cell takes each domain whose registers both launch into it
-    and capture from it: a fix there may need a flop of that domain. A cell on paths from or
-    to ports or a hardened block alone, or that only carries a crossing, takes none."""
+    clock at its clock pin. A combinational cell that registers both launch into and capture
+    from takes the domains of all those registers, so a cell on a crossing takes both sides.
+    A cell whose paths end at a port or a hardened block on either side takes none."""
     kinds = {name: kind for name, (master, kind, box) in data["insts"].items()}
     driver = {}
     inputs = collections.defaultdict(list)
@@ -222,14 +293,18 @@ def domains_of(data, clock_roots):
     own = {}
     unknown = []
     for inst, net in register_clock.items():
+        if kinds.get(inst) != "cell":
+            continue
         root = clock_roots.get(net)
         if root:
             own[inst] = root
         else:
             unknown.append(inst)
+    for name, root, x, y, arrivals in data["macro_clocks"]:
+        own[name] = root
     for name, kind in kinds.items():
-        if kind == "macro":
-            own[name] = MAIN_CLOCK
+        if kind == "macro" and name not in own:
+            unknown.append(name)
     clock_nets = set(clock_roots)
 
     def combinational(inst):
@@ -268,9 +343,8 @@ def domains_of(data, clock_roots):
     domains = collections.defaultdict(set)
     for inst, domain in own.items():
         domains[inst].add(domain)
-    for inst in set(launched) | set(captured):
-        fan_in, fan_out = launched.get(inst, set()), captured.get(inst, set())
-        domains[inst] |= fan_in & fan_out
+    for inst in set(launched) & set(captured):
+        domains[inst] |= launched[inst] | captured[inst]
     return domains, unknown
 
 
@@ -280,7 +354,12 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="um, Manhattan")
     parser.add_argument("--spacing", type=int, required=True, help="um between the lattice's points")
     parser.add_argument("--snap", type=int, required=True, help="um that a point may move to a place with room")
-    parser.add_argument("--tolerance", type=float, required=True, help="ps from the domain's mean")
+    parser.add_argument("--rule-reach", type=float, required=True,
+                        help="um, Manhattan, for a cluster's class and its local registers")
+    parser.add_argument("--local-tolerance", type=float, required=True, help="ps from the local mean")
+    parser.add_argument("--domain-tolerance", type=float, required=True, help="ps from the domain's mean")
+    parser.add_argument("--wire-model", required=True,
+                        help="ps and ps/um at each corner: what a flop adds to its leaf's mean arrival")
     parser.add_argument("--level", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -305,29 +384,22 @@ def main():
     line = np.clip(((ys + 0.5) * dbu / site_h).astype(int), 0, free.shape[0] - 1)
     usable = room[line, column] >= ROOM_FACTOR * cluster_sites
     print(f"spare plan: a cluster takes {cluster_sites} sites; {usable.mean():.0%} of the core has room")
-    cx, cy = xs[usable], ys[usable]
     # A channel between hardened blocks takes a cluster only where a logic cell stands in it
     # that no other place reaches.
     channel_free = free_sites(data, lifted=("channel",))[0]
     channel_room = window_sums(channel_free, half_rows, half_cols)
-    last = (channel_room[line, column] >= ROOM_FACTOR * cluster_sites) & ~usable
-    last_resort = (xs[last], ys[last])
-    if len(cx) == 0:
+    channel = (channel_room[line, column] >= ROOM_FACTOR * cluster_sites) & ~usable
+    if not usable.any():
         sys.exit("spare plan: no place has room for a cluster")
 
     # Clock leaves and domains.
     leaves = data["leaves"]
     roots = {net: leaf["root"] for net, leaf in leaves.items() if leaf["root"]}
-    corners = len(next(iter(data["sinks"].values()))[0][3]) if data["sinks"] else 0
-    domain_arrivals = collections.defaultdict(list)
-    for net, sinks in data["sinks"].items():
-        for name, sx, sy, arrivals in sinks:
-            if roots.get(net):
-                domain_arrivals[roots[net]].append(arrivals)
-    domain_mean = {d: np.mean(np.array(a), axis=0) for d, a in domain_arrivals.items()}
     domains, unknown = domains_of(data, roots)
     if unknown:
         sys.exit(f"spare plan: {len(unknown)} registers on clocks without a root, e.g. {unknown[:3]}")
+    model = [float(v) for v in args.wire_model.split(",")]
+    arrivals = Arrivals(data, roots, model, args.rule_reach)
 
     # Targets: logic cells.
     def bins(names):
@@ -341,136 +413,182 @@ def main():
 
     logic = [n for n, (m, kind, box) in data["insts"].items() if kind == "cell"]
     targets = bins(logic)
-    cover = Cover(width, height, args.reach)
-    chosen = lattice_cover(cover, targets, cx, cy, args.spacing, args.snap, last_resort)
-    clusters = [{"x": x, "y": y, "covers": n, "domains": [MAIN_CLOCK]} for x, y, n in chosen]
 
-    # Other clock domains: flops in the clusters that reach their cells, and clusters of
-    # their own where none does.
-    for domain in sorted(domain_mean):
-        if domain == MAIN_CLOCK:
+    # Places for a cluster: a place whose class holds a domain takes flops of it, so it must
+    # have a leaf whose estimate fits both tolerances there. The estimates are taken on a
+    # grid of FIT_GRID um. Places without such a leaf serve only cells that no other reaches.
+    within_rule = Cover(width, height, args.rule_reach)
+    worst = np.zeros(len(xs))
+    for domain in sorted(arrivals.places):
+        cells = [n for n in logic if domain in domains.get(n, ())]
+        if not cells:
             continue
-        counts = bins([n for n in logic if domain in domains.get(n, ())])
-        while counts.sum():
-            px = np.array([c["x"] for c in clusters])
-            py = np.array([c["y"] for c in clusters])
-            scores = cover.ball_sums(counts, px, py)
-            best = int(np.argmax(scores))
-            if scores[best] == 0:
-                extra, counts_left = cover.greedy(counts, cx, cy, limit=1)
-                if not extra:
-                    sys.exit(f"spare plan: {domain} cells out of reach")
-                x, y, n = extra[0]
-                clusters.append({"x": x, "y": y, "covers": 0, "domains": [MAIN_CLOCK]})
-                continue
-            if domain not in clusters[best]["domains"]:
-                clusters[best]["domains"].append(domain)
-            cover.clear(counts, clusters[best]["x"], clusters[best]["y"])
+        near = within_rule.ball_sums(bins(cells), xs, ys) > 0
+        grid_x = np.clip((xs // FIT_GRID) * FIT_GRID + FIT_GRID // 2, 0, width - 1)
+        grid_y = np.clip((ys // FIT_GRID) * FIT_GRID + FIT_GRID // 2, 0, height - 1)
+        excess = {}
+        for gx, gy in set(zip(grid_x[near & (usable | channel)], grid_y[near & (usable | channel)])):
+            excess[(gx, gy)] = arrivals.excess(gx + 0.5, gy + 0.5, domain, args.local_tolerance, args.domain_tolerance)
+        for index in np.nonzero(near & (usable | channel))[0]:
+            worst[index] = max(worst[index], excess[(grid_x[index], grid_y[index])])
+        print(f"spare plan: {domain}: {int((near & usable & (worst > 1.0)).sum())} places with room but no fitting leaf")
+    fits = worst <= 1.0
+
+    # Cells that no fitting place reaches within the plan's reach take, one at a time, the
+    # place within that reach whose estimate misses least, or about as little and reaches
+    # more cells.
+    cx, cy = xs[usable & fits], ys[usable & fits]
+    cover = Cover(width, height, args.reach)
+    anywhere = usable | channel
+
+    def least_miss(left):
+        left = left.copy()
+        chosen = []
+        while left.sum():
+            ty, tx = np.unravel_index(int(np.argmax(left)), left.shape)
+            reachable = anywhere & (np.abs(xs - tx) + np.abs(ys - ty) <= args.reach)
+            if not reachable.any():
+                break
+            index = np.nonzero(reachable)[0]
+            index = index[worst[index] <= worst[index].min() + MISS_SLACK]
+            score = cover.ball_sums(left, xs[index], ys[index])
+            best = index[int(np.argmax(score))]
+            chosen.append((int(xs[best]), int(ys[best]), int(cover.ball_sums(left, xs[best:best + 1], ys[best:best + 1])[0])))
+            cover.clear(left, xs[best], ys[best])
+        return chosen, left
+
+    last_resort = [lambda left: cover.greedy(left, xs[channel & fits], ys[channel & fits]),
+                   least_miss]
+    chosen = lattice_cover(cover, targets, cx, cy, args.spacing, args.snap, last_resort)
+    clusters = [{"x": x, "y": y, "covers": n} for x, y, n in chosen]
+
+    # Class: the domains of the logic cells within the rule's reach of each cluster. The
+    # cluster's cells spread about its point, so a point with a domain's nearest cell close
+    # to that reach moves by up to MOVE_UM to a place with room where none is; a close call
+    # that no move settles is reported.
+    def centre_um(name):
+        box = data["insts"][name][2]
+        return ((box[0] + box[2]) / 2 - x0) / dbu, ((box[1] + box[3]) / 2 - y0) / dbu
+
+    domain_cells = collections.defaultdict(list)
+    for name in logic:
+        for domain in domains.get(name, ()):
+            domain_cells[domain].append(centre_um(name))
+    domain_cells = {d: np.array(p) for d, p in domain_cells.items()}
+
+    def nearest_cells(x, y):
+        return {d: float(np.min(np.abs(p[:, 0] - x - 0.5) + np.abs(p[:, 1] - y - 0.5))) for d, p in domain_cells.items()}
+
+    def settled(nearest):
+        return all(abs(n - args.rule_reach) >= CLOSE_UM for n in nearest.values())
+
+    moves = sorted(((dx, dy) for dx in range(-MOVE_UM, MOVE_UM + 1) for dy in range(-MOVE_UM, MOVE_UM + 1)
+                    if 0 < abs(dx) + abs(dy) <= MOVE_UM), key=lambda m: (abs(m[0]) + abs(m[1]), m))
+    close_calls = []
+    moved = 0
+    for cluster in clusters:
+        nearest = nearest_cells(cluster["x"], cluster["y"])
+        if not settled(nearest):
+            for dx, dy in moves:
+                x, y = cluster["x"] + dx, cluster["y"] + dy
+                if not (0 <= x < width and 0 <= y < height) or not (usable | channel)[y * width + x]:
+                    continue
+                if settled(nearest_cells(x, y)):
+                    cluster["x"], cluster["y"] = x, y
+                    nearest = nearest_cells(x, y)
+                    moved += 1
+                    break
+        cluster["domains"] = sorted(d for d, n in nearest.items() if n <= args.rule_reach)
+        for domain, n in sorted(nearest.items()):
+            if abs(n - args.rule_reach) < CLOSE_UM:
+                close_calls.append((cluster, domain, n))
+    print(f"spare plan: {moved} clusters moved to settle a close call at the rule's reach")
 
     clusters.sort(key=lambda c: (c["y"], c["x"]))
 
+    domain_mean = arrivals.mean
+
     # Leaves.
-    # A leaf serves one cluster where another fits, since each long branch slows its leaf.
+    # A leaf serves one cluster where another fits, since each branch slows its leaf.
     used = set()
 
     def leaf_for(cluster, domain, share=True):
         """The leaf for a cluster's flops of one domain: the nearest whose estimated arrival
-        at the cluster fits the tolerance, a leaf of its own where one fits; else the leaf
-        with the least estimated gap, which the spare check then judges. Where even that
-        leaf lies beyond BUFFER_UM, a spare clock buffer beside the leaf's nearest register
-        drives the flops: a branch that long breaks the clock slew limit at the flops and
-        slows the leaf's own registers."""
-        px = x0 + (cluster["x"] + 0.5) * dbu
-        py = y0 + (cluster["y"] + 0.5) * dbu
-        best = None
-        fallback = None
-        for net in sorted(leaves):
-            leaf = leaves[net]
-            if leaf["root"] != domain or leaf["gated"] or not leaf["pure"]:
-                continue
-            sinks = data["sinks"][net]
-            arrivals = np.array([a for _, _, _, a in sinks])
-            near = min(sinks, key=lambda k: abs(k[1] - px) + abs(k[2] - py))
-            distance = (abs(near[1] - px) + abs(near[2] - py)) / dbu
-            own_gap = arrivals.mean(axis=0) - domain_mean[domain]
-            gap = own_gap + wire_delay(distance)
-            shared = share and net in used
-            if np.all(np.abs(gap) <= args.tolerance):
-                key = (shared, distance)
-                if best is None or key < best[0]:
-                    best = (key, net, gap, distance, "direct", near)
-            key = (shared, float(np.abs(gap).max()))
-            if fallback is None or key < fallback[0]:
-                fallback = (key, net, gap, distance, "outside", near)
-        if best is None:
-            best = fallback
-        if best is None:
+        at the cluster fits both tolerances, a leaf of its own where one fits; else the leaf
+        with the least excess over the bounds, which the spare check then judges."""
+        px, py = cluster["x"] + 0.5, cluster["y"] + 0.5
+        local, count, eight = arrivals.local_mean(px, py, domain)
+        nets, distance, estimate = arrivals.estimates(px, py, domain)
+        if not nets:
             sys.exit(f"spare plan: no ungated leaf of {domain} drives registers alone")
-        if best[4] != "direct" and best[3] > BUFFER_UM:
-            for net in sorted(leaves):
-                leaf = leaves[net]
-                if leaf["root"] != domain or leaf["gated"] or not leaf["pure"]:
-                    continue
-                sinks = data["sinks"][net]
-                arrivals = np.array([a for _, _, _, a in sinks])
-                near = min(sinks, key=lambda k: abs(k[1] - px) + abs(k[2] - py))
-                distance = (abs(near[1] - px) + abs(near[2] - py)) / dbu
-                own_gap = arrivals.mean(axis=0) - domain_mean[domain]
-                key = (share and net in used, float(own_gap.max()) + BUFFER_PS_PER_UM * distance)
-                if best[4] != "buffer" or key < best[0]:
-                    best = (key, net, own_gap, distance, "buffer", near)
-        used.add(best[1])
-        return best[1:]
+        local_gap = estimate - local
+        domain_gap = estimate - domain_mean[domain]
+        excess = np.maximum(np.abs(local_gap).max(axis=1) / args.local_tolerance,
+                            np.abs(domain_gap).max(axis=1) / args.domain_tolerance)
+        shared = np.array([share and net in used for net in nets])
+        fitting = excess <= 1.0
+        if fitting.any():
+            order = np.lexsort((distance, shared, ~fitting))
+        else:
+            order = np.lexsort((excess, shared))
+        best = int(order[0])
+        used.add(nets[best])
+        return (nets[best], local_gap[best], domain_gap[best], float(distance[best]), local, count, eight,
+                bool(fitting[best]))
 
     report = open(args.report, "w")
     report.write(f"# spare plan of {args.level}, written by scripts/spare_plan.py\n")
-    report.write(f"# reach {args.reach} um, leaf tolerance {args.tolerance} ps, {len(logic)} logic cells\n")
+    report.write(f"# plan reach {args.reach} um, rule reach {args.rule_reach} um, leaf tolerances "
+                 f"{args.local_tolerance} ps local and {args.domain_tolerance} ps domain, {len(logic)} logic cells\n")
     for domain, mean in sorted(domain_mean.items()):
-        report.write(f"# domain {domain}: {len(domain_arrivals[domain])} registers, mean arrival "
-                     + ", ".join(f"{m:.1f}" for m in mean) + " ps\n")
-    report.write("# gap: the leaf's registers' mean arrival less the domain's, plus the added wire's estimate\n")
-    report.write("# outside: no leaf's estimate fits the tolerance; the flops take the least gap\n"
-                 "# buffer: beyond BUFFER_UM, a spare clock buffer beside the leaf drives the flops; gap is the leaf's own\n")
-    report.write("cluster\tx_um\ty_um\tcovers\tdomain\tleaf\tgap_ps\tdistance_um\tclocking\n")
+        report.write(f"# domain {domain}: {len(arrivals.times[domain])} registers, mean arrival "
+                     + ", ".join(f"{m:.1f}" for m in mean) + f" ps, {len(domain_cells.get(domain, []))} logic cells\n")
+    for cluster, domain, nearest in close_calls:
+        report.write(f"# close call: a {domain} cell {nearest:.1f} um from the point at "
+                     f"({x0 / dbu + cluster['x'] + 0.5:.2f}, {y0 / dbu + cluster['y'] + 0.5:.2f})\n")
+    report.write("# local: the domain's registers within the rule's reach, or the nearest eight (marked *)\n")
+    report.write("# gaps: the leaf's registers' mean arrival plus the added wire's estimate, less the mean\n")
+    report.write("# outside: no leaf's estimate fits both tolerances; the flops take the least excess\n")
+    report.write("cluster\tx_um\ty_um\tcovers\tclass\tdomain\tleaf\tlocal_gap_ps\tdomain_gap_ps\tlocal_registers\tdistance_um\tfit\n")
     tcl_lines = []
     clock_nets = set()
-    misses = 0
     # The clusters farthest from a fitting leaf choose first.
     order = sorted(range(len(clusters)), key=lambda i: -max(
-        (lambda b: b[2] if b[3] == "direct" else 1e9)(leaf_for(clusters[i], d, share=False))
-        for d in clusters[i]["domains"]))
+        [(lambda b: b[3] if b[-1] else 1e9)(leaf_for(clusters[i], d, share=False)) for d in clusters[i]["domains"]]
+        or [0.0]))
     used.clear()
     chosen_leaves = {}
     for i in order:
         for domain in clusters[i]["domains"]:
             chosen_leaves[(i, domain)] = leaf_for(clusters[i], domain)
-    buffers = 0
+    outside = 0
+    logic_clusters = 0
     for index, cluster in enumerate(clusters, 1):
         flops = []
-        rows = []
-        for domain in cluster["domains"]:
-            net, gap, distance, mode, near = chosen_leaves[(index - 1, domain)]
-            clock_nets.add(net)
-            buffers += mode != "direct"
-            if mode == "buffer":
-                flops.append(f"{{{domain} {net} {near[1]} {near[2]}}}")
-            else:
-                flops.append(f"{{{domain} {net}}}")
-            rows.append((domain, net, gap, distance, mode))
         x = x0 + int((cluster["x"] + 0.5) * dbu)
         y = y0 + int((cluster["y"] + 0.5) * dbu)
+        place = f"c{index:02d}\t{x / dbu:.2f}\t{y / dbu:.2f}\t{cluster['covers']}"
+        if not cluster["domains"]:
+            logic_clusters += 1
+            report.write(f"{place}\tlogic\t-\t-\t-\t-\t-\t-\t-\n")
+        for domain in cluster["domains"]:
+            net, local_gap, domain_gap, distance, local, count, eight, fits = chosen_leaves[(index - 1, domain)]
+            clock_nets.add(net)
+            outside += not fits
+            flops.append(f"{{{domain} {net}}}")
+            report.write(f"{place}\t{'+'.join(cluster['domains'])}\t{domain}\t{net}\t"
+                         + "/".join(f"{g:.1f}" for g in local_gap) + "\t"
+                         + "/".join(f"{g:.1f}" for g in domain_gap)
+                         + f"\t{count}{'*' if eight else ''}\t{distance:.1f}\t{'yes' if fits else 'outside'}\n")
         tcl_lines.append(f"spare_cluster {index} {x} {y} {{{' '.join(flops)}}}")
-        for domain, net, gap, distance, mode in rows:
-            report.write(f"c{index:02d}\t{x / dbu:.2f}\t{y / dbu:.2f}\t{cluster['covers']}\t{domain}\t{net}\t"
-                         + "/".join(f"{g:.1f}" for g in gap) + f"\t{distance:.1f}\t{mode}\n")
     report.close()
     with open(args.tcl, "w") as out:
         out.write(f"# Generated by scripts/spare_plan.py for {args.level}.\n")
         out.write(f"spare_plan_clocks {{{' '.join(sorted(clock_nets))}}}\n")
         out.write("\n".join(tcl_lines) + "\n")
-    print(f"spare plan: {len(clusters)} clusters, {sum(len(c['domains']) for c in clusters) * 2} flops, "
-          f"{len(clock_nets)} clock leaves, {buffers} clusters' flops outside the tolerance, "
-          f"{sum(1 for v in chosen_leaves.values() if v[3] == 'buffer')} of them on a spare clock buffer")
+    print(f"spare plan: {len(clusters)} clusters, {logic_clusters} of them logic clusters, "
+          f"{sum(len(c['domains']) for c in clusters) * 2} flops, {len(clock_nets)} clock leaves, "
+          f"{outside} cluster domains outside the tolerances, {len(close_calls)} close calls at the rule's reach")
 
 
 if __name__ == "__main__":

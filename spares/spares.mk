@@ -23,6 +23,11 @@ $(SPARE_ROOT)/$(1)/13_eco.odb: $(ECO_ROOT)/$(1)/14_finish.odb $(VIEW_CORNERS:%=$
 	$(call spare_run_pnr,$(1),spares,,,$(SPARE_PNR))
 	@grep -E "^(spares|spare plan)" $(SPARE_ROOT)/$(1)/logs/spares.log
 
+# The leaves whose own registers the spare flops' branches moved by more than 3 ps.
+$(SPARE_ROOT)/$(1)/spare_leaf_shift.txt: $(SPARE_ROOT)/$(1)/13_eco.odb scripts/spare_leaf_shift.py
+	python3 scripts/spare_leaf_shift.py --before $(SPARE_ROOT)/$(1)/spare_clocks_before.tsv \
+	  --after $(SPARE_ROOT)/$(1)/spare_clocks_after.tsv --limit 3 --output $$@
+
 $(SPARE_ROOT)/$(1)/14_finish.odb: $(SPARE_ROOT)/$(1)/13_eco.odb $(call key,spares/$(1),v12_finish,$(call backend_files,$(1),finish))
 	$(call spare_run_pnr,$(1),finish,,,$(PNR))
 	@grep -E "^(finish:|final (SS|FF):)" $(SPARE_ROOT)/$(1)/logs/finish.log
@@ -88,7 +93,7 @@ $(SPARE_ROOT)/spare_cells.tsv: $(foreach level,$(LEVELS),$(SPARE_ROOT)/$(level)/
 # TARGETS
 .PHONY: spares own-checks-1.2
 
-SPARE_OUTPUTS = $(foreach level,$(LEVELS),$(addprefix $(SPARE_ROOT)/$(level)/,final.gds final.png scan_report.txt \
+SPARE_OUTPUTS = $(foreach level,$(LEVELS),$(addprefix $(SPARE_ROOT)/$(level)/,final.gds final.png scan_report.txt spare_leaf_shift.txt \
   post_placement.txt $(level).lef $(VIEW_CORNERS:%=$(level)_%.lib) $(MODES:%=sdc/%.sdc)))
 
 spares: $(ECO_SRC)/.patched $(SPARE_OUTPUTS) $(SPARE_ROOT)/spare_cells.tsv

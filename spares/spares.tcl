@@ -5,7 +5,7 @@
 
 # CLUSTER
 # Role, cell and count of every cluster. The flops follow, two for each clock domain that
-# the plan gives the cluster.
+# the plan gives the cluster; a logic cluster has none.
 set spare_roles {
   inv0 INVx1  inv1 INVx1  inv2 INVx4  inv3 INVx4
   buf0 BUFx2  buf1 BUFx2
@@ -15,15 +15,17 @@ set spare_roles {
   tielo TIELOx1  tiehi TIEHIx1
 }
 set spare_flop SDFHx1
-set spare_clock_buffer BUFx12f_ASAP7_75t_R  ;# as the tree's leaf drivers
-set spare_clock_nets_new {}
 set spare_flops_per_domain 2
 set spare_reach 25.0        ;# um, Manhattan, from any logic cell
 set spare_plan_reach 20.0   ;# um, what the plan covers, leaving room for the cluster's spread
 set spare_plan_spacing 18   ;# um between the points of the plan's diamond lattice
 set spare_plan_snap 4       ;# um that a point may move to find room
-set spare_arrival_tolerance 10.0  ;# ps from the domain's mean, at SS and FF
-set spare_plan_tolerance 8.0      ;# ps, what the plan accepts for a leaf with its added wire
+set spare_plan_local_tolerance 8.0    ;# ps, what the plan accepts for a leaf with its added branch
+set spare_plan_domain_tolerance 17.0
+# What two spare flops and their branch add to a leaf's mean arrival, as ps and ps/um of the
+# branch's length at SS and at FF. Fitted on the first spare builds: the worst residual was
+# 1.8 ps, which the plan's tolerances leave.
+set spare_wire_model {1.5 0.135 0.8 0.095}
 
 set spare_cells {}
 set spare_points {}
@@ -144,6 +146,31 @@ proc spare_clock_leaves {corners} {
   return $leaves
 }
 
+# Memory macros count as registers of the clock at their clock pin; hardened blocks do not.
+proc spare_macro_clocks {corners} {
+  set macros {}
+  foreach inst [[spare_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ([info exists ::hardened_blocks] && [$master getName] in $::hardened_blocks)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set root [lindex [spare_clock_root $net] 0]
+      if {$root eq ""} {
+        error "spares: the clock of [$iterm getName] reaches no port"
+      }
+      set box [$iterm getBBox]
+      lappend macros [list [$inst getName] $root [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] {*}[lmap corner $corners {spare_arrival [$iterm getName] $corner}]]
+    }
+  }
+  return $macros
+}
+
 # PLAN INPUT
 # Rows, cells with their pins, keep-outs, the cluster's cells and the clock leaves, for
 # scripts/spare_plan.py.
@@ -183,7 +210,8 @@ proc spare_export {file keepouts corners} {
         continue
       }
       set dir [expr {[$iterm isOutputSignal] ? "out" : "in"}]
-      set clock [expr {$kind eq "cell" && [$iterm isInputSignal] && [spare_is_register_clock $iterm]}]
+      set clock [expr {[$iterm isInputSignal] && (($kind eq "cell" && [spare_is_register_clock $iterm]) ||
+        ($kind eq "macro" && [$net getSigType] eq "CLOCK"))}]
       puts $out "pin [$inst getName] [[$iterm getMTerm] getName] $dir $clock [$net getName]"
     }
   }
@@ -202,6 +230,9 @@ proc spare_export {file keepouts corners} {
       error "spares: no cell ${cell}_ASAP7_75t_$vt"
     }
     puts $out "spare $role [$master getName] [$master getWidth] [$master getHeight]"
+  }
+  foreach macro [spare_macro_clocks $corners] {
+    puts $out "macro_clock [join $macro]"
   }
   foreach leaf [spare_clock_leaves $corners] {
     lassign $leaf net root gated pure arrivals
@@ -265,7 +296,7 @@ proc spare_add {name master x y} {
 # A cluster of the roles' cells and its flops about (x, y), every input tied low through
 # the cluster's own tie cell and each flop clocked from its leaf.
 proc spare_cluster {index x y flops} {
-  global spare_roles spare_flop spare_flops_per_domain spare_clock_buffer
+  global spare_roles spare_flop spare_flops_per_domain
   set block [spare_block]
   set db [ord::get_db]
   set vt [spare_flavour_cached]
@@ -277,24 +308,12 @@ proc spare_cluster {index x y flops} {
   }
   set number 0
   foreach flop $flops {
-    lassign $flop domain net bx by
+    lassign $flop domain net
     set clock [$block findNet $net]
     if {$clock eq "NULL"} {
       error "spares: no clock net $net for $prefix"
     }
     spare_touch $clock
-    # Where the plan gives a place, a spare clock buffer there, beside a register of the
-    # leaf, drives the flops over their long branch.
-    if {$bx ne ""} {
-      set name [format "spare_ckbuf_c%02d_%s" $index $domain]
-      set buffer [spare_add $name [$db findMaster $spare_clock_buffer] $bx $by]
-      [$buffer findITerm A] connect $clock
-      set clock [odb::dbNet_create $block ${name}_clk]
-      $clock setSigType CLOCK
-      [$buffer findITerm Y] connect $clock
-      spare_touch $clock
-      lappend ::spare_clock_nets_new [$clock getName]
-    }
     for {set i 0} {$i < $spare_flops_per_domain} {incr i} {
       set inst [spare_add ${prefix}_ff$number [$db findMaster ${spare_flop}_ASAP7_75t_$vt] $x $y]
       lappend cells $inst
@@ -455,15 +474,17 @@ proc spare_repair {} {
 
 # THE STAGE
 proc spare_run {} {
-  global build_dir root spare_cells repair_corners spare_plan_reach spare_plan_tolerance level
-  global spare_plan_spacing spare_plan_snap
+  global build_dir root spare_cells repair_corners spare_plan_reach spare_reach level
+  global spare_plan_spacing spare_plan_snap spare_plan_local_tolerance spare_plan_domain_tolerance spare_wire_model
   global macro_access_blocked_layer
   remove_fillers
   set keepouts [spare_keepouts]
   puts "spares: [llength $keepouts] keep-outs"
   spare_export $build_dir/spare_plan_input.txt $keepouts $repair_corners
   exec python3 $root/scripts/spare_plan.py --input $build_dir/spare_plan_input.txt \
-    --reach $spare_plan_reach --spacing $spare_plan_spacing --snap $spare_plan_snap --tolerance $spare_plan_tolerance --level $level \
+    --reach $spare_plan_reach --rule-reach $spare_reach --spacing $spare_plan_spacing --snap $spare_plan_snap \
+    --local-tolerance $spare_plan_local_tolerance --domain-tolerance $spare_plan_domain_tolerance \
+    --wire-model [join $spare_wire_model ,] --level $level \
     --tcl $build_dir/spare_plan.tcl --report $build_dir/spare_plan.txt >@ stdout 2>@ stderr
 
   puts "spares: $macro_access_blocked_layer kept off [eco_keep_off_macro_pins] macro pins"
@@ -474,8 +495,7 @@ proc spare_run {} {
   puts "spares: [llength $spare_cells] cells, [spare_unroute] nets to route"
   eco_route
   eco_extract spares_0
-  spare_report_clocks $build_dir/spare_clocks_after.tsv $repair_corners \
-    [concat $::spare_clock_nets $::spare_clock_nets_new]
+  spare_report_clocks $build_dir/spare_clocks_after.tsv $repair_corners $::spare_clock_nets
   report_corner_slacks "spares round 0"
   for {set round 1} {$round <= 2 && [spare_misses]} {incr round} {
     spare_repair
