@@ -7,7 +7,10 @@ foreach name {LEVEL DEF SPEF_SS SPEF_FF SDC REPORT RESULT} {
 }
 set level $::env(LEVEL)
 set reach_limit 25.0        ;# um, Manhattan
-set arrival_limit 10.0      ;# ps from the domain's mean
+set local_limit 10.0        ;# ps from the mean of the domain's registers near the cluster
+set domain_limit 20.0       ;# ps from the mean of all the domain's registers
+set local_fewest 8          ;# registers in a local mean at least
+set flops_per_domain 2
 set corners {SS FF}
 set spefs [dict create SS $::env(SPEF_SS) FF $::env(SPEF_FF)]
 file mkdir [file dirname $::env(RESULT)] [file dirname $::env(REPORT)]
@@ -90,7 +93,7 @@ set kind_of_function {
 }
 set kinds_needed {
   inverter 4  buffer 2  nand2 2  nor2 2  nand3 1  nor3 1  xor2 1  xnor2 1  aoi22 1  oai22 1
-  ao21 1  oa21 1  scan_flop 2  tie_low 1  tie_high 1
+  ao21 1  oa21 1  tie_low 1  tie_high 1
 }
 
 proc parse_master {name} {
@@ -121,6 +124,14 @@ proc is_physical {master} {
 
 proc is_register {master} {
   return [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]
+}
+
+proc is_hardened {master} {
+  return [expr {[$master isBlock] && [info exists ::hardened_blocks] && [$master getName] in $::hardened_blocks}]
+}
+
+proc is_memory {master} {
+  return [expr {[$master isBlock] && ![is_hardened $master]}]
 }
 
 proc is_clock_gate {master} {
@@ -208,22 +219,43 @@ proc register_domain {inst} {
 }
 
 # CELLS
+# Registers are the flops and latches, and the memory macros, which count as clk registers.
+# Clock gates, hardened blocks and spares are none.
 set clusters [dict create]
 set spare_names [dict create]
+set strays {}
 set logic {}
+set registers {}
 set flavours [dict create]
+set logic_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[is_memory $master]} {
+    lappend registers [list $inst clk {*}[centre $inst]]
+  }
   if {[is_physical $master] || [$master isBlock]} {
     continue
   }
   if {[regexp {^spare_(c[0-9]{2,})_.+$} [$inst getName] -> cluster]} {
     dict lappend clusters $cluster $inst
     dict set spare_names [$inst getName] $cluster
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend strays $inst
+    set spare_area [expr {$spare_area + $area}]
     continue
   }
   lappend logic $inst
+  set logic_area [expr {$logic_area + $area}]
   dict incr flavours [lindex [parse_master [$master getName]] 2]
+  if {[is_register $master] && ![is_clock_gate $master]} {
+    set domain [register_domain $inst]
+    lappend registers [list $inst [expr {$domain eq "" ? "-" : $domain}] {*}[centre $inst]]
+  }
 }
 set flavour [lindex [lsort -stride 2 -index 1 -integer -decreasing $flavours] 0]
 set failures {}
@@ -239,14 +271,60 @@ proc say {text} {
   lappend lines $text
 }
 
+# A clock net is one that the tree marks as such or one that reaches a clock pin: a
+# register's or clock gate's CLK, or a clock pin of a macro or hardened block.
+proc drives_clock {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[is_register $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+    if {[$master isBlock] && [$iterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 say "Spare cells of $level in $::env(DEF)"
 say "Logic cells by threshold flavour: $flavours, so spares must be _$flavour"
+say [format "Spare cell area %.2f um2 against %.2f um2 of logic cells, %.2f%%" $spare_area $logic_area \
+  [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0.0}]]
 say ""
 
-# CLUSTERS
+# SPARES OUTSIDE A CLUSTER
+foreach inst $strays {
+  set name [$inst getName]
+  set clocking [string match spare_ckbuf_* $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [drives_clock [$iterm getNet]]} {
+      set clocking 1
+    }
+  }
+  say [format "Spare outside a cluster: %-28s %-22s %s" $name [[$inst getMaster] getName] [place_of $inst]]
+  if {$clocking} {
+    fail clock_buffer "$name ([[$inst getMaster] getName]) at [place_of $inst] is a spare clock buffer"
+  } else {
+    fail stray "$name at [place_of $inst] belongs to no cluster"
+  }
+}
+
+# CLUSTER CONTENTS
 # Every input of a spare hangs on a tie-low net of its own cluster, which reaches nothing
 # else, and every output is open, but for the flops' clock pins.
-set complete {}
+set cluster_rows [dict create]
+set cluster_problems [dict create]
+set cluster_flops [dict create]
+set cluster_short [dict create]
 set spare_flops {}
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set cells [dict get $clusters $cluster]
@@ -254,6 +332,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set inverter_drives {}
   set rows {}
   set problems {}
+  set flops {}
   foreach inst $cells {
     set master [$inst getMaster]
     set kind [kind_of $master]
@@ -303,7 +382,9 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
       if {[llength $others] == 0 && [llength [$net getBTerms]] == 0} {
         continue
       }
-      if {$kind eq "tie_low"} {
+      if {[drives_clock $net]} {
+        lappend problems clock_buffer "[pin_name $iterm] drives the clock net [$net getName], so [$inst getName] is a spare clock buffer"
+      } elseif {$kind eq "tie_low"} {
         set strangers [lmap other $others {
           set name [[$other getInst] getName]
           if {[$other isInputSignal] && [dict exists $spare_names $name] && [dict get $spare_names $name] eq $cluster} {
@@ -324,16 +405,18 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     }
 
     # Spare flops
+    # A flop hangs directly on an ungated leaf that already clocks registers of the level.
     if {$kind eq "scan_flop"} {
       set clock_pin [$inst findITerm CLK]
       set net [$clock_pin getNet]
       if {$net eq "NULL"} {
         lappend problems open "open clock [$inst getName]/CLK"
+        lappend flops [list $inst "" ""]
         lappend rows [list $inst $kind "clock open"]
         continue
       }
       set others {}
-      set registers 0
+      set level_registers 0
       foreach iterm [$net getITerms] {
         if {$iterm eq $clock_pin || [$iterm isOutputSignal]} {
           continue
@@ -341,8 +424,8 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
         set sink [[$iterm getInst] getMaster]
         if {![is_register $sink] || [is_clock_gate $sink] || [[$iterm getMTerm] getName] ne "CLK"} {
           lappend others "[pin_name $iterm] ([$sink getName])"
-        } else {
-          incr registers
+        } elseif {![string match spare_* [[$iterm getInst] getName]]} {
+          incr level_registers
         }
       }
       foreach bterm [$net getBTerms] {
@@ -353,6 +436,13 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
       if {[llength $others]} {
         lappend problems clock "[$inst getName] clocked from [$net getName], a trunk or branch that also reaches [lrange $others 0 2]"
       }
+      set driver [net_driver $net]
+      if {$driver ne "" && [string match spare_* [[$driver getInst] getName]]} {
+        lappend problems clock_buffer "[$inst getName] clocked from [$net getName], which the spare [[$driver getInst] getName] drives"
+      }
+      if {$level_registers == 0} {
+        lappend problems clock "[$inst getName] clocked from [$net getName], which clocks no register of the level"
+      }
       lassign [clock_root $net] port gates reason
       if {[llength $gates]} {
         lappend problems clock "[$inst getName] clocked behind the clock gate [lindex $gates 0]"
@@ -360,8 +450,8 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
       if {$port eq ""} {
         lappend problems clock "[$inst getName] clock reaches no port: $reason"
       }
-      lappend spare_flops [list $inst $port [$net getName]]
-      lappend note "clock [$net getName] from [expr {$port eq "" ? "-" : $port}], $registers other registers on it"
+      lappend flops [list $inst $port [$net getName]]
+      lappend note "clock [$net getName] from [expr {$port eq "" ? "-" : $port}], $level_registers registers of the level on it"
     }
     if {[llength $tied]} {
       set note [linsert $note 0 "tied low $tied"]
@@ -369,7 +459,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     lappend rows [list $inst $kind [join $note ", "]]
   }
 
-  # Kinds
+  # Combinational kinds and ties
   set short {}
   dict for {kind least} $kinds_needed {
     set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
@@ -383,8 +473,6 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   }
   if {[llength $short]} {
     lappend problems kinds "missing kinds: [join $short {, }]"
-  } else {
-    lappend complete $cluster
   }
 
   set points [lmap inst $cells {centre $inst}]
@@ -392,135 +480,56 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
   dict set centroids $cluster [list $x $y]
   dict set cluster_points $cluster $points
-  say [format "Cluster %s: %d cells, centroid (%.2f, %.2f), %s" $cluster [llength $cells] $x $y \
-    [expr {[llength $short] ? "incomplete" : "complete"}]]
-  say "  kinds: [join [lmap {kind count} [lsort -stride 2 -index 0 $counts] {string cat $kind " " $count}] {, }]; inverter drives $drives"
-  foreach row [lsort -index 1 $rows] {
-    lassign $row inst kind note
-    say [format "  %-28s %-10s %-28s %-18s %s" [$inst getName] $kind [[$inst getMaster] getName] [place_of $inst] $note]
-  }
-  foreach {class problem} $problems {
-    say "  FAIL $problem"
-    fail $class "$cluster: $problem"
-  }
+  dict set cluster_counts $cluster $counts
+  dict set cluster_drives $cluster $drives
+  dict set cluster_rows $cluster $rows
+  dict set cluster_problems $cluster $problems
+  dict set cluster_flops $cluster $flops
+  dict set cluster_short $cluster $short
+  lappend spare_flops {*}[lmap flop $flops {linsert $flop 1 $cluster}]
 }
 if {![dict size $clusters]} {
   fail empty "no spare cells"
   say "No spare cells (no instance named spare_cKK_*)"
 }
-say ""
 
-# CLOCK ARRIVALS
-# Each spare flop is timed with the level's parasitics and functional constraints, with the
-# tree taken as built, against the mean over its domain's registers. The mean and the
-# arrivals come from the constraints' own clock arrival procedures, as the port budgets do.
-set arrival_worst 0.0
-if {[llength $spare_flops]} {
-  foreach corner $corners {
-    read_spef -corner $corner [dict get $spefs $corner]
+# Distance from a point to a cluster: to its centroid, or to its nearest cell's centre where
+# that is farther.
+proc cluster_distance {cluster x y {bound Inf}} {
+  global centroids cluster_points
+  lassign [dict get $centroids $cluster] cx cy
+  set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+  if {$distance > $bound} {
+    return $distance
   }
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  set_operating_conditions -analysis_type on_chip_variation
-  if {[info commands ::clock_arrival::latencies] eq ""} {
-    error "the constraints define no clock arrival procedures"
+  set nearest Inf
+  foreach point [dict get $cluster_points $cluster] {
+    set nearest [expr {min($nearest, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
   }
-
-  # Clock nets without parasitics
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-    error "no parasitic annotation report"
-  }
-  set unannotated [dict create]
-  foreach line [split $annotation "\n"] {
-    dict set unannotated [string trim $line] 1
-  }
-
-  set clock_of_port [dict create]
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      dict set clock_of_port [get_full_name $source] [get_name $clock]
-    }
-  }
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set means [dict create]
-  set spare_arrivals [dict create]
-  dict for {clock pins} $latencies {
-    set sums [dict create]
-    set registers 0
-    dict for {pin times} $pins {
-      set pin_name [get_full_name $pin]
-      if {[regexp {^spare_c[0-9]{2,}_} $pin_name]} {
-        dict set spare_arrivals $pin_name $clock $times
-        continue
-      }
-      incr registers
-      dict for {corner time} $times {
-        dict lappend sums $corner $time
-      }
-    }
-    dict for {corner values} $sums {
-      dict set means $clock $corner [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    say "Mean clock arrival of $clock over $registers registers, spares left out:\
-      [join [lmap {corner mean} [dict get $means $clock] {format "%s %.1f ps" $corner $mean}] {, }]"
-  }
-  say "Clock arrivals of the spare flops against their domain's mean (ps, $arrival_limit ps allowed)"
-  say [format "  %-28s %-6s %-28s %8s %8s %8s %8s %8s %8s" flop domain net "SS" "SS mean" "SS off" "FF" "FF mean" "FF off"]
-  foreach flop $spare_flops {
-    lassign $flop inst port net_name
-    set name [$inst getName]
-    if {$port eq "" || ![dict exists $clock_of_port $port]} {
-      fail clock "$name: no clock of the constraints reaches it"
-      continue
-    }
-    set clock [dict get $clock_of_port $port]
-    set driver [net_driver [$block findNet $net_name]]
-    if {$driver ne "" && [dict exists $unannotated [pin_name $driver]]} {
-      fail parasitics "$name: its clock net $net_name has no parasitics"
-    }
-    set arrivals [expr {[dict exists $spare_arrivals $name/CLK $clock] ? [dict get $spare_arrivals $name/CLK $clock] : {}}]
-    set cells {}
-    foreach corner $corners {
-      if {![dict exists $arrivals $corner] || ![dict exists $means $clock $corner]} {
-        fail arrival "$name: no $corner arrival of $clock"
-        lappend cells - - -
-        continue
-      }
-      set mean [dict get $means $clock $corner]
-      set arrival [expr {1e12 * [dict get $arrivals $corner]}]
-      set off [expr {$arrival - $mean}]
-      set arrival_worst [expr {max($arrival_worst, abs($off))}]
-      if {abs($off) > $arrival_limit} {
-        fail arrival [format "%s: %s arrival %.1f ps, %+.1f ps from the mean of %s" $name $corner $arrival $off $clock]
-      }
-      lappend cells [format %.1f $arrival] [format %.1f $mean] [format %+.1f $off]
-    }
-    say [format "  %-28s %-6s %-28s %8s %8s %8s %8s %8s %8s" $name $clock $net_name {*}$cells]
-  }
-  say ""
+  return [expr {max($distance, $nearest)}]
 }
 
 # DOMAINS
 # A register belongs to its clock's domain, and a memory macro to clk. A combinational cell
-# takes each domain whose registers both launch into it and capture from it, through
-# combinational logic and data pins: a fix there may need a flop of that domain. Ports and
-# hardened blocks end a path without a domain, so a cell on paths from or to them alone, or
-# one that only carries a crossing, takes none.
+# that registers launch into and that registers capture from, through combinational logic
+# and data pins, takes the domains of both ends, so a cell on a crossing has both. A port or
+# a hardened block ends a path without a domain, and a cell that has no register on its
+# launch side or none on its capture side takes none. A register whose clock reaches no
+# port ends a path with the domain "-".
 set captured_memo [dict create]
 set launched_memo [dict create]
 
 proc endpoint_domain {inst} {
   set master [$inst getMaster]
+  if {[is_hardened $master]} {
+    return none
+  }
   if {[$master isBlock]} {
-    if {[info exists ::hardened_blocks] && [$master getName] in $::hardened_blocks} {
-      return none
-    }
     return clk
   }
   if {[is_register $master]} {
-    return [register_domain $inst]
+    set domain [register_domain $inst]
+    return [expr {$domain eq "" ? "-" : $domain}]
   }
   return ""
 }
@@ -543,7 +552,7 @@ proc captured_by {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_physical [$inst getMaster]] || [dict exists $spare_names [$inst getName]]} {
+    if {[is_physical [$inst getMaster]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set domain [endpoint_domain $inst]
@@ -573,7 +582,7 @@ proc launched_into {net} {
   dict set launched_memo $key {}
   set found {}
   set driver [net_driver $net]
-  if {$driver ne ""} {
+  if {$driver ne "" && ![string match spare_* [[$driver getInst] getName]]} {
     set inst [$driver getInst]
     set domain [endpoint_domain $inst]
     if {$domain ne "" && $domain ne "none"} {
@@ -599,61 +608,345 @@ proc inputs_launched {inst} {
 
 proc domains_of_inst {inst} {
   if {[is_register [$inst getMaster]]} {
-    return [list [register_domain $inst]]
+    set domain [register_domain $inst]
+    return [list [expr {$domain eq "" ? "-" : $domain}]]
   }
-  set fan_out {}
+  set launched [inputs_launched $inst]
+  set captured {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend fan_out {*}[captured_by [$iterm getNet]]
+      lappend captured {*}[captured_by [$iterm getNet]]
     }
   }
-  set both {}
-  foreach domain [inputs_launched $inst] {
-    if {$domain in $fan_out} {
-      lappend both $domain
+  if {![llength $launched] || ![llength $captured]} {
+    return {}
+  }
+  return [lsort -unique [concat $launched $captured]]
+}
+
+set cell_domains {}
+set unknown {}
+set domain_cells [dict create]
+foreach inst $logic {
+  set domains [domains_of_inst $inst]
+  if {"-" in $domains} {
+    lappend unknown [$inst getName]
+    set domains [lsearch -all -inline -not -exact $domains -]
+  }
+  foreach domain $domains {
+    dict incr domain_cells $domain
+  }
+  lappend cell_domains [list $inst $domains {*}[centre $inst]]
+}
+say "Logic cells by domain: [join [lmap {domain count} [lsort -stride 2 $domain_cells] {string cat $domain " " $count}] {, }];\
+  [expr {[llength $logic] - [llength [lsearch -all -index 1 -not -exact $cell_domains {}]]}] cells with none"
+if {[llength $unknown]} {
+  say "Cells with a register whose clock reaches no port: [llength $unknown] [lrange $unknown 0 4]"
+  fail domain "[llength $unknown] cells feed or are a register whose clock reaches no port"
+}
+say ""
+
+# CLASS
+# A cluster holds two spare flops of each domain that a logic cell within reach of it has,
+# and a cluster without such a cell holds none.
+set complete {}
+foreach cluster [lsort -dictionary [dict keys $clusters]] {
+  set class {}
+  foreach entry $cell_domains {
+    lassign $entry inst domains x y
+    if {![llength $domains]} {
+      continue
+    }
+    set missing_here [lmap domain $domains {expr {$domain in $class ? [continue] : $domain}}]
+    if {![llength $missing_here]} {
+      continue
+    }
+    if {[cluster_distance $cluster $x $y $reach_limit] <= $reach_limit} {
+      lappend class {*}$missing_here
     }
   }
-  return [lsort -unique $both]
+  set class [lsort -unique $class]
+  dict set cluster_class $cluster $class
+
+  set by_domain [dict create]
+  foreach flop [dict get $cluster_flops $cluster] {
+    lassign $flop inst port
+    dict lappend by_domain $port $inst
+  }
+  set problems [dict get $cluster_problems $cluster]
+  set short [dict get $cluster_short $cluster]
+  if {![llength $class]} {
+    foreach flop [dict get $cluster_flops $cluster] {
+      lassign $flop inst port
+      lappend problems logic_flop "[$inst getName] ([expr {$port eq "" ? "no domain" : $port}]) stands in a logic cluster"
+    }
+  }
+  dict for {port flops} $by_domain {
+    if {$port ni $class} {
+      foreach inst $flops {
+        lappend problems flop_domain "[$inst getName] is a flop of [expr {$port eq "" ? "no domain" : $port}], which no logic cell within $reach_limit um has"
+      }
+    }
+  }
+  foreach domain $class {
+    set have [expr {[dict exists $by_domain $domain] ? [llength [dict get $by_domain $domain]] : 0}]
+    if {$have < $flops_per_domain} {
+      lappend short "$domain flops $have of $flops_per_domain"
+      lappend problems flop_missing "$have spare flops of $domain, $flops_per_domain needed"
+    } elseif {$have > $flops_per_domain} {
+      lappend problems flop_extra "$have spare flops of $domain, exactly $flops_per_domain allowed"
+    }
+  }
+  if {![llength $short]} {
+    lappend complete $cluster
+  }
+  dict set cluster_problems $cluster $problems
+  dict set cluster_short $cluster $short
+}
+
+# CLUSTER REPORT
+foreach cluster [lsort -dictionary [dict keys $clusters]] {
+  lassign [dict get $centroids $cluster] x y
+  set class [dict get $cluster_class $cluster]
+  set short [dict get $cluster_short $cluster]
+  say [format "Cluster %s: %d cells, centroid (%.2f, %.2f), %s, %s" $cluster [llength [dict get $clusters $cluster]] $x $y \
+    [expr {[llength $class] ? "flop cluster of [join $class {, }]" : "logic cluster"}] \
+    [expr {[llength $short] ? "incomplete ([join $short {, }])" : "complete"}]]
+  say "  kinds: [join [lmap {kind count} [lsort -stride 2 -index 0 [dict get $cluster_counts $cluster]] {string cat $kind " " $count}] {, }];\
+    inverter drives [dict get $cluster_drives $cluster]"
+  foreach row [lsort -index 1 [dict get $cluster_rows $cluster]] {
+    lassign $row inst kind note
+    say [format "  %-28s %-10s %-28s %-18s %s" [$inst getName] $kind [[$inst getMaster] getName] [place_of $inst] $note]
+  }
+  foreach {class problem} [dict get $cluster_problems $cluster] {
+    say "  FAIL $problem"
+    fail $class "$cluster: $problem"
+  }
+}
+say ""
+
+# CLOCK ARRIVALS
+# Each spare flop is timed with the level's parasitics and functional constraints, with the
+# tree taken as built. Its arrival is held against the mean of its domain's registers within
+# reach of its cluster, or of the nearest eight where fewer stand there, and against the
+# mean of all the domain's registers. The latencies come from the constraints' own clock
+# arrival procedures, which the port budgets use too. Memory macros join them at their
+# clock pins, with the mean of the pins where a macro has two.
+set local_worst 0.0
+set domain_worst_arrival 0.0
+if {[llength $spare_flops]} {
+  foreach corner $corners {
+    read_spef -corner $corner [dict get $spefs $corner]
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_operating_conditions -analysis_type on_chip_variation
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    error "the constraints define no clock arrival procedures"
+  }
+
+  # Clock nets without parasitics
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    error "no parasitic annotation report"
+  }
+  set unannotated [dict create]
+  foreach line [split $annotation "\n"] {
+    dict set unannotated [string trim $line] 1
+  }
+
+  set clock_of_port [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_of_port [get_full_name $source] [get_name $clock]
+    }
+  }
+
+  # Latencies by instance
+  set latency [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin times} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict for {corner time} $times {
+        dict set latency [[$iterm getInst] getName] $clock $corner [expr {1e12 * $time}]
+      }
+    }
+  }
+  foreach master_name [lsort -unique [lmap entry $registers {
+      expr {[[[lindex $entry 0] getMaster] isBlock] ? [[[lindex $entry 0] getMaster] getName] : [continue]}}]] {
+    foreach cell [get_cells -quiet -filter "ref_name == $master_name" *] {
+      set name [[sta::sta_to_db_inst $cell] getName]
+      set sums [dict create]
+      foreach pin [get_pins -quiet -of_objects $cell] {
+        if {![sta::is_clock $pin]} {
+          continue
+        }
+        dict for {clock times} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+          dict for {corner time} $times {
+            dict lappend sums $clock $corner [expr {1e12 * $time}]
+          }
+        }
+      }
+      dict for {clock corner_times} $sums {
+        dict for {corner values} $corner_times {
+          dict set latency $name $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+        say "Memory macro $name at its clock pins: [join [lmap {corner time} [dict get $latency $name $clock] {format "%s %.1f ps" $corner $time}] {, }] ($clock)"
+      }
+    }
+  }
+
+  # Means over a register set: {corner mean ...}, with the registers that have no arrival
+  # listed, so that no mean rests on a part of its set.
+  proc set_mean {entries clock} {
+    global latency corners
+    set means {}
+    set lacking {}
+    foreach corner $corners {
+      set values {}
+      foreach entry $entries {
+        set name [[lindex $entry 0] getName]
+        if {[dict exists $latency $name $clock $corner]} {
+          lappend values [dict get $latency $name $clock $corner]
+        } else {
+          lappend lacking $name
+        }
+      }
+      if {[llength $values]} {
+        dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      }
+    }
+    return [list $means [lsort -unique $lacking]]
+  }
+
+  set domain_registers [dict create]
+  foreach entry $registers {
+    dict lappend domain_registers [lindex $entry 1] $entry
+  }
+  set domain_means [dict create]
+  foreach domain [lsort [dict keys $domain_registers]] {
+    if {$domain eq "-" || ![dict exists $clock_of_port $domain]} {
+      continue
+    }
+    set clock [dict get $clock_of_port $domain]
+    lassign [set_mean [dict get $domain_registers $domain] $clock] means lacking
+    dict set domain_means $domain $means
+    say "Mean clock arrival of $clock over [llength [dict get $domain_registers $domain]] registers, spares left out:\
+      [join [lmap {corner mean} $means {format "%s %.1f ps" $corner $mean}] {, }]"
+    if {[llength $lacking]} {
+      say "  [llength $lacking] $domain registers without an arrival: [lrange $lacking 0 4]"
+      fail registers "[llength $lacking] of the $domain registers have no arrival ([lrange $lacking 0 2])"
+    }
+  }
+  say ""
+  say "Clock arrivals of the spare flops (ps), against the mean of the domain's registers near the\
+    cluster ($local_limit ps allowed) and the domain's mean ($domain_limit ps allowed). Registers\
+    near: within $reach_limit um of the cluster, or the nearest $local_fewest."
+  say [format "  %-24s %-6s %-7s %5s %-8s %7s %7s %7s %7s %7s %7s %7s %7s" flop domain cluster count fallback \
+    "SS" "SS near" "SS off" "SS dom" "FF" "FF near" "FF off" "FF dom"]
+  set local_sets [dict create]
+  set local_misses 0
+  set domain_misses 0
+  foreach flop $spare_flops {
+    lassign $flop inst cluster port net_name
+    set name [$inst getName]
+    if {$port eq "" || ![dict exists $clock_of_port $port]} {
+      fail clock "$name: no clock of the constraints reaches it"
+      continue
+    }
+    set clock [dict get $clock_of_port $port]
+    set driver [net_driver [$block findNet $net_name]]
+    if {$driver ne "" && [dict exists $unannotated [pin_name $driver]]} {
+      fail parasitics "$name: its clock net $net_name has no parasitics"
+    }
+
+    # Registers near the cluster
+    if {![dict exists $local_sets $cluster $port]} {
+      set ranked {}
+      if {[dict exists $domain_registers $port]} {
+        foreach entry [dict get $domain_registers $port] {
+          lassign $entry register domain x y
+          lappend ranked [list [cluster_distance $cluster $x $y] $entry]
+        }
+      }
+      set ranked [lsort -real -index 0 $ranked]
+      set near [lmap pair $ranked {expr {[lindex $pair 0] <= $reach_limit ? [lindex $pair 1] : [break]}}]
+      set fallback [expr {[llength $near] < $local_fewest}]
+      if {$fallback} {
+        set near [lmap pair [lrange $ranked 0 [expr {$local_fewest - 1}]] {lindex $pair 1}]
+      }
+      dict set local_sets $cluster $port [list $near $fallback [set_mean $near $clock]]
+    }
+    lassign [dict get $local_sets $cluster $port] near fallback near_mean
+    lassign $near_mean local_means lacking
+    if {![llength $near]} {
+      fail registers "$name: $port has no registers to take a mean over"
+    } elseif {[llength $lacking]} {
+      fail registers "$name: [llength $lacking] of the $port registers near $cluster have no arrival ([lrange $lacking 0 2])"
+    }
+    set arrivals [expr {[dict exists $latency $name $clock] ? [dict get $latency $name $clock] : {}}]
+    set cells {}
+    foreach corner $corners {
+      if {![dict exists $arrivals $corner]} {
+        fail arrival "$name: no $corner arrival of $clock"
+        lappend cells - - - -
+        continue
+      }
+      set arrival [dict get $arrivals $corner]
+      if {![dict exists $local_means $corner] || ![dict exists $domain_means $port $corner]} {
+        fail registers "$name: no $corner mean of $clock over the registers [expr {[dict exists $local_means $corner] ? "of the domain" : "near $cluster"}]"
+        lappend cells [format %.1f $arrival] - - -
+        continue
+      }
+      set local_mean [dict get $local_means $corner]
+      set local_off [expr {$arrival - $local_mean}]
+      set domain_off [expr {$arrival - [dict get $domain_means $port $corner]}]
+      set local_worst [expr {max($local_worst, abs($local_off))}]
+      set domain_worst_arrival [expr {max($domain_worst_arrival, abs($domain_off))}]
+      if {abs($local_off) > $local_limit} {
+        incr local_misses
+        fail arrival_local [format "%s: %s arrival %.1f ps, %+.1f ps from the mean of %d %s registers near %s" \
+          $name $corner $arrival $local_off [llength $near] $clock $cluster]
+      }
+      if {abs($domain_off) > $domain_limit} {
+        incr domain_misses
+        fail arrival_domain [format "%s: %s arrival %.1f ps, %+.1f ps from the mean of %s" $name $corner $arrival $domain_off $clock]
+      }
+      lappend cells [format %.1f $arrival] [format %.1f $local_mean] [format %+.1f $local_off] [format %+.1f $domain_off]
+    }
+    say [format "  %-24s %-6s %-7s %5d %-8s %7s %7s %7s %7s %7s %7s %7s %7s" $name $clock $cluster [llength $near] \
+      [expr {$fallback ? "nearest" : "-"}] {*}$cells]
+  }
+  say [format "Arrivals of %d spare flops: worst %.1f ps from a local mean (%d corner misses), worst %.1f ps from a domain's mean (%d corner misses)" \
+    [llength $spare_flops] $local_worst $local_misses $domain_worst_arrival $domain_misses]
+  say ""
 }
 
 # REACH
-# The distance to a cluster is taken to its centroid, or to its nearest cell's centre where
-# that is farther, from the logic cell's centre. Taps, fill, decaps, macros, hardened blocks
-# and the spares themselves are no logic cells.
+# Every logic cell reaches a complete cluster of either class, and a spare flop of each of
+# its domains. Taps, fill, decaps, macros, hardened blocks and the spares themselves are no
+# logic cells.
 set flops_of [dict create]
 foreach flop $spare_flops {
-  lassign $flop inst port
+  lassign $flop inst cluster port
   dict lappend flops_of $port [centre $inst]
 }
 set cluster_worst [list -1 "" ""]
 set domain_worst [dict create]
 set domain_fewest [dict create]
 set far_cells 0
-set unknown {}
-foreach inst $logic {
-  lassign [centre $inst] x y
+foreach entry $cell_domains {
+  lassign $entry inst domains x y
   set best Inf
   foreach cluster $complete {
-    lassign [dict get $centroids $cluster] cx cy
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$distance >= $best} {
-      continue
-    }
-    set nearest Inf
-    foreach point [dict get $cluster_points $cluster] {
-      set nearest [expr {min($nearest, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
-    }
-    set best [expr {min($best, max($distance, $nearest))}]
+    set best [expr {min($best, [cluster_distance $cluster $x $y $best])}]
   }
   if {$best > [lindex $cluster_worst 0]} {
     set cluster_worst [list $best [$inst getName] [list $x $y]]
   }
   set far [expr {$best > $reach_limit}]
-  foreach domain [domains_of_inst $inst] {
-    if {$domain eq ""} {
-      lappend unknown [$inst getName]
-      continue
-    }
+  foreach domain $domains {
     set nearest Inf
     set within 0
     if {[dict exists $flops_of $domain]} {
@@ -700,10 +993,6 @@ foreach domain [lsort [dict keys $domain_worst]] {
   }
 }
 say "  cells out of reach: $far_cells"
-if {[llength $unknown]} {
-  say "  cells with a register whose clock reaches no port: [llength $unknown] [lrange $unknown 0 4]"
-  fail domain "[llength $unknown] cells feed a register whose clock reaches no port"
-}
 
 # REPORT
 set reach [lindex $cluster_worst 0]
@@ -729,10 +1018,11 @@ set stream [open $::env(REPORT) w]
 puts $stream [join $lines "\n"]
 close $stream
 
-set note [format "%d clusters (%d complete), %d spare flops, worst reach %s um" \
-  [dict size $clusters] [llength $complete] [llength $spare_flops] $figure]
+set flop_clusters [llength [lmap cluster [dict keys $clusters] {expr {[llength [dict get $cluster_class $cluster]] ? $cluster : [continue]}}]]
+set note [format "%d clusters (%d complete, %d with flops), %d spare flops, worst reach %s um" \
+  [dict size $clusters] [llength $complete] $flop_clusters [llength $spare_flops] $figure]
 if {[llength $spare_flops]} {
-  append note [format ", arrivals within %.1f ps of the means" $arrival_worst]
+  append note [format ", arrivals within %.1f ps of the local means and %.1f ps of the domain means" $local_worst $domain_worst_arrival]
 }
 if {$count} {
   set tally [join [lmap {class number} $classes {string cat $class " " $number}] ", "]
