@@ -14,13 +14,22 @@ set start_dir [file dirname $::env(START_DB)]
 set base [metal_base_layers]
 
 # INSERTIONS
-set insertions [metal_try $change_list]
+lassign [metal_try $change_list] insertions touched
 metal_check_base_layers $base
 if {![dict size $insertions]} {
   error "metal: $change_list moves no sink"
 }
 dict for {key entry} $insertions {
-  puts "metal: $key on [dict get $entry live], sinks [llength [dict get $entry sinks]]"
+  set hop "hop [metal_format [dict get $entry hop]] um, margin [metal_format [metal_margin [dict get $entry hop]]] ps"
+  if {[string match "flop *" $key]} {
+    puts "metal: $key on [dict get $entry live], data inputs\
+      [lmap pair [dict get $entry ends] {metal_pin_name $pair}], $hop"
+    if {![llength [dict get $entry launches]]} {
+      puts "metal: $key has its output open, so no path starts at it"
+    }
+  } else {
+    puts "metal: $key on [dict get $entry live], sinks [llength [dict get $entry sinks]], $hop"
+  }
 }
 
 # TIMING OF THE START
@@ -28,22 +37,28 @@ foreach corner $repair_corners {
   read_spef -corner $corner $start_dir/final_$corner.spef
 }
 report_corner_slacks "metal start"
-set start [metal_sink_timing $insertions]
+set start [metal_timing $insertions]
 
 # PREDICTION
-set predicted [metal_predict $change_list $insertions]
+lassign [metal_predict $change_list $insertions $touched $start_dir] without with
+set rows [metal_prediction_rows $insertions $start $without $with]
 set out [open $build_dir/metal_prediction.tsv w]
-puts $out [join {insertion sink predicted_ps setup_before_ps setup_predicted_ps hold_before_ps} \t]
-dict for {key entry} $insertions {
-  foreach pair [dict get $entry sinks] {
-    lassign [dict get $start $pair] arrival setup hold
-    set added [dict get $predicted $pair]
-    set left [expr {$setup eq "" ? "" : $setup - $added}]
-    puts $out [join [list $key [metal_pin_name $pair] [metal_format $added] [metal_format $setup] \
-      [metal_format $left] [metal_format $hold]] \t]
-  }
+puts $out [join {insertion group pin hop_um margin_ps delay_predicted_ps setup_start_ps
+  setup_predicted_ps hold_start_ps hold_predicted_ps} \t]
+foreach row $rows {
+  lassign $row key group pair hop margin delay setup_start setup hold_start hold
+  puts $out [join [list $key $group [metal_pin_name $pair] [metal_format $hop] [metal_format $margin] \
+    [metal_format $delay] [metal_format $setup_start] [metal_format $setup] \
+    [metal_format $hold_start] [metal_format $hold]] \t]
 }
 close $out
+dict for {key entry} $insertions {
+  foreach pair [dict get $entry ends] {
+    puts "metal: [metal_pin_name $pair] clock arrival at SS\
+      [metal_format [lindex [dict get $with $pair] 3]] ps predicted"
+  }
+}
+metal_check_prediction $insertions $rows
 
 # CHANGE
 # As in the flow's global route, M5 stays off the macros' signal pins while the router
@@ -73,27 +88,35 @@ if {$violations} {
 # EXTRACTED TIMING
 eco_extract metal_change
 report_corner_slacks "metal after"
-set after [metal_sink_timing $insertions]
+set after [metal_timing $insertions]
 
-# The hold columns count the live net's other loads too, which the change lightens.
+# One row for each group of an entry's pins, worst over the group: the sinks moved, the
+# live net's other loads, a spare flop's data inputs and the paths that start at it.
 set out [open $build_dir/metal_delays.tsv w]
-puts $out [join {insertion sinks predicted_ps extracted_ps setup_before_ps setup_predicted_ps
-  setup_after_ps hold_before_ps hold_after_ps} \t]
+puts $out [join {insertion group live_net pins hop_um margin_ps delay_predicted_ps
+  delay_extracted_ps setup_start_ps setup_predicted_ps setup_extracted_ps hold_start_ps
+  hold_predicted_ps hold_extracted_ps} \t]
 dict for {key entry} $insertions {
-  set sinks [dict get $entry sinks]
-  set both [concat $sinks [dict get $entry others]]
-  set predicted_worst [tcl::mathfunc::max {*}[lmap pair $sinks {dict get $predicted $pair}]]
-  set extracted_worst [tcl::mathfunc::max {*}[lmap pair $sinks {
-    expr {[lindex [dict get $after $pair] 0] - [lindex [dict get $start $pair] 0]}}]]
-  set setup_left [metal_worst [lmap pair $sinks {
-    set setup [lindex [dict get $start $pair] 1]
-    expr {$setup eq "" ? "" : $setup - [dict get $predicted $pair]}}]]
-  set row [list $key [llength $sinks] [metal_format $predicted_worst] [metal_format $extracted_worst] \
-    [metal_format [metal_worst_of $start $sinks 1]] [metal_format $setup_left] \
-    [metal_format [metal_worst_of $after $sinks 1]] [metal_format [metal_worst_of $start $both 2]] \
-    [metal_format [metal_worst_of $after $both 2]]]
-  puts $out [join $row \t]
-  puts "metal delay: [join $row {  }]"
+  foreach group {sinks others ends launches} {
+    set pairs [dict get $entry $group]
+    if {![llength $pairs] && !($group eq "launches" && [string match "flop *" $key])} {
+      continue
+    }
+    set group_rows [lsearch -all -inline -exact -index 1 \
+      [lsearch -all -inline -exact -index 0 $rows $key] $group]
+    lassign [lmap index {6 7 8 9} {
+      metal_format [metal_worst [lmap row $group_rows {lindex $row $index}]]
+    }] setup_start setup hold_start hold
+    set extracted [lmap pair $pairs {metal_delay $entry $group $pair $start $after}]
+    set row [list $key $group [dict get $entry live] [llength $pairs] \
+      [metal_format [dict get $entry hop]] [metal_format [metal_margin [dict get $entry hop]]] \
+      [metal_format [metal_most [lmap row $group_rows {lindex $row 5}]]] \
+      [metal_format [metal_most $extracted]] $setup_start $setup \
+      [metal_format [metal_worst [lmap pair $pairs {lindex [dict get $after $pair] 1}]]] \
+      $hold_start $hold [metal_format [metal_worst [lmap pair $pairs {lindex [dict get $after $pair] 2}]]]]
+    puts $out [join $row \t]
+    puts "metal delay: [join $row {  }]"
+  }
 }
 close $out
 

@@ -4,7 +4,8 @@ source $root/metal/metal.tcl
 
 # The change list of the metal-only trial: a spare buffer or a pair of spare inverters
 # put into three live nets, each near a cluster of its own. One of them lies on a path
-# with less than 150 ps of setup slack at SS, but more than the predicted delay and 10 ps.
+# with less than 150 ps of setup slack at SS. On the top, a spare flop also samples a net
+# of the north band. Every predicted slack leaves 10 ps beyond the stage's margin.
 read_corner_views $repair_corners
 read_db $::env(START_DB)
 read_routed_constraints
@@ -16,7 +17,7 @@ set list_file $::env(METAL_LIST)
 set block [ord::get_db_block]
 
 set window_slack 150.0      ;# ps, setup at SS, for the insertion on a near-critical path
-set delay_margin 10.0       ;# ps of setup left beyond the predicted delay
+set delay_margin 10.0       ;# ps left beyond the stage's margin, at every predicted slack
 set hold_floor 30.0         ;# ps, hold at FF, on every load of a chosen net
 set reach 20.0              ;# um from the spare to the net's driver
 set shortlist_size 12       ;# candidates of a kind to predict, at most three a cluster
@@ -93,6 +94,114 @@ foreach net [$block getNets] {
   }
 }
 puts "trial list: [llength $nets] live nets can take a spare"
+
+# SPARE FLOP
+# The north band lies above the hardened blocks, and its nets are driven by cells placed
+# there. A flop cluster holds a spare flop of clk whose tie net still holds its data input.
+# Clusters in the band, and those whose flops a spare clock buffer drives, are passed
+# over, because the later spare rules leave no flop in the port bands and such a clock
+# arrives 30 to 49 ps late.
+set flop_clock clk
+
+proc band_bottom {} {
+  global block hardened_blocks
+  set bottom ""
+  foreach inst [$block getInsts] {
+    if {[info exists hardened_blocks] && [[$inst getMaster] getName] in $hardened_blocks} {
+      set top [[$inst getBBox] yMax]
+      set bottom [expr {$bottom eq "" ? $top : max($bottom, $top)}]
+    }
+  }
+  return $bottom
+}
+
+proc free_flops {bottom} {
+  global clusters flop_clock
+  set flops {}
+  dict for {cluster roles} $clusters {
+    foreach role [lsort -dictionary [dict keys $roles]] {
+      set inst [dict get $roles $role]
+      if {![metal_is_flop $inst] || [lindex [center $inst] 1] >= $bottom} {
+        continue
+      }
+      set clock_pin ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "CLOCK"} {
+          set clock_pin $iterm
+        }
+      }
+      set data [$inst findITerm D]
+      if {$clock_pin eq "" || $data eq "NULL" || [$data getNet] eq "NULL" ||
+          ![metal_is_tie [$data getNet]] || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set clock_driver [metal_driver [$clock_pin getNet]]
+      set clocks [lmap clock [get_property [sta::db_to_sta_pin $clock_pin] clocks] {
+        get_property $clock name
+      }]
+      if {$flop_clock ni $clocks ||
+          ($clock_driver ne "NULL" && [regexp {^spare_ckbuf_} [[$clock_driver getInst] getName]])} {
+        continue
+      }
+      lappend flops [list $cluster $inst]
+      break
+    }
+  }
+  return $flops
+}
+
+# Nets of the band that one cell drives into one to eight loads, none a scan pin, every
+# load timed for setup. Each goes with the nearest free flop, and the list is ordered by
+# that hop.
+proc flop_shortlist {} {
+  global block excluded_masters shortlist_size
+  set bottom [band_bottom]
+  if {$bottom eq ""} {
+    return {}
+  }
+  set flops [free_flops $bottom]
+  puts "trial list: [llength $flops] flop clusters outside the north band"
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch] ||
+        [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [metal_driver $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] < 2 || [llength [$net getITerms]] > 9} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [metal_is_spare $inst] || [$inst isDoNotTouch] ||
+        [regexp $excluded_masters [[$inst getMaster] getName]] || [[$inst getBBox] yMin] < $bottom ||
+        [get_property [sta::db_to_sta_pin $driver] is_clock]} {
+      continue
+    }
+    set usable 1
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && ([[$iterm getMTerm] getName] in {SI SE} ||
+          [get_property [sta::db_to_sta_pin $iterm] slack_max] > 1e6)} {
+        set usable 0
+      }
+    }
+    if {!$usable} {
+      continue
+    }
+    set nearest ""
+    foreach flop $flops {
+      lassign $flop cluster spare
+      set hop [metal_hop $net [[lindex $flop 1] findITerm D]]
+      if {$nearest eq "" || $hop < [lindex $nearest 0]} {
+        set nearest [list $hop $cluster [$spare getName] [$net getName]]
+      }
+    }
+    if {$nearest ne ""} {
+      lappend found $nearest
+    }
+  }
+  puts "trial list: [llength $found] nets of the north band can take a spare flop"
+  return [lrange [lsort -real -index 0 $found] 0 [expr {$shortlist_size - 1}]]
+}
 
 # CANDIDATES
 # The sinks that stand nearer the spare than the driver move behind it. The detour is
@@ -187,34 +296,64 @@ proc shortlist {kind role low high} {
   return $chosen
 }
 
-# The first candidate of a shortlist whose predicted delay leaves the margin, or none.
-proc choose {candidates} {
-  global build_dir delay_margin
+proc read_start {} {
+  global repair_corners start_dir
+  foreach corner $repair_corners {
+    read_spef -corner $corner $start_dir/final_$corner.spef
+  }
+}
+
+# A trial list's prediction, as the stage makes it: the rows of its pins, each predicted
+# slack less the stage's margin, at worst, and the largest predicted delay. The list is
+# tried on estimates, because the timer refuses to estimate a net that keeps an extracted
+# network without the pins that a trial moved.
+proc predict {text} {
+  global build_dir start_dir
   set trial $build_dir/metal_candidate.tcl
+  set file [open $trial w]
+  puts $file $text
+  close $file
+  estimate_parasitics -placement
+  lassign [metal_try $trial] insertions touched
+  read_start
+  set start [metal_timing $insertions]
+  lassign [metal_predict $trial $insertions $touched $start_dir] without with
+  set rows [metal_prediction_rows $insertions $start $without $with]
+  set left {}
+  foreach row $rows {
+    lassign $row key group pair hop margin delay setup_start setup hold_start hold
+    foreach slack [list $setup $hold] {
+      if {$slack ne ""} {
+        lappend left [expr {$slack - $margin}]
+      }
+    }
+  }
+  return [list $rows [metal_worst $left] [metal_most [lmap row $rows {lindex $row 5}]] $with]
+}
+
+# The first candidate of a shortlist whose every predicted slack leaves the margin beyond
+# the stage's own, or none.
+proc choose {candidates} {
+  global delay_margin
   foreach candidate $candidates {
     lassign $candidate detour hop cluster kind name moved screen setup hold
     set text [change_text $cluster $kind $name $moved]
-    set file [open $trial w]
-    puts $file $text
-    close $file
-    set insertions [metal_try $trial]
-    set added [tcl::mathfunc::max {*}[dict values [metal_predict $trial $insertions]]]
+    lassign [predict $text] rows left added
     puts [format "trial list: c%s %s on %s, %.1f um from the driver, detour %.1f um, setup %.1f ps,\
-      hold %.1f ps, predicted %.1f ps" $cluster $kind $name $hop $detour $setup $hold $added]
-    if {$setup > $added + $delay_margin} {
+      hold %.1f ps, predicted %.1f ps, %s ps beyond the stage's margin" $cluster $kind $name $hop \
+      $detour $setup $hold $added [metal_format $left]]
+    if {$left ne "" && $left > $delay_margin} {
       return [list $cluster $kind $name $moved $hop $detour $setup $hold $added $text]
     }
   }
   return {}
 }
 
-# The shortlists are timed on the extracted start. Estimates then replace its parasitics
-# before the first trial, because the timer refuses to estimate a net that keeps an
-# extracted network without the pins that a trial moved.
+# The shortlists are timed on the extracted start, before the first trial.
 set near [shortlist buffer buf0 0 $window_slack]
 set pairs [shortlist pair inv0 $window_slack 1e6]
 set buffers [shortlist buffer buf0 $window_slack 1e6]
-estimate_parasitics -placement
+set flops [flop_shortlist]
 
 # CHOICE
 set picks {}
@@ -236,11 +375,42 @@ foreach kind {pair buffer} candidates [list $pairs $buffers] {
   lappend picks $pick
 }
 
+if {[llength $flops]} {
+  set pick ""
+  foreach candidate $flops {
+    lassign $candidate hop cluster spare name
+    set text [list metal_connect $spare D $name]
+    lassign [predict $text] rows left added with
+    puts [format "trial list: c%s %s on %s, %.1f um from the driver, %s ps beyond the stage's margin" \
+      $cluster $spare $name $hop [metal_format $left]]
+    if {$left ne "" && $left > $delay_margin} {
+      set ends [lsearch -all -inline -exact -index 1 $rows ends]
+      set pick [list $cluster flop $name $spare $hop [lindex $ends 0 7] [lindex $ends 0 9] \
+        [lindex [dict get $with [list $spare D]] 3] $text]
+      break
+    }
+  }
+  if {$pick eq ""} {
+    error "trial list: no spare flop can sample a net of the north band"
+  }
+  lappend picks $pick
+}
+
 # LIST
 set out [open $list_file w]
 puts $out "# Generated by flow/metal_trial_list.tcl (make metal-trial-lists) from the finished"
 puts $out "# release 1.2 database of $level and its extracted parasitics. Regenerate, do not edit."
 foreach pick $picks {
+  if {[lindex $pick 1] eq "flop"} {
+    lassign $pick cluster kind name spare hop setup hold clock text
+    puts $out ""
+    puts $out [format "# c%s: %s samples %s of the north band, %.1f um from its driver, output open." \
+      $cluster $spare $name $hop]
+    puts $out [format "# Predicted at D: setup slack %.1f ps at SS, hold slack %.1f ps at FF, clock at %.1f ps." \
+      $setup $hold $clock]
+    puts $out $text
+    continue
+  }
   lassign $pick cluster kind name moved hop detour setup hold added text
   set what [expr {$kind eq "buffer" ? "spare buffer" : "spare inverter pair"}]
   puts $out ""

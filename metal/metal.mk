@@ -52,10 +52,11 @@ $(foreach level,$(LEVELS),$(eval $(call metal_rules,$(level))))
 metal-trial: $(foreach level,$(LEVELS),$(METAL_ROOT)/$(level)/final.gds)
 
 # The trial's change lists are written from the finished release 1.2 databases and
-# committed; metal-trial does not rewrite them.
+# committed; metal-trial does not rewrite them. METAL_LISTS names another folder for them.
+METAL_LISTS ?= metal
 define metal_list_rules
 metal-trial-list-$(1): $(SPARES_ROOT)/$(1)/14_finish.odb $(VIEW_CORNERS:%=$(SPARES_ROOT)/$(1)/final_%.spef) $(METAL_VIEWS_$(1))
-	$(call metal_run_pnr,$(1),metal_trial_list,METAL_LIST=metal/trial_$(1).tcl)
+	$(call metal_run_pnr,$(1),metal_trial_list,METAL_LIST=$(METAL_LISTS)/trial_$(1).tcl)
 	@grep "^trial list" $(METAL_ROOT)/$(1)/logs/metal_trial_list.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call metal_list_rules,$(level))))

@@ -200,8 +200,10 @@ proc metal_route_violations {report} {
 # INSERTIONS
 # A sink is a pin of a cell other than a spare that a list moved to another net. Its
 # insertion is the chain of spares back from its new driver to the live net, named by
-# those spares; a sink whose new driver is no spare is a plain reconnection. Each entry
-# holds the sinks, and the live net's other loads, whose hold the change can also move.
+# those spares; a sink whose new driver is no spare is a plain reconnection. A spare flop
+# whose data input leaves its tie net is an entry of its own. Its data inputs end paths
+# and its outputs start them, so a sink behind a spare flop belongs to the flop. Each
+# entry also holds the live net's other loads, whose setup and hold the change moves too.
 proc metal_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] in {OUTPUT INOUT}} {
@@ -211,77 +213,172 @@ proc metal_driver {net} {
   return NULL
 }
 
+proc metal_is_flop {inst} {
+  return [expr {[metal_is_spare $inst] && [[$inst getMaster] isSequential]}]
+}
+
+proc metal_is_tie {net} {
+  return [regexp {^spare_c\d+_lo$} [$net getName]]
+}
+
+proc metal_pair {iterm} {
+  return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+
 proc metal_live_input {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ne "CLOCK" && $net ne "NULL" &&
-        ![regexp {^spare_c\d+_lo$} [$net getName]]} {
+        ![metal_is_tie $net]} {
       return $iterm
     }
   }
   return NULL
 }
 
+# The chain of spares that drives a net, nearest the live net first, the live net, the
+# chain's pin on the live net and the live net's driver. A spare flop ends the chain.
+proc metal_trace {net} {
+  set chain {}
+  set entry NULL
+  set driver [metal_driver $net]
+  while {$driver ne "NULL" && [metal_is_spare [$driver getInst]] &&
+         ![metal_is_flop [$driver getInst]]} {
+    set chain [linsert $chain 0 [[$driver getInst] getName]]
+    set input [metal_live_input [$driver getInst]]
+    if {$input eq "NULL"} {
+      break
+    }
+    set entry $input
+    set net [$input getNet]
+    set driver [metal_driver $net]
+  }
+  return [list $chain $net $entry $driver]
+}
+
+proc metal_center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The hop in um: Manhattan distance from the live net's driver pin, or its input port, to
+# the pin of the spare (or, for a plain reconnection, of the sink) on the live net.
+proc metal_hop {net iterm} {
+  set from [metal_driver $net]
+  if {$from eq "NULL"} {
+    set from [lindex [$net getBTerms] 0]
+  }
+  if {$from eq ""} {
+    return ""
+  }
+  lassign [metal_center $from] x0 y0
+  lassign [metal_center $iterm] x1 y1
+  return [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
+
+proc metal_other_loads {net skip} {
+  set others {}
+  foreach iterm [$net getITerms] {
+    set pair [metal_pair $iterm]
+    if {[$iterm getIoType] eq "INPUT" && ![metal_is_spare [$iterm getInst]] && $pair ni $skip} {
+      lappend others $pair
+    }
+  }
+  return $others
+}
+
+proc metal_driver_pair {net} {
+  set driver [metal_driver $net]
+  return [expr {$driver eq "NULL" ? "" : [metal_pair $driver]}]
+}
+
 proc metal_insertions {} {
   global metal_moves
   set insertions [dict create]
+  set flops {}
   foreach move $metal_moves {
     lassign $move inst_name pin old new
     set iterm [metal_iterm $inst_name $pin]
+    if {[metal_is_flop [$iterm getInst]]} {
+      lappend flops $inst_name
+      continue
+    }
     if {$new eq "" || [metal_is_spare [$iterm getInst]] || [$iterm getIoType] ne "INPUT" ||
         [$iterm getNet] ne [metal_net $new]} {
       continue
     }
-    set chain {}
-    set live [metal_net $new]
-    set driver [metal_driver $live]
-    while {$driver ne "NULL" && [metal_is_spare [$driver getInst]]} {
-      set chain [linsert $chain 0 [[$driver getInst] getName]]
-      set input [metal_live_input [$driver getInst]]
-      if {$input eq "NULL"} {
-        break
-      }
-      set live [$input getNet]
-      set driver [metal_driver $live]
+    lassign [metal_trace [metal_net $new]] chain live entry driver
+    if {$driver ne "NULL" && [metal_is_flop [$driver getInst]]} {
+      lappend flops [[$driver getInst] getName]
+      continue
     }
     set key [expr {[llength $chain] ? [join $chain +] : "reconnect $new"}]
-    dict update insertions $key entry {
-      dict lappend entry sinks [list $inst_name $pin]
-      dict set entry live [$live getName]
-    }
-  }
-  dict for {key entry} $insertions {
-    set others {}
-    foreach iterm [[metal_net [dict get $entry live]] getITerms] {
-      set pair [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      if {[$iterm getIoType] eq "INPUT" && ![metal_is_spare [$iterm getInst]] &&
-          $pair ni [dict get $entry sinks]} {
-        lappend others $pair
+    set hop [metal_hop $live [expr {$entry eq "NULL" ? $iterm : $entry}]]
+    dict update insertions $key record {
+      dict lappend record sinks [list $inst_name $pin]
+      dict set record live [$live getName]
+      dict set record driver [metal_driver_pair $live]
+      if {![dict exists $record hop] || ($hop ne "" && $hop > [dict get $record hop])} {
+        dict set record hop $hop
       }
     }
-    dict set insertions $key others $others
+  }
+  dict for {key record} $insertions {
+    dict set insertions $key others \
+      [metal_other_loads [metal_net [dict get $record live]] [dict get $record sinks]]
+    dict set insertions $key ends {}
+    dict set insertions $key launches {}
+  }
+
+  foreach name [lsort -unique $flops] {
+    set record [dict create sinks {} live "" driver "" hop "" others {} ends {} launches {}]
+    foreach iterm [[metal_inst $name] getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND CLOCK} || $net eq "NULL"} {
+        continue
+      }
+      if {[$iterm getIoType] eq "INPUT"} {
+        if {[metal_is_tie $net]} {
+          continue
+        }
+        dict lappend record ends [metal_pair $iterm]
+        lassign [metal_trace $net] chain live entry driver
+        set hop [metal_hop $live [expr {$entry eq "NULL" ? $iterm : $entry}]]
+        if {[dict get $record hop] eq "" || ($hop ne "" && $hop > [dict get $record hop])} {
+          dict set record hop $hop
+        }
+        dict set record live [$live getName]
+        dict set record driver [metal_driver_pair $live]
+        dict set record others [concat [dict get $record others] [metal_other_loads $live {}]]
+      } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict lappend record launches [metal_pair $iterm]
+      }
+    }
+    dict set insertions "flop $name" $record
   }
   return $insertions
 }
 
-# A list is sourced once to check its connections and find its insertions, and taken
-# back.
+# A list is sourced once to check its connections and find its insertions and the nets
+# it touches, and taken back.
 proc metal_try {change_list} {
   uplevel #0 [list source $change_list]
   metal_check_connections
   set insertions [metal_insertions]
+  set touched [metal_touched_nets]
   metal_take_back
-  return $insertions
+  return [list $insertions $touched]
 }
 
-# TIMING AT THE SINKS
+# TIMING
 # Times in ps. The late arrival of a pin is its arrival at SS, the slow corner.
 proc metal_sta_pin {pair} {
   return [sta::db_to_sta_pin [metal_iterm {*}$pair]]
 }
 
 proc metal_arrival {pair} {
-  return [get_property [metal_sta_pin $pair] arrival_max]
+  set arrival [get_property [metal_sta_pin $pair] arrival_max]
+  return [expr {abs($arrival) > 1e6 ? "" : $arrival}]
 }
 
 # Worst slack of the paths through a pin at one corner, or an empty string if none is
@@ -301,58 +398,262 @@ proc metal_slack {pair corner side} {
   return ""
 }
 
+# Clock arrival at SS at the flop whose data input ends a path, read from the capture
+# side of that path.
+proc metal_clock_arrival {pair} {
+  if {[metal_slack $pair SS max] eq ""} {
+    return ""
+  }
+  sta::with_output_to_variable text {
+    report_checks -to [metal_sta_pin $pair] -scenes SS -path_delay max -format json
+  }
+  set capture [string first {"target_clock_path"} $text]
+  if {$capture >= 0 && [regexp -start $capture \
+      "\"pin\": \"[lindex $pair 0]/\[^\"\]+\",\[^\}\]*\"arrival\": (\[-0-9.e+\]+)" $text -> seconds]} {
+    return [expr {$seconds * 1e12}]
+  }
+  return ""
+}
+
 proc metal_worst {values} {
   set values [lsearch -all -inline -not -exact $values ""]
   return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}]
 }
 
-# Field 0 is the arrival, 1 the setup slack and 2 the hold slack.
-proc metal_worst_of {timing pairs field} {
-  return [metal_worst [lmap pair $pairs {lindex [dict get $timing $pair] $field}]]
+proc metal_most {values} {
+  set values [lsearch -all -inline -not -exact $values ""]
+  return [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]
 }
 
-# Arrival at SS, setup slack at SS and hold slack at FF of every sink of the insertions,
-# and hold at FF of the live nets' other loads.
-proc metal_sink_timing {insertions} {
+# Arrival, setup slack at SS and hold slack at FF of every pin of the entries, with the
+# clock arrival at a flop's data inputs and the arrival at each live net's driver.
+proc metal_timing {insertions} {
   set timing [dict create]
   dict for {key entry} $insertions {
-    foreach pair [dict get $entry sinks] {
-      dict set timing $pair [list [metal_arrival $pair] [metal_slack $pair SS max] \
-        [metal_slack $pair FF min]]
-    }
-    foreach pair [dict get $entry others] {
-      if {![dict exists $timing $pair]} {
-        dict set timing $pair [list "" "" [metal_slack $pair FF min]]
+    foreach group {sinks others ends launches} {
+      foreach pair [dict get $entry $group] {
+        if {![dict exists $timing $pair]} {
+          dict set timing $pair [list [metal_arrival $pair] [metal_slack $pair SS max] \
+            [metal_slack $pair FF min] [expr {$group eq "ends" ? [metal_clock_arrival $pair] : ""}]]
+        }
       }
+    }
+    set driver [dict get $entry driver]
+    if {$driver ne "" && ![dict exists $timing $driver]} {
+      dict set timing $driver [list [metal_arrival $driver] "" "" ""]
     }
   }
   return $timing
 }
 
-proc metal_arrivals {insertions} {
-  set arrivals [dict create]
-  dict for {key entry} $insertions {
-    foreach pair [dict get $entry sinks] {
-      dict set arrivals $pair [metal_arrival $pair]
-    }
-  }
-  return $arrivals
+# PARASITICS FOR THE PREDICTION
+# The touched nets are estimated from the placement and every other net keeps the start's
+# extraction. A copy of the start's parasitics without the touched nets is read over the
+# estimates, because the timer keeps what it has for a net that the file lacks. A tie net
+# stays in the copy, because the estimate passes tie nets by and the timer stops on a net
+# without parasitics. A pin that has left it becomes an inner node of its wire, so that
+# the other pins stay joined to the tie cell.
+proc metal_spef_name {names token} {
+  return [expr {[dict exists $names $token] ? [dict get $names $token] : [string map {\\ {}} $token]}]
 }
 
-# The added delay at each sink, from placement estimates of the netlist without and with
-# the change, both on the same footing. The change is taken back afterwards.
-proc metal_predict {change_list insertions} {
-  estimate_parasitics -placement
-  set before [metal_arrivals $insertions]
-  uplevel #0 [list source $change_list]
-  estimate_parasitics -placement
-  set after [metal_arrivals $insertions]
-  metal_take_back
-  set added [dict create]
-  dict for {pair arrival} $before {
-    dict set added $pair [expr {[dict get $after $pair] - $arrival}]
+proc metal_untouched_spef {source target nets} {
+  set dropped [dict create]
+  set ties [dict create]
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[metal_is_tie $net]} {
+      dict set ties $name [lmap iterm [$net getITerms] {string map {\\ {}} [join [metal_pair $iterm] :]}]
+    } else {
+      dict set dropped $name 1
+    }
   }
-  return $added
+  set names [dict create]
+  set found 0
+  set mode copy
+  set in [open $source]
+  set out [open $target w]
+  while {[gets $in line] >= 0} {
+    if {$mode eq "skip"} {
+      if {$line eq "*END"} {
+        set mode copy
+      }
+      continue
+    }
+    if {$mode eq "tie"} {
+      if {$line eq "*END"} {
+        set mode copy
+      } elseif {[regexp {^\*I (\S+):(\S+) } $line -> inst pin]} {
+        if {"[metal_spef_name $names $inst]:$pin" ni $pins} {
+          dict set gone $inst:$pin $net_token:[expr {900000 + [dict size $gone]}]
+          continue
+        }
+      } else {
+        set line [join [lmap token [split $line] {
+          if {[dict exists $gone $token]} {dict get $gone $token} else {set token}
+        }]]
+      }
+      puts $out $line
+      continue
+    }
+    if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      dict set names *$index [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> net_token]} {
+      set name [metal_spef_name $names $net_token]
+      if {[dict exists $dropped $name]} {
+        set mode skip
+        incr found
+        continue
+      }
+      if {[dict exists $ties $name]} {
+        set mode tie
+        set pins [dict get $ties $name]
+        set gone [dict create]
+        incr found
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$found != [dict size $dropped] + [dict size $ties]} {
+    error "metal: $source holds $found of the [expr {[dict size $dropped] + [dict size $ties]}]\
+      routed nets that the list touches"
+  }
+}
+
+proc metal_estimate {spefs} {
+  estimate_parasitics -placement
+  dict for {corner file} $spefs {
+    read_spef -corner $corner $file
+  }
+}
+
+# PREDICTION
+# The entries are timed without and with the change on the same parasitics, and the
+# change is taken back. Pins move only on plain estimates, because once a file has been
+# read the timer refuses to estimate a net again that has gained a pin.
+proc metal_untouched_spefs {touched start_dir state} {
+  global build_dir repair_corners
+  set spefs [dict create]
+  foreach corner $repair_corners {
+    set file $build_dir/metal_untouched_${state}_$corner.spef
+    metal_untouched_spef $start_dir/final_$corner.spef $file $touched
+    dict set spefs $corner $file
+  }
+  return $spefs
+}
+
+proc metal_predict {change_list insertions touched start_dir} {
+  metal_estimate [metal_untouched_spefs $touched $start_dir without]
+  set before [metal_timing $insertions]
+  estimate_parasitics -placement
+  uplevel #0 [list source $change_list]
+  metal_estimate [metal_untouched_spefs $touched $start_dir with]
+  set after [metal_timing $insertions]
+  estimate_parasitics -placement
+  metal_take_back
+  estimate_parasitics -placement
+  return [list $before $after]
+}
+
+# A pin timed at the start keeps its extracted slack, moved by what the change moves
+# between the two estimates. A path that the change makes, as at a spare flop, is
+# predicted by the estimate with the change.
+proc metal_predicted {start before after pair field} {
+  set now [lindex [dict get $after $pair] $field]
+  set was [lindex [dict get $before $pair] $field]
+  set base [lindex [dict get $start $pair] $field]
+  if {$now eq "" || $was eq "" || $base eq ""} {
+    return $now
+  }
+  return [expr {$base + $now - $was}]
+}
+
+# Delay that the change puts before a pin: at a sink or load, the difference of its late
+# arrivals, and at a flop's data input, its arrival less the live net driver's.
+proc metal_delay {entry group pair without with} {
+  set arrival [lindex [dict get $with $pair] 0]
+  if {$group eq "launches" || $arrival eq ""} {
+    return ""
+  }
+  if {$group eq "ends"} {
+    set driver [dict get $entry driver]
+    set from [expr {$driver eq "" ? "" : [lindex [dict get $with $driver] 0]}]
+  } else {
+    set from [lindex [dict get $without $pair] 0]
+  }
+  return [expr {$from eq "" ? "" : $arrival - $from}]
+}
+
+# MARGINS
+# Slacks in ps, hops in um. A short hop keeps the 10 ps of predicted slack that a change
+# cannot be repaired without, since predictions there came within 3 ps. A spare more than
+# metal_long_hop from the live net's driver hangs on a long new wire, which the estimate
+# gives too much delay, so the prediction is optimistic for hold: on the first 1.2 top,
+# hops of 89 to 127 um extracted 19 to 32 ps less hold at the flop's D than predicted. The
+# long margin covers the worst of those misses.
+set metal_long_hop 25.0
+set metal_short_hop_margin 10.0
+set metal_long_hop_margin 35.0
+
+proc metal_margin {hop} {
+  global metal_long_hop metal_short_hop_margin metal_long_hop_margin
+  return [expr {$hop ne "" && $hop <= $metal_long_hop ? $metal_short_hop_margin : $metal_long_hop_margin}]
+}
+
+# One row a pin: entry, group, pin, hop, margin, predicted delay, and setup at SS and hold
+# at FF at the start and predicted.
+proc metal_prediction_rows {insertions start before after} {
+  set rows {}
+  dict for {key entry} $insertions {
+    set hop [dict get $entry hop]
+    foreach group {sinks others ends launches} {
+      foreach pair [dict get $entry $group] {
+        lappend rows [list $key $group $pair $hop [metal_margin $hop] \
+          [metal_delay $entry $group $pair $before $after] \
+          [lindex [dict get $start $pair] 1] [metal_predicted $start $before $after $pair 1] \
+          [lindex [dict get $start $pair] 2] [metal_predicted $start $before $after $pair 2]]
+      }
+    }
+  }
+  return $rows
+}
+
+# Nothing is repaired after a metal-only change, so the list is refused before it is made
+# when a predicted slack is under its margin, or when a path that it makes at a spare flop
+# is not timed.
+proc metal_check_prediction {insertions rows} {
+  set faults {}
+  dict for {key entry} $insertions {
+    if {[string match "flop *" $key] && ![llength [dict get $entry ends]]} {
+      lappend faults "[lindex $key 1] is used, but no data input is on a live net"
+    }
+  }
+  foreach row $rows {
+    lassign $row key group pair hop margin delay setup_start setup hold_start hold
+    set name [metal_pin_name $pair]
+    if {($group eq "ends" && ($setup eq "" || $hold eq "")) ||
+        ($group eq "launches" && $setup eq "" && $hold eq "")} {
+      lappend faults "$name ($key) has no timed path with the change"
+      continue
+    }
+    foreach side {setup hold} corner {SS FF} slack [list $setup $hold] {
+      if {$slack ne "" && $slack < $margin} {
+        lappend faults [format "%s (%s) %s slack %.1f ps at %s predicted, margin %.1f ps for a hop of %s um" \
+          $name $key $side $slack $corner $margin [metal_format $hop]]
+      }
+    }
+  }
+  foreach fault $faults {
+    puts "metal: refused: $fault"
+  }
+  if {[llength $faults]} {
+    error "metal: [llength $faults] predictions refuse the list, nothing was changed: [lindex $faults 0]"
+  }
 }
 
 proc metal_pin_name {pair} {
