@@ -383,6 +383,13 @@ def main():
     column = np.clip(((xs + 0.5) * dbu / site_w).astype(int), 0, free.shape[1] - 1)
     line = np.clip(((ys + 0.5) * dbu / site_h).astype(int), 0, free.shape[0] - 1)
     usable = room[line, column] >= ROOM_FACTOR * cluster_sites
+    # A place inside a channel's box is a channel place, whatever room lies beside it.
+    in_channel = np.zeros(len(xs), dtype=bool)
+    for box, kind in data["keepouts"]:
+        if kind == "channel":
+            in_channel |= ((xs + 0.5) * dbu >= box[0] - x0) & ((xs + 0.5) * dbu <= box[2] - x0) & \
+                ((ys + 0.5) * dbu >= box[1] - y0) & ((ys + 0.5) * dbu <= box[3] - y0)
+    usable &= ~in_channel
     print(f"spare plan: a cluster takes {cluster_sites} sites; {usable.mean():.0%} of the core has room")
     # A channel between hardened blocks takes a cluster only where a logic cell stands in it
     # that no other place reaches.
@@ -436,17 +443,19 @@ def main():
 
     # Cells that no fitting place reaches within the plan's reach take, one at a time, the
     # place within that reach whose estimate misses least, or about as little and reaches
-    # more cells.
+    # more cells; a channel's place only where no other reaches.
     cx, cy = xs[usable & fits], ys[usable & fits]
     cover = Cover(width, height, args.reach)
-    anywhere = usable | channel
 
     def least_miss(left):
         left = left.copy()
         chosen = []
         while left.sum():
             ty, tx = np.unravel_index(int(np.argmax(left)), left.shape)
-            reachable = anywhere & (np.abs(xs - tx) + np.abs(ys - ty) <= args.reach)
+            near = np.abs(xs - tx) + np.abs(ys - ty) <= args.reach
+            reachable = usable & near
+            if not reachable.any():
+                reachable = channel & near
             if not reachable.any():
                 break
             index = np.nonzero(reachable)[0]
