@@ -62,3 +62,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call metal_list_rules,$(level))))
 
 metal-trial-lists: $(LEVELS:%=metal-trial-list-%)
+
+# Long hops into spare flops of the top, predicted and extracted, on which the stage's
+# margin for hops over 25 um rests.
+.PHONY: metal-long-hops
+metal-long-hops:
+	$(MAKE) --no-print-directory METAL_ROOT=$(BUILD_ROOT)/metal-long METAL_CHANGE_mdu_top=metal/long_hops_mdu_top.tcl \
+	  $(BUILD_ROOT)/metal-long/mdu_top/13_eco.odb

@@ -593,16 +593,19 @@ proc metal_delay {entry group pair without with} {
 # Slacks in ps, hops in um. A short hop keeps the 10 ps of predicted slack that a change
 # cannot be repaired without, since predictions there came within 3 ps. A spare more than
 # metal_long_hop from the live net's driver hangs on a long new wire, which the estimate
-# gives too much delay, so the prediction is optimistic for hold: on the first 1.2 top,
-# hops of 89 to 127 um extracted 19 to 32 ps less hold at the flop's D than predicted. The
-# long margin covers the worst of those misses.
+# gives too much delay, so the prediction is optimistic for hold at the far end by about
+# 0.25 ps/um: on the release 1.2 top, hops of 37 to 143 um extracted 7 to 35 ps less hold
+# at the flop's D than predicted. The long margin keeps the short one on top of that.
 set metal_long_hop 25.0
 set metal_short_hop_margin 10.0
-set metal_long_hop_margin 35.0
+set metal_long_hop_margin_per_um 0.25
 
 proc metal_margin {hop} {
-  global metal_long_hop metal_short_hop_margin metal_long_hop_margin
-  return [expr {$hop ne "" && $hop <= $metal_long_hop ? $metal_short_hop_margin : $metal_long_hop_margin}]
+  global metal_long_hop metal_short_hop_margin metal_long_hop_margin_per_um
+  if {$hop eq "" || $hop <= $metal_long_hop} {
+    return $metal_short_hop_margin
+  }
+  return [expr {$metal_short_hop_margin + $metal_long_hop_margin_per_um * $hop}]
 }
 
 # One row a pin: entry, group, pin, hop, margin, predicted delay, and setup at SS and hold
