@@ -65,13 +65,13 @@ mdu_slice_spares,core_area_um2,5207.54
 mdu_slice_spares,die_area_um2,5544.05
 mdu_slice_spares,excepted_endpoints,0
 mdu_slice_spares,exceptions,7
-mdu_slice_spares,hold_slack_ns,0.010953
+mdu_slice_spares,hold_slack_ns,0.01101
 mdu_slice_spares,period_ns,1.176
-mdu_slice_spares,power_mw,16.5575
-mdu_slice_spares,setup_slack_ns,0.060193
+mdu_slice_spares,power_mw,16.5572
+mdu_slice_spares,setup_slack_ns,0.060716
 mdu_slice_spares,synth_cells,12911
 mdu_slice_spares,timed_endpoints,24352
-mdu_slice_spares,wire_length_um,111671
+mdu_slice_spares,wire_length_um,111662
 mdu_top,bench_cycles,1831
 mdu_top,bench_forward_rate,4
 mdu_top,bench_power_from_ns,1644.64
