@@ -87,7 +87,9 @@ $(VIEW_CORNERS:%=$(SPARE_ROOT)/mdu_top/mdu_top_%.lib): $(SPARE_ROOT)/mdu_top/mdu
 	$(call spare_run_pnr,mdu_top,timing_model,$*,,$(MODEL_PNR))
 
 # SPARE LIST
-$(SPARE_ROOT)/spare_cells.tsv: $(foreach level,$(LEVELS),$(SPARE_ROOT)/$(level)/final.def) scripts/spare_list.py
+# The DEFs are side outputs of the finishing stage, so the list waits on its database too.
+$(SPARE_ROOT)/spare_cells.tsv: $(foreach level,$(LEVELS),$(SPARE_ROOT)/$(level)/final.def $(SPARE_ROOT)/$(level)/14_finish.odb) \
+    scripts/spare_list.py
 	python3 scripts/spare_list.py $(foreach level,$(LEVELS),$(SPARE_ROOT)/$(level)/final.def) --output $@
 
 # TARGETS
