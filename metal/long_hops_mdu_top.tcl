@@ -8,4 +8,4 @@ metal_connect spare_c28_ff0 D net7894
 metal_connect spare_c33_ff0 D net8972
 metal_connect spare_c33_ff1 D net9116
 metal_connect spare_c30_ff0 D net12348
-metal_connect spare_c34_ff1 D net12574
+metal_connect spare_c37_ff1 D net12574

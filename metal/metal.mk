@@ -69,3 +69,18 @@ metal-trial-lists: $(LEVELS:%=metal-trial-list-%)
 metal-long-hops:
 	$(MAKE) --no-print-directory METAL_ROOT=$(BUILD_ROOT)/metal-long METAL_CHANGE_mdu_top=metal/long_hops_mdu_top.tcl \
 	  $(BUILD_ROOT)/metal-long/mdu_top/13_eco.odb
+
+# Two changes that the stage must refuse, predicted on a copy of the top's database: the
+# target passes only when the stage stops before the change and writes no database.
+.PHONY: metal-refusal
+metal-refusal:
+	@rm -rf $(BUILD_ROOT)/metal-refused
+	@if $(MAKE) --no-print-directory METAL_ROOT=$(BUILD_ROOT)/metal-refused \
+	    METAL_CHANGE_mdu_top=metal/refused_mdu_top.tcl $(BUILD_ROOT)/metal-refused/mdu_top/13_eco.odb \
+	    > $(BUILD_ROOT)/metal-refusal.log 2>&1; then \
+	  echo "metal refusal: FAIL, the stage made the change"; exit 1; fi
+	@grep "refused:" $(BUILD_ROOT)/metal-refused/mdu_top/logs/metal_change.log
+	@if [ -e $(BUILD_ROOT)/metal-refused/mdu_top/13_eco.odb ] || \
+	    ! grep -q "nothing was changed" $(BUILD_ROOT)/metal-refused/mdu_top/logs/metal_change.log; then \
+	  echo "metal refusal: FAIL, no refusal before the change"; exit 1; fi
+	@echo "metal refusal: PASS, $$(grep -c 'refused:' $(BUILD_ROOT)/metal-refused/mdu_top/logs/metal_change.log) predictions refused, no database written"

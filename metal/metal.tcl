@@ -594,7 +594,7 @@ proc metal_delay {entry group pair without with} {
 # cannot be repaired without, since predictions there came within 3 ps. A spare more than
 # metal_long_hop from the live net's driver hangs on a long new wire, which the estimate
 # gives too much delay, so the prediction is optimistic for hold at the far end by about
-# 0.25 ps/um: on the release 1.2 top, hops of 37 to 143 um extracted 7 to 35 ps less hold
+# 0.25 ps/um: on the release 1.2 top, hops of 45 to 142 um extracted 7 to 35 ps less hold
 # at the flop's D than predicted. The long margin keeps the short one on top of that.
 set metal_long_hop 25.0
 set metal_short_hop_margin 10.0
