@@ -46,13 +46,13 @@ mdu_slice_metal,core_area_um2,5207.54
 mdu_slice_metal,die_area_um2,5544.05
 mdu_slice_metal,excepted_endpoints,0
 mdu_slice_metal,exceptions,7
-mdu_slice_metal,hold_slack_ns,0.010953
+mdu_slice_metal,hold_slack_ns,0.01101
 mdu_slice_metal,period_ns,1.176
-mdu_slice_metal,power_mw,16.5575
-mdu_slice_metal,setup_slack_ns,0.060193
+mdu_slice_metal,power_mw,16.5572
+mdu_slice_metal,setup_slack_ns,0.060716
 mdu_slice_metal,synth_cells,12911
 mdu_slice_metal,timed_endpoints,24352
-mdu_slice_metal,wire_length_um,111671
+mdu_slice_metal,wire_length_um,111663
 mdu_slice_spares,bench_bist_ahb_start_to_done,5152
 mdu_slice_spares,bench_bist_mode_cycles,5147
 mdu_slice_spares,bench_bist_tap_start_to_done,5167
@@ -136,16 +136,16 @@ mdu_top_spares,bench_cycles,1831
 mdu_top_spares,bench_forward_rate,4
 mdu_top_spares,bench_power_from_ns,1644.64
 mdu_top_spares,bench_power_to_ns,2019.78
-mdu_top_spares,cell_area_um2,4521.02
+mdu_top_spares,cell_area_um2,4519.23
 mdu_top_spares,core_area_um2,42609.3
 mdu_top_spares,die_area_um2,43594.3
 mdu_top_spares,excepted_endpoints,4624
 mdu_top_spares,exceptions,25
-mdu_top_spares,hold_slack_ns,0.008365
+mdu_top_spares,hold_slack_ns,0.008138
 mdu_top_spares,max_delays_ns,1.176
 mdu_top_spares,period_ns,1.176
-mdu_top_spares,power_mw,94.0498
-mdu_top_spares,setup_slack_ns,0.028862
+mdu_top_spares,power_mw,93.8706
+mdu_top_spares,setup_slack_ns,0.034665
 mdu_top_spares,synth_cells,20854
 mdu_top_spares,timed_endpoints,59169
-mdu_top_spares,wire_length_um,325123
+mdu_top_spares,wire_length_um,323657
