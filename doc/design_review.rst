@@ -6,7 +6,9 @@ architecture alone, by reviewers who had no part in it. Each fault below was sho
 with a concrete failing case and was accepted. DR-1 to DR-12 were found before release
 1.0, DR-13 to DR-16 in the plan of release 1.1 and DR-17 to DR-21 in the plan of release
 1.2; all of them are fixed in the architecture and the specification. DR-22 was found when
-the release 1.2 spare stage first ran on the top, and is open.
+the release 1.2 spare stage first ran on the top; the plan's amendment for it, with DR-23 to
+DR-25 found in a review of that amendment, is built and checked. DR-26 was found when the
+amended stage ran on the top, and is open.
 
 Bench runs are named by their ``+test`` argument. "make model" runs the protocol
 models described in "Protocol model check".
@@ -299,11 +301,58 @@ which the ECO is tried, and DR-16 sets which faults inside a word the bench must
        on a leaf makes the flops later still: tried on the slice's farthest cluster, it
        gave +49.5 ps against +7.8 ps for the branch alone.
      - high
-     - Open. A flop there within 10 ps needs a clock source that DR-18 rules out (a trunk
-       with a matched delay), new clock cells in the base layers, or clusters without
-       flops, which breaks the reach to a complete cluster. Release 1.2's top hangs those
-       flops on spare clock buffers beside their leaves, which keeps the leaves' own
-       arrivals and the clock slew limit; the spare-cluster check fails on their arrival,
-       and on two clusters in the east of the strip, where every leaf is late.
-     - the spare-cluster check on the top: 15 clusters' flops 10.6 to 48.6 ps after the
-       mean at SS (``runs/spares-01-clusters.rst``)
+     - A cluster with no logic cell of a domain within 25 um is a logic cluster, with the
+       combinational cells and ties and no flops. Spare flops hang on ungated leaves
+       directly, with no spare clock buffer, and each arrives within 10 ps of the mean of
+       its domain's registers about its cluster and within 20 ps of the domain's mean.
+     - the spare-cluster check on both rebuilt 1.2 layouts: the top's 19 band and side
+       clusters are logic clusters and no spare clock buffer stands; the check fails on
+       the first 1.2 top with 251 items, its spare clock buffers among them
+       (``runs/spares-01-clusters.rst``, "Where no register stands")
+   * - DR-23
+     - A fix in a port band takes a spare flop 50 to 120 um away, but the metal-only stage
+       traced insertions only to sinks that are no spares, so the hop into the flop's D
+       was never predicted and the stage went on with a negative predicted slack. A
+       metal-only change cannot be repaired afterwards.
+     - high
+     - The stage times a used spare flop as a path end (setup at D at SS, hold at FF, a
+       launch from Q at its own arrival) and stops before any change when a predicted slack
+       is under the margin: 10 ps for a hop of up to 25 um, and 0.25 ps per um more beyond,
+       from the long hops measured, on which hold at D came out 7 to 35 ps below the
+       prediction at 45 to 142 um.
+     - the metal-only trial of the top with ``spare_c37_ff0`` on a north-band net, seven more
+       long hops predicted and extracted (``make metal-long-hops``), and two changes that
+       the stage refused before changing anything (``make metal-refusal``;
+       ``runs/metal-01-trial.rst``)
+   * - DR-24
+     - Class was decided from registers near the cluster and the mean from registers near
+       each flop, so a flop 21 to 24 um from the nearest register could belong to a flop
+       cluster and still have an empty register set, and a single register could stand for
+       the neighbourhood.
+     - medium
+     - Class and mean are measured from the cluster, and where fewer than eight registers
+       of the domain stand within 25 um, the eight nearest make the mean.
+     - the spare-cluster check, which reports each flop's register count and fallback and
+       fails on an empty set (a planted clock with no registers)
+   * - DR-25
+     - Cells that only carried a crossing had no domain, so a status-snapshot cell between
+       ``clk`` and ``hclk`` registers asked for no ``clk`` flop within reach, and the check
+       passed on DR-21's own failing case.
+     - medium
+     - A cell takes the domain of each register end of its paths, so a crossing cell takes
+       both, and only a port or a hardened block at an end gives none.
+     - the spare-cluster check, which fails the first 1.2 top on four clusters without
+       ``hclk`` flops and two without ``tck`` flops
+   * - DR-26
+     - In the south-east corner of the top's strip, 95% of the ``clk`` registers within
+       25 um of a cluster are behind clock gates and arrive at 362 to 385 ps at SS (mean
+       372.3 ps about c11), while every ungated leaf within 60 um arrives at 380 to 388 ps. No place within 25 um of the
+       corner's cells (207 to 212 um east, under 7 um north) gives an estimated arrival
+       within 10 ps of the local mean with any margin. The rebuilt top's clusters c11 and
+       c18 there are 12.5 and 10.8 ps after their local means at SS.
+     - high
+     - Open. A flop there within 10 ps of its neighbours needs a clock behind one of the
+       corner's clock gates, which the plan rules out, a new clock cell, or a local mean
+       that leaves the gated registers out.
+     - the spare-cluster check on the rebuilt 1.2 top: 4 failed items, all arrival against
+       the local mean (``runs/spares-01-clusters.rst``)

@@ -23,14 +23,19 @@ metal and via layers alone. For the chip:
   pin order, the place of every 1.1 cell and the logic, with only the spare cells excepted.
 * The function and the port budgets are those of 1.1. The spares add no function: their
   inputs are tied low, their outputs are open and their flops are on no chain.
-* The slice holds 15 clusters (330 cells), the unit 48 of its own (1,066 cells and 13 spare
-  clock buffers) besides the slices' 60. The hand-off list ``spare_cells.tsv`` names every
-  spare cell with its cluster, kind, master, place, orientation and, for a flop, its clock
-  net. Where the clusters stand is shown in the specification ("Spare clusters").
-* The spare flops of the unit's north band and side bands arrive 30 to 49 ps after the
-  ``clk`` mean, and two clusters in the east of the strip 11 to 14 ps after it, against the
-  10 ps that the spare check allows (design review, DR-22). A fix that uses one of them
-  must be timed with that clock.
+* The slice holds 15 clusters (330 cells), the unit 51 of its own (1,114 cells) besides
+  the slices' 60. The unit's 18 clusters in the north band, the side bands and at the
+  strip's west edge, where only port buffers stand, are logic clusters without flops. The
+  hand-off list ``spare_cells.tsv`` names every spare cell with its cluster, the cluster's
+  class (its clock domains, or ``logic``), kind, master, place, orientation and, for a
+  flop, its clock net; each cell of a logic cluster also names the nearest spare flop of
+  ``clk`` and its distance (31 to 125 um). Where the clusters stand is shown in the
+  specification ("Spare clusters").
+* Every spare flop hangs directly on an ungated leaf and arrives within 20 ps of its
+  domain's mean. All but the four flops of the two clusters in the south-east corner of
+  the strip (c11 and c18) also arrive within 10 ps of the mean of the registers about
+  their cluster; those four are 10.8 to 12.5 ps after it at SS (design review, DR-26). A
+  fix that uses one of them is timed with that clock, as every use of a spare flop is.
 
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
@@ -44,12 +49,24 @@ changes metal and via layers alone:
    added, removed, resized or moved.
 2. Name the list as the level's ``METAL_CHANGE_<level>`` and run ``make metal-trial``
    (``metal/metal.mk``). The stage checks the list (one driver on every touched net, no
-   open input, no cell changed), writes ``metal_prediction.tsv`` with each inserted
-   spare's delay and detour predicted from placement estimates and the setup slack left,
-   then applies it, routes the touched nets again, extracts, and writes
-   ``metal_delays.tsv`` with the extracted delay beside the prediction. Nothing is
-   repaired afterwards, so a change whose predicted slack is not at least 10 ps positive
-   is redrawn before it is made.
+   open input, no cell changed) and predicts, from placement estimates of the touched nets
+   over the start's extraction, the delay of each inserted spare and the setup and hold
+   slack at its sinks and at the live net's other loads. A spare flop that the list uses
+   is a path end of its own: setup at its D at SS, hold at FF, and paths launched from its
+   output at its own clock arrival. Nothing is repaired afterwards, so the stage stops,
+   with nothing changed, when a predicted slack is under the margin, and writes only
+   ``metal_prediction.tsv``. Otherwise it applies the list, routes the touched nets again,
+   extracts, and writes ``metal_delays.tsv`` with the extracted figures beside the
+   predictions.
+
+   The margin is 10 ps for a spare within 25 um of the live net's driver, where
+   predictions came within 3 ps. A longer hop hangs on a long new wire, whose delay the
+   estimate overstates, so hold at the far end comes out below the prediction by about
+   0.25 ps per um: 7 to 35 ps on hops of 45 to 142 um into spare flops of the top
+   (``make metal-long-hops``, ``runs/metal-01-trial.rst``). The margin of a hop over
+   25 um is therefore 10 ps plus 0.25 ps per um of the hop. A fix in a port band reaches
+   the nearest ``clk`` flop 31 to 125 um away (``spare_cells.tsv``), so it needs 18 to
+   41 ps of predicted hold at that flop.
 3. Sign off with the level's metal configuration (``signoff/mdu_slice_metal.toml``,
    ``signoff/mdu_top_metal.toml``): its ``[frozen]`` table keeps ``base_layers`` (every
    cell, fill included, in its place), ``pins``, ``pin_order`` and ``outline`` of the 1.2
@@ -58,8 +75,9 @@ changes metal and via layers alone:
 4. A change in the slice needs the slice's views rebuilt from the changed layout before
    the top is signed off on them.
 
-The trial of this stage (a function-preserving change in three clusters of each level) is
-recorded in ``runs/metal-01-trial.rst``; it is a test of the base and is not released.
+The trial of this stage (a function-preserving change in three clusters of each level, and
+at the top a spare flop sampling a north-band net with its output open) is recorded in
+``runs/metal-01-trial.rst``; it is a test of the base and is not released.
 
 Release 1.1
 -----------

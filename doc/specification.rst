@@ -679,37 +679,50 @@ Spare clusters
 
 From release 1.2 both levels carry clusters of spare cells in their base layers, so that a
 later logic fix can be made on metal and via layers alone (integration notes, "Release
-1.2"). A cluster holds four inverters (two x1, two x4), two buffers, two NAND2, two NOR2,
-a NAND3, a NOR3, an XOR2, an XNOR2, an AOI22, an OAI22, an AO21, an OA21, two scan flops
-on ``clk``, and its own tie-low and tie-high cells, all RVT like most of the logic.
-Clusters that reach ``hclk`` or ``tck`` logic hold two flops of that clock as well. Every
-input is tied low through the cluster's tie-low cell, outputs are open, and the flops are
-on no chain; each flop is clocked from an ungated leaf of its domain's tree that drives
-registers only.
+1.2"). Every cluster holds four inverters (two x1, two x4), two buffers, two NAND2, two
+NOR2, a NAND3, a NOR3, an XOR2, an XNOR2, an AOI22, an OAI22, an AO21, an OA21 and its own
+tie-low and tie-high cells, all RVT like most of the logic. Every input is tied low
+through the cluster's tie-low cell and outputs are open.
+
+A logic cell has the clock domains of the registers at both ends of its paths: flops,
+latches and the memory macros, which count as ``clk`` registers. A cell on a crossing has
+both domains, and a cell with a port or a hardened slice at an end of every path, such as
+a port buffer, has none. A cluster's class is the set of domains of the logic cells within
+25 um of it, and it holds two scan flops of each domain in its class. A cluster whose class
+is empty is a logic cluster and holds no flop. The flops are on no chain, and each hangs
+directly on an ungated leaf of its domain's tree that drives registers only, chosen so that
+it arrives within 10 ps of the mean arrival of its domain's registers within 25 um of the
+cluster (the eight nearest, where fewer stand there) and within 20 ps of the domain's mean,
+at SS and at FF.
 
 The clusters stand on a diamond lattice over each level's logic, moved to the nearest
-place with room, with more where the lattice leaves a logic cell beyond 20 um; every
-logic cell then lies within 25 um of a complete cluster and of spare flops of its clock
-domains. They keep out of the macros' halos, the hold-buffer bands and the channels
-between slices, except for one cluster in the channel between slices 0 and 1, beside a
-repair inverter there that nothing else reaches.
+place with room whose leaves fit those bounds, with more where the lattice leaves a logic
+cell beyond 20 um; every logic cell then lies within 25 um of a complete cluster and of
+spare flops of each of its domains. They keep out of the macros' halos, the hold-buffer
+bands and the channels between slices, except for one cluster in the channel between
+slices 0 and 1, beside a repair inverter there that nothing else reaches.
 
-* Slice: 15 clusters (330 cells) on a 13 um lattice, over the logic below the macros and
-  in the gap between them; the highest stands about 7 um below the north edge.
-* Top: 48 clusters (1,066 cells) on an 18 um lattice over the south strip, in the SSIT
-  pair gaps, beside the slices in the fill bands and along the north band above the
-  slices.
+* Slice: 15 clusters (330 cells, 30 flops on ``clk``) on a 13 um lattice, over the logic
+  below the macros and in the gap between them; the highest stands about 7 um below the
+  north edge. The spare cells are 1.78% of the slice's cell area.
+* Top: 51 clusters (1,114 cells) on an 18 um lattice. The 33 flop clusters cover the
+  south strip and the SSIT pair gaps and hold 66 flops on ``clk``, 16 on ``hclk`` and
+  12 on ``tck`` (those near the AHB-Lite block and the TAP hold flops of both sides). The
+  18 logic clusters stand in the north band above the slices, in the side bands beside
+  them and at the strip's west edge, where only port buffers stand. The spare cells are
+  3.11% of the top's cell area.
 
-The top's north band and side bands hold no registers, and the spare flops there are
-clocked from leaves 40 to 140 um away; they arrive up to 25 ps after the ``clk`` mean
-(design review, DR-22).
+In the south-east corner of the strip the registers about the clusters are almost all
+behind clock gates and arrive 10 to 15 ps before any ungated leaf there, and the two
+clusters' flops there arrive 10.8 and 12.5 ps after their local means (design review,
+DR-26).
 
 .. image:: images/mdu_slice.png
    :alt: Slice with its spare clusters in purple
    :width: 250
 
 .. image:: images/mdu_top.png
-   :alt: Top with its spare clusters in purple
+   :alt: Top with its spare clusters in purple, logic clusters in the port bands
    :width: 500
 
 Layers and power
