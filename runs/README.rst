@@ -202,23 +202,25 @@ table.
      - slice core 5,207.5; top core 42,609
    * - ``spares-01-clusters``
      - both
-     - release 1.2 spare clusters on the finished 1.1 databases; whole sign-off with
-       ``--record`` of both release 1.2 configurations, SIGNOFF PASS; the spare check
-       fails on the top's arrivals (DR-22)
-     - slice +60.2, top +28.9 (sign-off)
+     - release 1.2 spare clusters on the finished 1.1 databases; the first build failed
+       the spare check in the top's port bands (DR-22); rebuilt on the amended rules,
+       whole sign-off with ``--record`` of both release 1.2 configurations, SIGNOFF PASS;
+       the spare check fails on two clusters of the top's south-east corner (DR-26)
+     - slice +60.7, top +34.7 (sign-off)
      - 0
-     - slice +11.0, top +8.4 (sign-off)
+     - slice +11.0, top +8.1 (sign-off)
      - 0
      - 0
-     - as 1.1; slice cells 2,344.9, top cells 4,521.0
+     - as 1.1; slice cells 2,344.9, top cells 4,519.2
    * - ``metal-01-trial``
      - both
-     - release 1.2 metal-only trial: three spare insertions at each level on the 1.2
-       databases; whole sign-off with ``--record`` of both metal configurations, SIGNOFF
-       PASS
-     - slice +60.2, top +28.9 (sign-off)
+     - release 1.2 metal-only trial on the rebuilt 1.2 databases: three spare insertions at
+       each level and a spare flop on a north-band net at the top, seven long hops and a
+       refused change; whole sign-off with ``--record`` of both metal configurations,
+       SIGNOFF PASS
+     - slice +60.7, top +34.7 (sign-off)
      - 0
-     - slice +11.0, top +8.4 (sign-off)
+     - slice +11.0, top +8.1 (sign-off)
      - \-
      - 0 (router)
      - as 1.2; no cell added or moved
