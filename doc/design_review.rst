@@ -305,7 +305,7 @@ which the ECO is tried, and DR-16 sets which faults inside a word the bench must
        combinational cells and ties and no flops. Spare flops hang on ungated leaves
        directly, with no spare clock buffer, and each arrives within 10 ps of the mean of
        its domain's registers about its cluster and within 20 ps of the domain's mean.
-     - the spare-cluster check on both rebuilt 1.2 layouts: the top's 19 band and side
+     - the spare-cluster check on both rebuilt 1.2 layouts: the top's 16 band and side
        clusters are logic clusters and no spare clock buffer stands; the check fails on
        the first 1.2 top with 251 items, its spare clock buffers among them
        (``runs/spares-01-clusters.rst``, "Where no register stands")

@@ -7,8 +7,8 @@ design review DR-17 to DR-26). ``make spares`` builds everything under ``build/s
 the stage is ``flow/spares.tcl`` with ``spares/spares.tcl`` and the plan
 ``scripts/spare_plan.py``. The first build (commit 234ea9d) followed the plan's first flop
 rules and is kept below under "The first build"; the build that stands is that of commit
-e9967d4, on the amended rules, and its figures are those of the sections above "The first
-build" unless a line says otherwise.
+b3e022f, on the amended rules (the spare stage as of commit 00856b6), and its figures are
+those of the sections above "The first build" unless a line says otherwise.
 
 How the stage works
 -------------------
@@ -112,9 +112,9 @@ The classes of the top's clusters:
      - c02, c03, c05, c07 to c11, c15 to c18, c20, c21, c24, c26, c30 to c34, and c37 in
        the channel between slices 0 and 1 (22)
    * - ``clk`` and ``hclk``
-     - c06, c13, c22, c27, c28, about the AHB-Lite block and its snapshot crossings (5)
+     - c06, c13, c22, c27, c28 (5)
    * - ``clk`` and ``tck``
-     - c14, c19, c29, about the TAP (3)
+     - c14, c19, c29 (3)
    * - ``clk``, ``hclk`` and ``tck``
      - c04, c23, c25 (3)
    * - logic
@@ -192,8 +192,9 @@ Arrival of the spare flops against both means, worst over SS and FF (spare check
      - fail, 251 items
      - fail, 4 items (DR-26)
 
-The first build's figures here come from the amended check run on a clean build of commit
-234ea9d in a folder of its own, whose final DEFs equal the first build's byte for byte
+The first build's figures here come from the amended check, on the top of a clean build
+of commit 234ea9d in a folder of its own and on a copy of the first build's slice; the
+clean build's final DEFs equal the first build's byte for byte
 (``runs/excerpts/spares-check-first-top.txt``). It fails the first top on all that the
 amendment changed: the 13 spare clock buffers and the 26 flops they drive, flops in the
 17 clusters that the amended rule makes logic clusters, the six clusters without their
