@@ -30,3 +30,33 @@ check-spares:
 	@grep -h "^spares" $(CHECK_DIR)/spares/*.result 2>/dev/null || true
 	@cat $(CHECK_DIR)/spares.txt
 	@awk '$$1 == "spares" && $$4 == "PASS" { ok = 1 } END { exit !ok }' $(CHECK_DIR)/spares.txt
+
+# PLANTED FAULTS
+# The check on a copy of release 1.2's slice with a flop taken out of one cluster, a third
+# flop added to another, a flop behind a clock gate, a combinational cell taken out, and a
+# flop clocked from an input port that the copied constraints make a clock with no
+# registers. Every class named below must be among the failures.
+SPARE_MUTANT_DIR = $(SPARE_ROOT)/checks/spare_mutants
+SPARE_MUTATION = delete:spare_c07_ff1,extra:spare_c09_ff0:spare_c09_ff2,gated:spare_c10_ff1,delete:spare_c03_nand3,port:spare_c12_ff1:sp_bist_write
+SPARE_MUTANT_CLASSES = kinds flop_missing flop_extra clock flop_domain registers
+SPARE_CHECK_SCRIPT ?= scripts/check_spares.tcl
+
+.PHONY: check-spares-mutants
+check-spares-mutants:
+	@rm -rf $(SPARE_MUTANT_DIR) && mkdir -p $(SPARE_MUTANT_DIR)/sdc
+	LEVEL=mdu_slice DEF=$(SPARE_ROOT)/mdu_slice/final.def MUTATION=$(SPARE_MUTATION) OUT=$(SPARE_MUTANT_DIR)/final.def \
+	  openroad -exit -no_splash -threads $(THREADS) faults/spare_mutations.tcl > $(SPARE_MUTANT_DIR)/mutate.log 2>&1 || \
+	  { tail -20 $(SPARE_MUTANT_DIR)/mutate.log; exit 1; }
+	@grep "^spare mutations" $(SPARE_MUTANT_DIR)/mutate.log
+	cp constraints/mdu_slice/func.sdc constraints/mdu_slice/mdu_slice.sdc $(SPARE_MUTANT_DIR)/sdc/
+	printf '%s\n' 'create_clock -name aux -period 2000 [get_ports sp_bist_write]' >> $(SPARE_MUTANT_DIR)/sdc/func.sdc
+	-LEVEL=mdu_slice BUILD_ROOT=$(SPARE_ROOT) DEF=$(SPARE_MUTANT_DIR)/final.def SDC=$(SPARE_MUTANT_DIR)/sdc/func.sdc \
+	  SPEF_SS=$(SPARE_ROOT)/mdu_slice/final_SS.spef SPEF_FF=$(SPARE_ROOT)/mdu_slice/final_FF.spef \
+	  REPORT=$(SPARE_MUTANT_DIR)/mdu_slice.txt RESULT=$(SPARE_MUTANT_DIR)/mdu_slice.result \
+	  openroad -exit -no_splash -threads $(THREADS) $(SPARE_CHECK_SCRIPT) > $(SPARE_MUTANT_DIR)/check.log 2>&1
+	@cat $(SPARE_MUTANT_DIR)/mdu_slice.result
+	@missing=""; for class in $(SPARE_MUTANT_CLASSES); do \
+	  grep -q "^  $$class: " $(SPARE_MUTANT_DIR)/mdu_slice.txt || missing="$$missing $$class"; done; \
+	  if ! grep -q "^spares .* FAIL mdu_slice" $(SPARE_MUTANT_DIR)/mdu_slice.result || [ -n "$$missing" ]; then \
+	    echo "spare mutants: FAIL, the check missed:$${missing:- its FAIL verdict}"; exit 1; fi; \
+	  echo "spare mutants: PASS, the check failed on every planted class ($(SPARE_MUTANT_CLASSES))"
