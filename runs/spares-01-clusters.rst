@@ -370,6 +370,38 @@ On the first build:
   150 nets and 400 cells. The GDS merge wrote timestamps, so a rebuilt GDS differed from
   the one that the slice's run had judged; it now writes none.
 
+Checks seen to fail
+-------------------
+
+The amended spare check fails on the first 1.2 top (above) and on planted faults:
+
+* ``[[fault]] cluster_removed`` in the top's sign-off run: the slice without c08,
+  ``spares 29.24 25 FAIL mdu_slice``.
+* ``make check-spares-mutants`` on a copy of the 1.2 slice with a flop taken out of c07, a
+  third flop added to c09, a flop moved behind a clock gate, c03's NAND3 taken out, and a
+  flop clocked from the input ``sp_bist_write``, which the copied constraints make a clock
+  ``aux`` with no registers::
+
+     spares 25.92 25 FAIL mdu_slice: 16 failed items (kinds 1, flop_missing 2, flop_extra 1,
+       clock 3, flop_domain 1, parasitics 4, registers 3, reach 1), first c03: missing kinds: nand3 0 of 1
+     spare mutants: PASS, the check failed on every planted class (kinds flop_missing flop_extra clock flop_domain registers)
+
+  The first build's check, run by the same target, stopped on the empty register set of
+  ``aux`` (``key "aux" not known in dictionary``), which gave ``spares - 25 FAIL
+  mdu_slice: stopped before a verdict`` and failed the target. The four ``parasitics``
+  items are the edited nets, which the copied SPEF no longer matches.
+* Never provoked: a spare outside any cluster (``stray``), a register whose clock reaches
+  no port, and a spare named as a cluster's member that drives a clock net.
+
+Readings that the plan and the check share, and that a reviewer may see otherwise:
+
+* Scan connections are data paths, so a buffer between a lockup latch and a scan input
+  takes the domains of both ends; left out, 644 of the top's cells would lose ``clk``.
+* A hardened slice's pin ends a path like a port, since its registers lie inside the
+  slice's own tree; the SSIT macros count as ``clk`` registers at their clock pins.
+* The check does not judge that a cluster stands in a channel only for a cell that nothing
+  else reaches; the plan takes channel places last.
+
 The first build
 ---------------
 
