@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """The hand-off list of release 1.2's spare cells: cluster, class, kind, place and clock of
-each, read from the levels' final DEFs. A logic cluster's cells also name the nearest spare
-flop of clk and its distance."""
+each, read from the levels' final DEFs. A spare clock gate names its tap net, and a flop
+behind one names the gate. A logic cluster's cells also name the nearest spare flop of clk
+and its distance. With each level's skew table, every spare flop gets its skew to the
+earliest and the latest register about its cluster at each corner."""
 import argparse
 import glob
 import os
@@ -11,15 +13,19 @@ import sys
 SPARE = re.compile(r"^spare_(c\d{2,})_\S+$")
 # An ungated leaf of the tree carries its clock port's name.
 LEAF = re.compile(r"^clknet_leaf_\d+_(\w+)$")
+# A spare gate taps a net of the tree that feeds design clock gates.
+TREE = re.compile(r"^clknet_(?:leaf_)?\d+_(\w+)$")
 MASTER = re.compile(r"^([A-Z0-9]+?)x(p?\d[\dp]*)[A-Za-z]*_ASAP7_75t_[A-Z]+$")
 KINDS = {
     "INV": "inverter", "CKINVDC": "inverter", "BUF": "buffer", "NAND2": "nand2", "NOR2": "nor2",
     "NAND3": "nand3", "NOR3": "nor3", "XOR2": "xor2", "XNOR2": "xnor2", "AOI22": "aoi22",
     "OAI22": "oai22", "AO21": "ao21", "OA21": "oa21", "SDFH": "scan_flop", "TIELO": "tie_low",
-    "TIEHI": "tie_high",
+    "TIEHI": "tie_high", "ICG": "clock_gate",
 }
 COLUMNS = ("level", "cluster", "class", "instance", "kind", "master", "x", "y", "orientation", "clock_net",
-           "nearest_clk_flop", "distance_um")
+           "clock_gate", "nearest_clk_flop", "distance_um", "SS_to_earliest_ps", "SS_to_latest_ps",
+           "FF_to_earliest_ps", "FF_to_latest_ps")
+SKEW_CORNERS = ("SS", "FF")
 MAIN_CLOCK = "clk"
 
 
@@ -49,7 +55,7 @@ def section(text, name, path):
     return [statement.strip() for statement in match[1].split(";") if statement.strip().startswith("-")]
 
 
-def spare_cells(path, sizes):
+def spare_cells(path, sizes, skews):
     with open(path) as stream:
         text = stream.read()
     design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
@@ -58,12 +64,15 @@ def spare_cells(path, sizes):
         raise ValueError(f"{path} has no DESIGN or UNITS line")
     dbu = int(units[1])
 
-    # Clock nets of the spare flops
+    # Clock nets of the spare flops and gates, and the nets the gates drive
     clocks = {}
+    gate_of = {}
     for statement in section(text, "NETS", path):
         net = statement.split()[1]
         for instance in re.findall(r"\(\s+(spare_c\d{2,}_\S+)\s+CLK\s+\)", statement):
             clocks[instance] = net
+        for instance in re.findall(r"\(\s+(spare_c\d{2,}_\S+)\s+GCLK\s+\)", statement):
+            gate_of[net] = instance
     ports = {statement.split()[1] for statement in section(text, "PINS", path)}
 
     cells = []
@@ -87,14 +96,22 @@ def spare_cells(path, sizes):
         x = int(place[1]) / dbu + width / 2
         y = int(place[2]) / dbu + height / 2
         kind = kind_of(master)
-        clock = clocks.get(instance, "open") if kind == "scan_flop" else ""
-        domain = ""
-        if kind == "scan_flop":
+        clock = clocks.get(instance, "open") if kind in ("scan_flop", "clock_gate") else ""
+        domain, gate = "", ""
+        if kind == "scan_flop" and clock in gate_of:
+            gate = gate_of[clock]
+            tap = TREE.match(clocks.get(gate, "open"))
+            if not gate.startswith(f"spare_{match[1]}_") or not tap or tap[1] not in ports:
+                raise ValueError(f"{instance} in {path} is clocked by {gate}, no spare gate of its cluster on the tree")
+            domain = tap[1]
+        elif kind == "scan_flop":
             leaf = LEAF.match(clock)
             if not leaf or leaf[1] not in ports:
                 raise ValueError(f"{instance} in {path} is clocked from {clock}, no ungated leaf of a clock port")
             domain = leaf[1]
-        cells.append([design[1], match[1], instance, kind, master, x, y, orientation, clock, domain])
+        elif kind == "clock_gate" and not TREE.match(clock):
+            raise ValueError(f"{instance} in {path} taps {clock}, no net of the clock tree")
+        cells.append([design[1], match[1], instance, kind, master, x, y, orientation, clock, domain, gate])
 
     # Class of each cluster, and the nearest clk flop of each logic cluster's cells
     domains = {}
@@ -105,7 +122,7 @@ def spare_cells(path, sizes):
     clk_flops = [cell for cell in cells if cell[9] == MAIN_CLOCK]
     rows = []
     for cell in cells:
-        level, cluster, instance, kind, master, x, y, orientation, clock, domain = cell
+        level, cluster, instance, kind, master, x, y, orientation, clock, domain, gate = cell
         group = "+".join(sorted(domains[cluster])) or "logic"
         nearest, distance = "", ""
         if group == "logic":
@@ -113,15 +130,47 @@ def spare_cells(path, sizes):
                 raise ValueError(f"{path} holds no spare flop of {MAIN_CLOCK}")
             best = min(clk_flops, key=lambda flop: abs(flop[5] - x) + abs(flop[6] - y))
             nearest, distance = best[2], f"{abs(best[5] - x) + abs(best[6] - y):.1f}"
+        skew = ("",) * 4
+        if kind == "scan_flop":
+            if instance not in skews:
+                raise ValueError(f"{instance} of {path} has no row in its skew table")
+            skew = skews[instance]
         rows.append((level, cluster, group, instance, kind, master, f"{x:.3f}", f"{y:.3f}", orientation, clock,
-                     nearest, distance))
+                     gate, nearest, distance) + skew)
     return rows
+
+
+def read_skews(path):
+    """The skew table's columns for each spare flop: to the earliest and latest register at SS
+    and at FF."""
+    skews, header = {}, None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                wanted = [f"{corner}_{edge}" for corner in SKEW_CORNERS for edge in ("to_earliest", "to_latest")]
+                missing = [name for name in wanted if name not in header]
+                if missing:
+                    raise ValueError(f"{path} has no column {missing[0]}")
+                columns = [header.index(name) for name in wanted]
+                continue
+            if len(fields) != len(header):
+                raise ValueError(f"unreadable line in {path}: {line.strip()}")
+            skews[fields[0]] = tuple(fields[i] for i in columns)
+    if header is None:
+        raise ValueError(f"{path} has no header")
+    return skews
 
 
 def main():
     parser = argparse.ArgumentParser(description="Hand-off list of the spare cells in final DEFs.")
     parser.add_argument("defs", nargs="+", metavar="DEF", help="a level's final DEF")
     parser.add_argument("--lef", action="append", help="cell LEF for the sizes (default: the kit's cell LEFs)")
+    parser.add_argument("--skew", action="append", required=True,
+                        help="a level's spare skew table, one for each DEF in the same order")
     parser.add_argument("--output", help="list to write (default: standard output)")
     args = parser.parse_args()
 
@@ -132,15 +181,19 @@ def main():
             raise ValueError("no cell LEF found")
         sizes = read_sizes(lefs)
         rows = []
-        for path in args.defs:
-            cells = spare_cells(path, sizes)
+        if len(args.skew) != len(args.defs):
+            raise ValueError("give one skew table for each DEF")
+        for path, skew in zip(args.defs, args.skew):
+            cells = spare_cells(path, sizes, read_skews(skew))
             if not cells:
                 raise ValueError(f"{path} holds no spare cell")
             rows.extend(sorted(cells, key=lambda row: (row[1], row[3])))
     except (OSError, ValueError) as error:
         sys.exit(f"spare_list: {error}")
 
-    lines = [f"# Generated by scripts/spare_list.py from {' '.join(args.defs)}; do not edit.", "\t".join(COLUMNS)]
+    lines = [f"# Generated by scripts/spare_list.py from {' '.join(args.defs + args.skew)}; do not edit.",
+             "# skew: the flop's clock arrival less the earliest and the latest register of its domain about its cluster",
+             "\t".join(COLUMNS)]
     lines += ["\t".join(row) for row in rows]
     text = "\n".join(lines) + "\n"
     if args.output:
@@ -149,8 +202,10 @@ def main():
     else:
         sys.stdout.write(text)
     flops = sum(row[4] == "scan_flop" for row in rows)
+    gates = sum(row[4] == "clock_gate" for row in rows)
     logic = len({row[:2] for row in rows if row[2] == "logic"})
-    print(f"spare_list: {len(rows)} spare cells, {flops} flops, {len({row[:2] for row in rows})} clusters, {logic} of them logic clusters",
+    print(f"spare_list: {len(rows)} spare cells, {flops} flops, {gates} clock gates, {len({row[:2] for row in rows})} clusters, "
+          f"{logic} of them logic clusters",
           file=sys.stderr)
 
 

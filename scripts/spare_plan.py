@@ -10,8 +10,13 @@ places with room for a cluster outside the keep-outs. A cluster takes two flops 
 domain that a logic cell within the rule's reach has, and none where no such cell stands.
 Leaves: a clock net of the domain with no gate above it and register clock pins as its only
 loads, whose estimated arrival at the cluster fits both the local mean (the domain's
-registers about the cluster) and the domain's mean at every corner; of those, the one whose
-nearest register is nearest to the cluster.
+registers about the cluster) and the domain's mean at every corner; of those, the one nearest
+the local mean, in steps of a few ps, and then the one whose nearest register is nearest.
+Gated neighbours: where more than half of a domain's registers about a flop cluster sit
+behind the design's clock gates, the cluster's flops of that domain hang behind a spare clock
+gate, tapped from a net that drives a design clock gate within the rule's reach, the tap
+whose estimate comes nearest the local mean. Where neither a tap nor an ungated leaf fits
+both bounds, the flops take whichever misses less.
 """
 import argparse
 import collections
@@ -32,6 +37,21 @@ CLOSE_UM = 1.5
 MOVE_UM = 3
 
 
+# A domain's registers about a cluster are mostly gated when more than this share of them
+# sit behind the design's clock gates.
+GATED_SHARE = 0.5
+# What each earlier spare gate on a tap net adds to the next one's flops, ps at each corner,
+# on top of its branch at the leaves' slope. Fitted with the gate model on the first build
+# with spare gates (18 gated flops, worst residual 4.8 ps at SS and 2.2 ps at FF).
+TAP_STACK = (3.0, 1.4)
+# Of the fitting leaves, one within GAP_STEP ps of the local mean wins over a nearer one
+# further from it: the estimate's residual is a few ps.
+GAP_STEP = 2.5
+# A tap's design gate stands within the rule's reach of the cluster, which spreads about its
+# point: the plan asks for TAP_MARGIN_UM less.
+TAP_MARGIN_UM = 3.0
+
+
 # Room for a cluster: free sites within ROOM_UM and ROOM_ROWS of its place, as a multiple
 # of the sites that the cluster takes.
 ROOM_UM, ROOM_ROWS, ROOM_FACTOR = 4.0, 5, 1.5
@@ -39,7 +59,8 @@ ROOM_UM, ROOM_ROWS, ROOM_FACTOR = 4.0, 5, 1.5
 
 def parse(path):
     data = {"rows": [], "insts": {}, "pins": [], "ports": [], "keepouts": [], "spares": {},
-            "leaves": {}, "sinks": collections.defaultdict(list), "macro_clocks": []}
+            "leaves": {}, "sinks": collections.defaultdict(list), "macro_clocks": [],
+            "gates": [], "tap_loads": collections.defaultdict(list)}
     with open(path) as handle:
         for line in handle:
             f = line.split()
@@ -63,7 +84,12 @@ def parse(path):
             elif key == "spare":
                 data["spares"][f[1]] = (f[2], int(f[3]), int(f[4]))
             elif key == "leaf":
-                data["leaves"][f[1]] = {"root": f[2], "gated": f[3] == "1", "pure": f[4] == "1"}
+                data["leaves"][f[1]] = {"root": f[2], "gated": f[3] == "1", "pure": f[4] == "1",
+                                        "gate": f[5] if len(f) > 5 else "-"}
+            elif key == "gate":
+                data["gates"].append((f[1], int(f[2]), int(f[3]), f[4], f[5], [float(v) for v in f[6:]]))
+            elif key == "tap_load":
+                data["tap_loads"][f[1]].append((f[2], int(f[3]), int(f[4]), [float(v) for v in f[5:]]))
             elif key == "sink":
                 data["sinks"][f[1]].append((f[2], int(f[3]), int(f[4]), [float(v) for v in f[5:]]))
             elif key == "macro_clock":
@@ -211,24 +237,46 @@ class Arrivals:
     leaf. A flop adds its load and a branch from the leaf's nearest register, which the
     model takes as an offset and a slope at each corner."""
 
-    def __init__(self, data, roots, model, reach):
+    def __init__(self, data, roots, model, reach, gate_model):
         dbu = data["dbu"]
         x0, y0 = data["core"][:2]
         self.reach = reach
         self.offset = np.array(model[0::2])
         self.slope = np.array(model[1::2])
+        self.gate_offset = np.array(gate_model[0::2])
+        self.gate_slope = np.array(gate_model[1::2])
         places = collections.defaultdict(list)
         times = collections.defaultdict(list)
+        gated = collections.defaultdict(list)
         for net, sinks in data["sinks"].items():
             if roots.get(net):
                 for name, sx, sy, arrivals in sinks:
                     places[roots[net]].append(((sx - x0) / dbu, (sy - y0) / dbu))
                     times[roots[net]].append(arrivals)
+                    gated[roots[net]].append(data["leaves"][net]["gated"])
         for name, root, mx, my, arrivals in data["macro_clocks"]:
             places[root].append(((mx - x0) / dbu, (my - y0) / dbu))
             times[root].append(arrivals)
+            gated[root].append(False)
         self.places = {d: np.array(p) for d, p in places.items()}
         self.times = {d: np.array(t) for d, t in times.items()}
+        self.gated = {d: np.array(g, dtype=bool) for d, g in gated.items()}
+        # Tap nets: a net that drives a design clock gate, with the places of its gates and the
+        # places and arrivals of all its loads.
+        self.taps = collections.defaultdict(dict)
+        for name, gx, gy, net, root, arrivals in data["gates"]:
+            if root == "-":
+                continue
+            tap = self.taps[root].setdefault(net, {"gates": [], "loads": None, "times": None})
+            tap["gates"].append(((gx - x0) / dbu, (gy - y0) / dbu))
+        for domain, taps in self.taps.items():
+            for net, tap in taps.items():
+                loads = data["tap_loads"].get(net)
+                if not loads:
+                    sys.exit(f"spare plan: tap net {net} has no loads in the input")
+                tap["gates"] = np.array(tap["gates"])
+                tap["loads"] = np.array([((lx - x0) / dbu, (ly - y0) / dbu) for _, lx, ly, _ in loads])
+                tap["times"] = np.array([a for _, _, _, a in loads])
         self.mean = {d: t.mean(axis=0) for d, t in self.times.items()}
         self.leaves = {}
         for domain in self.places:
@@ -241,14 +289,37 @@ class Arrivals:
                 np.cumsum([0] + [len(group) for group in sinks])[:-1],
                 np.array([np.mean([a for _, _, _, a in group], axis=0) for group in sinks]))
 
-    def local_mean(self, x, y, domain):
+    def local_set(self, x, y, domain):
         place = self.places[domain]
         distance = np.abs(place[:, 0] - x) + np.abs(place[:, 1] - y)
         near = distance <= self.reach
         if near.sum() < LOCAL_REGISTERS:
-            near = np.argsort(distance, kind="stable")[:LOCAL_REGISTERS]
-            return self.times[domain][near].mean(axis=0), len(near), True
-        return self.times[domain][near].mean(axis=0), int(near.sum()), False
+            return np.argsort(distance, kind="stable")[:LOCAL_REGISTERS], True
+        return np.nonzero(near)[0], False
+
+    def local_mean(self, x, y, domain):
+        near, fallback = self.local_set(x, y, domain)
+        return self.times[domain][near].mean(axis=0), len(near), fallback
+
+    def gated_share(self, x, y, domain):
+        near, fallback = self.local_set(x, y, domain)
+        return float(self.gated[domain][near].mean()), int(self.gated[domain][near].sum()), len(near)
+
+    def tap_estimates(self, x, y, domain):
+        """Each net of the domain that drives a design clock gate within the rule's reach, less
+        the margin for the cluster's spread: its
+        name, the branch's length from its nearest load and the estimated arrival of a spare
+        gate's flops at (x, y) at each corner."""
+        nets, lengths, estimates = [], [], []
+        for net, tap in sorted(self.taps.get(domain, {}).items()):
+            if (np.abs(tap["gates"][:, 0] - x) + np.abs(tap["gates"][:, 1] - y)).min() > self.reach - TAP_MARGIN_UM:
+                continue
+            distance = np.abs(tap["loads"][:, 0] - x) + np.abs(tap["loads"][:, 1] - y)
+            nearest = int(np.argmin(distance))
+            nets.append(net)
+            lengths.append(float(distance[nearest]))
+            estimates.append(tap["times"][nearest] + self.gate_offset + self.gate_slope * distance[nearest])
+        return nets, np.array(lengths), np.array(estimates).reshape(len(nets), len(self.gate_offset))
 
     def estimates(self, x, y, domain):
         """Each ungated leaf of the domain: its name, the branch's length and the estimated
@@ -260,8 +331,13 @@ class Arrivals:
         return nets, distance, means + self.offset + np.outer(distance, self.slope)
 
     def excess(self, x, y, domain, local_tolerance, domain_tolerance):
-        """The least, over the leaves, of the larger gap to a bound as a share of it."""
+        """The least, over the leaves and, where the registers about the place are mostly
+        gated, the taps, of the larger gap to a bound as a share of it."""
         nets, distance, estimate = self.estimates(x, y, domain)
+        if self.gated_share(x, y, domain)[0] > GATED_SHARE:
+            taps, lengths, tap_estimate = self.tap_estimates(x, y, domain)
+            nets = nets + taps
+            estimate = np.vstack([estimate, tap_estimate])
         if not nets:
             return float("inf")
         local = self.local_mean(x, y, domain)[0]
@@ -360,6 +436,8 @@ def main():
     parser.add_argument("--domain-tolerance", type=float, required=True, help="ps from the domain's mean")
     parser.add_argument("--wire-model", required=True,
                         help="ps and ps/um at each corner: what a flop adds to its leaf's mean arrival")
+    parser.add_argument("--gate-model", required=True,
+                        help="ps and ps/um at each corner: a spare gate's flops against its tap's nearest load")
     parser.add_argument("--level", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -406,7 +484,7 @@ def main():
     if unknown:
         sys.exit(f"spare plan: {len(unknown)} registers on clocks without a root, e.g. {unknown[:3]}")
     model = [float(v) for v in args.wire_model.split(",")]
-    arrivals = Arrivals(data, roots, model, args.rule_reach)
+    arrivals = Arrivals(data, roots, model, args.rule_reach, [float(v) for v in args.gate_model.split(",")])
 
     # Targets: logic cells.
     def bins(names):
@@ -513,23 +591,52 @@ def main():
                 close_calls.append((cluster, domain, n))
     print(f"spare plan: {moved} clusters moved to settle a close call at the rule's reach")
 
+    # A flop cluster among mostly gated registers whose nearest tap gate stands just past the
+    # tap's reach moves by up to MOVE_UM towards it, where its class stays the same.
+    tap_moves = 0
+    for cluster in clusters:
+        for domain in cluster["domains"]:
+            px, py = cluster["x"] + 0.5, cluster["y"] + 0.5
+            if arrivals.gated_share(px, py, domain)[0] <= GATED_SHARE or arrivals.tap_estimates(px, py, domain)[0]:
+                continue
+            for dx, dy in moves:
+                x, y = cluster["x"] + dx, cluster["y"] + dy
+                if not (0 <= x < width and 0 <= y < height) or not (usable | channel)[y * width + x]:
+                    continue
+                nearest = nearest_cells(x, y)
+                if (settled(nearest) and sorted(d for d, n in nearest.items() if n <= args.rule_reach) == cluster["domains"]
+                        and arrivals.gated_share(x + 0.5, y + 0.5, domain)[0] > GATED_SHARE
+                        and arrivals.tap_estimates(x + 0.5, y + 0.5, domain)[0]):
+                    cluster["x"], cluster["y"] = x, y
+                    tap_moves += 1
+                    break
+    print(f"spare plan: {tap_moves} clusters moved to reach a tap")
+
     clusters.sort(key=lambda c: (c["y"], c["x"]))
 
     domain_mean = arrivals.mean
 
     # Leaves.
-    # A leaf serves one cluster where another fits, since each branch slows its leaf.
+    # A leaf or tap serves one cluster where another fits, since each branch slows its net.
+    # Where one serves more, the next estimate on it carries the branches taken before it.
     used = set()
+    stacked = collections.defaultdict(lambda: np.zeros(len(model) // 2))
 
     def leaf_for(cluster, domain, share=True):
-        """The leaf for a cluster's flops of one domain: the nearest whose estimated arrival
-        at the cluster fits both tolerances, a leaf of its own where one fits; else the leaf
-        with the least excess over the bounds, which the spare check then judges."""
+        """The clock for a cluster's flops of one domain. On an ungated leaf: of those whose
+        estimated arrival at the cluster fits both tolerances, a leaf of its own where one
+        fits, nearest the local mean, then nearest; else the leaf with the least excess. Where the registers about
+        the cluster are mostly gated, behind a spare gate on the fitting tap nearest the local
+        mean, or the tap with the least excess; a tap that fits wins, then a leaf that fits,
+        then whichever misses less. The spare check judges the result."""
         px, py = cluster["x"] + 0.5, cluster["y"] + 0.5
         local, count, eight = arrivals.local_mean(px, py, domain)
+        gated_share, gated_count, set_count = arrivals.gated_share(px, py, domain)
         nets, distance, estimate = arrivals.estimates(px, py, domain)
         if not nets:
             sys.exit(f"spare plan: no ungated leaf of {domain} drives registers alone")
+        if share:
+            estimate = estimate + np.array([stacked[net] for net in nets])
         local_gap = estimate - local
         domain_gap = estimate - domain_mean[domain]
         excess = np.maximum(np.abs(local_gap).max(axis=1) / args.local_tolerance,
@@ -537,13 +644,42 @@ def main():
         shared = np.array([share and net in used for net in nets])
         fitting = excess <= 1.0
         if fitting.any():
-            order = np.lexsort((distance, shared, ~fitting))
+            # Nearest the local mean in steps of GAP_STEP ps, then the shortest branch.
+            step = np.floor(np.abs(local_gap).max(axis=1) / GAP_STEP)
+            order = np.lexsort((distance, step, shared, ~fitting))
         else:
             order = np.lexsort((excess, shared))
         best = int(order[0])
-        used.add(nets[best])
-        return (nets[best], local_gap[best], domain_gap[best], float(distance[best]), local, count, eight,
-                bool(fitting[best]))
+        choice = {"kind": "leaf", "net": nets[best], "local_gap": local_gap[best], "domain_gap": domain_gap[best],
+                  "distance": float(distance[best]), "fits": bool(fitting[best]), "excess": float(excess[best])}
+        if gated_share > GATED_SHARE:
+            taps, lengths, tap_estimate = arrivals.tap_estimates(px, py, domain)
+            if taps:
+                if share:
+                    tap_estimate = tap_estimate + np.array([stacked[net] for net in taps])
+                tap_shared = np.array([share and net in used for net in taps])
+                tap_local = tap_estimate - local
+                tap_domain = tap_estimate - domain_mean[domain]
+                tap_excess = np.maximum(np.abs(tap_local).max(axis=1) / args.local_tolerance,
+                                        np.abs(tap_domain).max(axis=1) / args.domain_tolerance)
+                tap_fits = tap_excess <= 1.0
+                if tap_fits.any():
+                    pick = int(np.lexsort((lengths, np.abs(tap_local).max(axis=1), tap_shared, ~tap_fits))[0])
+                else:
+                    pick = int(np.lexsort((tap_excess, tap_shared))[0])
+                gate = {"kind": "gate", "net": taps[pick], "local_gap": tap_local[pick],
+                        "domain_gap": tap_domain[pick], "distance": float(lengths[pick]),
+                        "fits": bool(tap_fits[pick]), "excess": float(tap_excess[pick])}
+                if gate["fits"] or (not choice["fits"] and gate["excess"] <= choice["excess"]):
+                    choice = gate
+        if share:
+            used.add(choice["net"])
+            if choice["kind"] == "leaf":
+                stacked[choice["net"]] += arrivals.offset + arrivals.slope * choice["distance"]
+            else:
+                stacked[choice["net"]] += np.array(TAP_STACK) + arrivals.slope * choice["distance"]
+        choice.update(local=local, count=count, eight=eight, gated=(gated_count, set_count))
+        return choice
 
     report = open(args.report, "w")
     report.write(f"# spare plan of {args.level}, written by scripts/spare_plan.py\n")
@@ -557,14 +693,18 @@ def main():
                      f"({x0 / dbu + cluster['x'] + 0.5:.2f}, {y0 / dbu + cluster['y'] + 0.5:.2f})\n")
     report.write("# local: the domain's registers within the rule's reach, or the nearest eight (marked *)\n")
     report.write("# gaps: the leaf's registers' mean arrival plus the added wire's estimate, less the mean\n")
-    report.write("# outside: no leaf's estimate fits both tolerances; the flops take the least excess\n")
-    report.write("cluster\tx_um\ty_um\tcovers\tclass\tdomain\tleaf\tlocal_gap_ps\tdomain_gap_ps\tlocal_registers\tdistance_um\tfit\n")
+    report.write("# outside: no leaf's or tap's estimate fits both tolerances; the flops take the least excess\n")
+    report.write("# gated: the local registers behind the design's clock gates; clock: an ungated leaf, or a\n"
+                 "# spare gate on a tap net\n")
+    report.write("cluster\tx_um\ty_um\tcovers\tclass\tdomain\tclock\tnet\tlocal_gap_ps\tdomain_gap_ps\t"
+                 "local_registers\tgated\tdistance_um\tfit\n")
     tcl_lines = []
     clock_nets = set()
+    tap_nets = set()
     # The clusters farthest from a fitting leaf choose first.
     order = sorted(range(len(clusters)), key=lambda i: -max(
-        [(lambda b: b[3] if b[-1] else 1e9)(leaf_for(clusters[i], d, share=False)) for d in clusters[i]["domains"]]
-        or [0.0]))
+        [(lambda b: b["distance"] if b["fits"] else 1e9)(leaf_for(clusters[i], d, share=False))
+         for d in clusters[i]["domains"]] or [0.0]))
     used.clear()
     chosen_leaves = {}
     for i in order:
@@ -572,6 +712,7 @@ def main():
             chosen_leaves[(i, domain)] = leaf_for(clusters[i], domain)
     outside = 0
     logic_clusters = 0
+    gates = 0
     for index, cluster in enumerate(clusters, 1):
         flops = []
         x = x0 + int((cluster["x"] + 0.5) * dbu)
@@ -579,24 +720,31 @@ def main():
         place = f"c{index:02d}\t{x / dbu:.2f}\t{y / dbu:.2f}\t{cluster['covers']}"
         if not cluster["domains"]:
             logic_clusters += 1
-            report.write(f"{place}\tlogic\t-\t-\t-\t-\t-\t-\t-\n")
+            report.write(f"{place}\tlogic\t-\t-\t-\t-\t-\t-\t-\t-\t-\n")
         for domain in cluster["domains"]:
-            net, local_gap, domain_gap, distance, local, count, eight, fits = chosen_leaves[(index - 1, domain)]
-            clock_nets.add(net)
-            outside += not fits
-            flops.append(f"{{{domain} {net}}}")
-            report.write(f"{place}\t{'+'.join(cluster['domains'])}\t{domain}\t{net}\t"
-                         + "/".join(f"{g:.1f}" for g in local_gap) + "\t"
-                         + "/".join(f"{g:.1f}" for g in domain_gap)
-                         + f"\t{count}{'*' if eight else ''}\t{distance:.1f}\t{'yes' if fits else 'outside'}\n")
+            choice = chosen_leaves[(index - 1, domain)]
+            if choice["kind"] == "gate":
+                tap_nets.add(choice["net"])
+                gates += 1
+                flops.append(f"{{{domain} {choice['net']} gate}}")
+            else:
+                clock_nets.add(choice["net"])
+                flops.append(f"{{{domain} {choice['net']}}}")
+            outside += not choice["fits"]
+            report.write(f"{place}\t{'+'.join(cluster['domains'])}\t{domain}\t{choice['kind']}\t{choice['net']}\t"
+                         + "/".join(f"{g:.1f}" for g in choice["local_gap"]) + "\t"
+                         + "/".join(f"{g:.1f}" for g in choice["domain_gap"])
+                         + f"\t{choice['count']}{'*' if choice['eight'] else ''}\t{choice['gated'][0]}/{choice['gated'][1]}"
+                         + f"\t{choice['distance']:.1f}\t{'yes' if choice['fits'] else 'outside'}\n")
         tcl_lines.append(f"spare_cluster {index} {x} {y} {{{' '.join(flops)}}}")
     report.close()
     with open(args.tcl, "w") as out:
         out.write(f"# Generated by scripts/spare_plan.py for {args.level}.\n")
-        out.write(f"spare_plan_clocks {{{' '.join(sorted(clock_nets))}}}\n")
+        out.write(f"spare_plan_clocks {{{' '.join(sorted(clock_nets))}}} {{{' '.join(sorted(tap_nets))}}}\n")
         out.write("\n".join(tcl_lines) + "\n")
     print(f"spare plan: {len(clusters)} clusters, {logic_clusters} of them logic clusters, "
           f"{sum(len(c['domains']) for c in clusters) * 2} flops, {len(clock_nets)} clock leaves, "
+          f"{gates} spare gates on {len(tap_nets)} tap nets, "
           f"{outside} cluster domains outside the tolerances, {len(close_calls)} close calls at the rule's reach")
 
 

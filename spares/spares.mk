@@ -23,10 +23,14 @@ $(SPARE_ROOT)/$(1)/13_eco.odb: $(ECO_ROOT)/$(1)/14_finish.odb $(VIEW_CORNERS:%=$
 	$(call spare_run_pnr,$(1),spares,,,$(SPARE_PNR))
 	@grep -E "^(spares|spare plan)" $(SPARE_ROOT)/$(1)/logs/spares.log
 
-# The leaves whose own registers the spare flops' branches moved by more than 3 ps.
-$(SPARE_ROOT)/$(1)/spare_leaf_shift.txt: $(SPARE_ROOT)/$(1)/13_eco.odb scripts/spare_leaf_shift.py
+# The leaves whose own registers the spare flops' branches moved by more than 3 ps, and the
+# registers behind the design's clock gates on the spare gates' tap nets.
+$(SPARE_ROOT)/$(1)/spare_leaf_shift.txt $(SPARE_ROOT)/$(1)/spare_gate_shift.txt &: $(SPARE_ROOT)/$(1)/13_eco.odb \
+    scripts/spare_leaf_shift.py
 	python3 scripts/spare_leaf_shift.py --before $(SPARE_ROOT)/$(1)/spare_clocks_before.tsv \
-	  --after $(SPARE_ROOT)/$(1)/spare_clocks_after.tsv --limit 3 --output $$@
+	  --after $(SPARE_ROOT)/$(1)/spare_clocks_after.tsv --limit 3 --output $(SPARE_ROOT)/$(1)/spare_leaf_shift.txt \
+	  --gated-before $(SPARE_ROOT)/$(1)/spare_gated_before.tsv --gated-after $(SPARE_ROOT)/$(1)/spare_gated_after.tsv \
+	  --gated-output $(SPARE_ROOT)/$(1)/spare_gate_shift.txt
 
 $(SPARE_ROOT)/$(1)/14_finish.odb: $(SPARE_ROOT)/$(1)/13_eco.odb $(call key,spares/$(1),v12_finish,$(call backend_files,$(1),finish))
 	$(call spare_run_pnr,$(1),finish,,,$(PNR))
@@ -88,14 +92,25 @@ $(VIEW_CORNERS:%=$(SPARE_ROOT)/mdu_top/mdu_top_%.lib): $(SPARE_ROOT)/mdu_top/mdu
 
 # SPARE LIST
 # The DEFs are side outputs of the finishing stage, so the list waits on its database too.
-$(SPARE_ROOT)/spare_cells.tsv: $(foreach level,$(LEVELS),$(SPARE_ROOT)/$(level)/final.def $(SPARE_ROOT)/$(level)/14_finish.odb) \
-    scripts/spare_list.py
-	python3 scripts/spare_list.py $(foreach level,$(LEVELS),$(SPARE_ROOT)/$(level)/final.def) --output $@
+# Each spare flop's skew to the registers about it is timed on the finished layout.
+define spare_skew_rules
+$(SPARE_ROOT)/$(1)/spare_skew.tsv: $(SPARE_ROOT)/$(1)/14_finish.odb $(VIEW_CORNERS:%=$(SPARE_ROOT)/$(1)/final_%.spef) \
+    $(SPARE_VIEWS_$(1)) $(call key,spares/$(1),v12_spare_skew,$(call backend_files,$(1),spare_skew) spares/spares.tcl)
+	$(call spare_run_pnr,$(1),spare_skew,,,$(PNR))
+	@grep "^spare skew" $(SPARE_ROOT)/$(1)/logs/spare_skew.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_skew_rules,$(level))))
+
+$(SPARE_ROOT)/spare_cells.tsv: $(foreach level,$(LEVELS),$(SPARE_ROOT)/$(level)/final.def $(SPARE_ROOT)/$(level)/14_finish.odb \
+    $(SPARE_ROOT)/$(level)/spare_skew.tsv) scripts/spare_list.py
+	python3 scripts/spare_list.py $(foreach level,$(LEVELS),$(SPARE_ROOT)/$(level)/final.def) \
+	  $(foreach level,$(LEVELS),--skew $(SPARE_ROOT)/$(level)/spare_skew.tsv) --output $@
 
 # TARGETS
 .PHONY: spares own-checks-1.2
 
 SPARE_OUTPUTS = $(foreach level,$(LEVELS),$(addprefix $(SPARE_ROOT)/$(level)/,final.gds final.png scan_report.txt spare_leaf_shift.txt \
+  spare_gate_shift.txt \
   post_placement.txt $(level).lef $(VIEW_CORNERS:%=$(level)_%.lib) $(MODES:%=sdc/%.sdc)))
 
 spares: $(ECO_SRC)/.patched $(SPARE_OUTPUTS) $(SPARE_ROOT)/spare_cells.tsv

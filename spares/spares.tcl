@@ -16,6 +16,8 @@ set spare_roles {
 }
 set spare_flop SDFHx1
 set spare_flops_per_domain 2
+# A spare clock gate is the cell of the design's clock gate wrapper, flavour and all.
+set spare_gate_cell ICGx1_ASAP7_75t_R
 set spare_reach 25.0        ;# um, Manhattan, from any logic cell
 set spare_plan_reach 20.0   ;# um, what the plan covers, leaving room for the cluster's spread
 set spare_plan_spacing 18   ;# um between the points of the plan's diamond lattice
@@ -26,8 +28,14 @@ set spare_plan_domain_tolerance 17.0
 # branch's length at SS and at FF. Fitted on the first spare builds: the worst residual was
 # 1.8 ps, which the plan's tolerances leave.
 set spare_wire_model {1.5 0.135 0.8 0.095}
+# What a spare gate and its two flops add to the arrival at the tap's nearest load, as ps
+# and ps/um of the branch to the gate at SS and at FF. Fitted on the first build with spare
+# gates, both levels: the gate's clock arc, its flops and the tap net's own shift.
+set spare_gate_model {31.0 0.21 15.0 0.11}
 
 set spare_cells {}
+set spare_gates {}
+set spare_spef {}
 set spare_points {}
 set spare_touched_nets [dict create]
 
@@ -66,31 +74,35 @@ proc spare_flavour {} {
   return $best
 }
 
-# The clock port behind a clock net, through buffers, inverters and clock gates, and
-# whether a gate stood on the way.
+# The clock port behind a clock net, through buffers, inverters and clock gates, whether a
+# gate stood on the way, and the gate nearest the net.
 proc spare_clock_root {net} {
   set gated 0
+  set gate -
   while {1} {
     set driver [spare_driver $net]
     if {$driver eq ""} {
       set bterms [$net getBTerms]
       if {[llength $bterms] == 0} {
-        return [list "" $gated]
+        return [list "" $gated $gate]
       }
-      return [list [[lindex $bterms 0] getName] $gated]
+      return [list [[lindex $bterms 0] getName] $gated $gate]
     }
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
     if {[string match ICG* $master]} {
+      if {!$gated} {
+        set gate [$cell getName]
+      }
       set gated 1
       set net [[$cell findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$cell findITerm A] getNet]
     } else {
-      return [list "" $gated]
+      return [list "" $gated $gate]
     }
     if {$net eq "NULL"} {
-      return [list "" $gated]
+      return [list "" $gated $gate]
     }
   }
 }
@@ -134,16 +146,52 @@ proc spare_clock_leaves {corners} {
     if {[llength $registers] == 0} {
       continue
     }
-    lassign [spare_clock_root $net] root gated
+    lassign [spare_clock_root $net] root gated gate
     set arrivals {}
     foreach iterm $registers {
       set pin [$iterm getName]
       lappend arrivals [list [[$iterm getInst] getName] {*}[spare_center [$iterm getInst]] \
         {*}[lmap corner $corners {spare_arrival $pin $corner}]]
     }
-    lappend leaves [list [$net getName] $root $gated $pure $arrivals]
+    lappend leaves [list [$net getName] $root $gated $pure $arrivals $gate]
   }
   return $leaves
+}
+
+# DESIGN CLOCK GATES
+# Every clock gate of the design with its domain and the arrival at its clock pin, and every
+# load of a net that drives one, where a spare clock gate may tap the tree.
+proc spare_design_gates {corners} {
+  set gates {}
+  set taps [dict create]
+  foreach inst [[spare_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set root [lindex [spare_clock_root $net] 0]
+    set box [$clock getBBox]
+    lappend gates [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] [$net getName] [expr {$root eq "" ? "-" : $root}] \
+      {*}[lmap corner $corners {spare_arrival [$clock getName] $corner}]]
+    dict set taps [$net getName] $net
+  }
+  set loads {}
+  dict for {name net} $taps {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend loads [list $name [$iterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] {*}[lmap corner $corners {spare_arrival [$iterm getName] $corner}]]
+    }
+  }
+  return [list $gates $loads]
 }
 
 # Memory macros count as registers of the clock at their clock pin; hardened blocks do not.
@@ -231,12 +279,21 @@ proc spare_export {file keepouts corners} {
     }
     puts $out "spare $role [$master getName] [$master getWidth] [$master getHeight]"
   }
+  set master [spare_gate_master]
+  puts $out "spare gate [$master getName] [$master getWidth] [$master getHeight]"
   foreach macro [spare_macro_clocks $corners] {
     puts $out "macro_clock [join $macro]"
   }
+  lassign [spare_design_gates $corners] gates loads
+  foreach gate $gates {
+    puts $out "gate [join $gate]"
+  }
+  foreach load $loads {
+    puts $out "tap_load [join $load]"
+  }
   foreach leaf [spare_clock_leaves $corners] {
-    lassign $leaf net root gated pure arrivals
-    puts $out "leaf $net $root $gated $pure"
+    lassign $leaf net root gated pure arrivals gate
+    puts $out "leaf $net $root $gated $pure $gate"
     foreach arrival $arrivals {
       puts $out "sink $net $arrival"
     }
@@ -307,13 +364,35 @@ proc spare_cluster {index x y flops} {
     lappend cells [spare_add ${prefix}_$role [$db findMaster ${cell}_ASAP7_75t_$vt] $x $y]
   }
   set number 0
+  set gates 0
+  set high ""
   foreach flop $flops {
-    lassign $flop domain net
+    lassign $flop domain net tap
     set clock [$block findNet $net]
     if {$clock eq "NULL"} {
       error "spares: no clock net $net for $prefix"
     }
     spare_touch $clock
+    # A tap: the flops hang behind a spare clock gate on that net, always open, its enable
+    # tied high and its test enable low by the cluster's ties.
+    if {$tap eq "gate"} {
+      if {$high eq ""} {
+        set high [odb::dbNet_create $block ${prefix}_hi]
+        [[$block findInst ${prefix}_tiehi] findITerm H] connect $high
+        spare_touch $high
+      }
+      set gate [spare_add ${prefix}_cg$gates [spare_gate_master] $x $y]
+      set gated [odb::dbNet_create $block ${prefix}_gclk$gates]
+      $gated setSigType CLOCK
+      [$gate findITerm CLK] connect $clock
+      [$gate findITerm ENA] connect $high
+      [$gate findITerm GCLK] connect $gated
+      lappend cells $gate
+      lappend ::spare_gates $gate
+      spare_touch $gated
+      set clock $gated
+      incr gates
+    }
     for {set i 0} {$i < $spare_flops_per_domain} {incr i} {
       set inst [spare_add ${prefix}_ff$number [$db findMaster ${spare_flop}_ASAP7_75t_$vt] $x $y]
       lappend cells $inst
@@ -331,6 +410,14 @@ proc spare_cluster {index x y flops} {
     }
   }
   spare_touch $low
+}
+
+proc spare_gate_master {} {
+  set master [[ord::get_db] findMaster $::spare_gate_cell]
+  if {$master eq "NULL"} {
+    error "spares: no cell $::spare_gate_cell"
+  }
+  return $master
 }
 
 proc spare_flavour_cached {} {
@@ -421,12 +508,85 @@ proc spare_report_clocks {file corners nets} {
   close $out
 }
 
-# The plan names the clock leaves first, so that their arrivals are reported before the
-# spares join them.
-proc spare_plan_clocks {nets} {
-  global spare_clock_nets build_dir repair_corners
+# The registers behind a clock gate, through the buffers and inverters of its tree.
+proc spare_gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[spare_is_register_clock $iterm]} {
+        lappend registers $iterm
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+# The timer takes the clock through a gate whose enable is tied high as a constant and
+# gives its registers no rising edge, though the gate always passes the clock. The spare
+# gates' enables are therefore opened around a measurement, which then sees the gate's
+# plain clock arc, and tied again after it. A net that loses a pin loses its parasitics, so
+# the last extraction (spare_spef: a file for each corner) is read again after that.
+proc spare_with_gates_open {script} {
+  set ties {}
+  foreach gate $::spare_gates {
+    set enable [$gate findITerm ENA]
+    lappend ties $gate $enable [$enable getNet] [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $enable disconnect
+  }
+  set failed [catch {uplevel 1 $script} message options]
+  foreach {gate enable net protected} $ties {
+    $enable connect $net
+    $gate setDoNotTouch $protected
+  }
+  if {[llength $ties]} {
+    dict for {corner file} $::spare_spef {
+      read_spef -corner $corner $file
+    }
+  }
+  return -options $options $message
+}
+
+# The registers behind every clock gate on each tap net, the spare gates included, with
+# their arrivals at each corner.
+proc spare_report_gated {file corners taps} {
+  set out [open $file w]
+  puts $out "# tap	gate	sink	[join $corners \t]"
+  spare_with_gates_open {
+    foreach name [lsort $taps] {
+      foreach iterm [[[spare_block] findNet $name] getITerms] {
+        set gate [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+          continue
+        }
+        foreach register [spare_gate_registers $gate] {
+          puts $out "$name\t[$gate getName]\t[$register getName]\t[join [lmap corner $corners {spare_arrival [$register getName] $corner}] \t]"
+        }
+      }
+    }
+  }
+  close $out
+}
+
+# The plan names the clock leaves and tap nets first, so that their arrivals are reported
+# before the spares join them.
+proc spare_plan_clocks {nets {taps {}}} {
+  global spare_clock_nets spare_tap_nets build_dir repair_corners
   set spare_clock_nets $nets
+  set spare_tap_nets $taps
   spare_report_clocks $build_dir/spare_clocks_before.tsv $repair_corners $nets
+  spare_report_gated $build_dir/spare_gated_before.tsv $repair_corners $taps
 }
 
 proc spare_misses {} {
@@ -476,6 +636,7 @@ proc spare_repair {} {
 proc spare_run {} {
   global build_dir root spare_cells repair_corners spare_plan_reach spare_reach level
   global spare_plan_spacing spare_plan_snap spare_plan_local_tolerance spare_plan_domain_tolerance spare_wire_model
+  global spare_gate_model
   global macro_access_blocked_layer
   remove_fillers
   set keepouts [spare_keepouts]
@@ -484,7 +645,7 @@ proc spare_run {} {
   exec python3 $root/scripts/spare_plan.py --input $build_dir/spare_plan_input.txt \
     --reach $spare_plan_reach --rule-reach $spare_reach --spacing $spare_plan_spacing --snap $spare_plan_snap \
     --local-tolerance $spare_plan_local_tolerance --domain-tolerance $spare_plan_domain_tolerance \
-    --wire-model [join $spare_wire_model ,] --level $level \
+    --wire-model [join $spare_wire_model ,] --gate-model [join $spare_gate_model ,] --level $level \
     --tcl $build_dir/spare_plan.tcl --report $build_dir/spare_plan.txt >@ stdout 2>@ stderr
 
   puts "spares: $macro_access_blocked_layer kept off [eco_keep_off_macro_pins] macro pins"
@@ -495,7 +656,12 @@ proc spare_run {} {
   puts "spares: [llength $spare_cells] cells, [spare_unroute] nets to route"
   eco_route
   eco_extract spares_0
+  set ::spare_spef [dict create]
+  foreach corner $repair_corners {
+    dict set ::spare_spef $corner $build_dir/spares_0.spef
+  }
   spare_report_clocks $build_dir/spare_clocks_after.tsv $repair_corners $::spare_clock_nets
+  spare_report_gated $build_dir/spare_gated_after.tsv $repair_corners $::spare_tap_nets
   report_corner_slacks "spares round 0"
   for {set round 1} {$round <= 2 && [spare_misses]} {incr round} {
     spare_repair
