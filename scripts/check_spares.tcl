@@ -48,6 +48,19 @@ if {[llength $missing]} {
   exit 1
 }
 
+# Spare clock gates are of the cell that the design's gate wrapper instantiates
+set wrapper $root/rtl/lib/mdu_clock_gate.sv
+set gate_cell ""
+if {[file isfile $wrapper]} {
+  set stream [open $wrapper]
+  regexp {\m(ICG\w+)\s+\w+\s*\(} [read $stream] -> gate_cell
+  close $stream
+}
+if {$gate_cell eq ""} {
+  result - FAIL "no clock gate cell found in $wrapper"
+  exit 1
+}
+
 # LAYOUT
 # Clock paths pass only through buffers, inverters and clock gates, so the XOR arc groups
 # that the FF library holds apart from SS do not touch the arrivals.
@@ -89,7 +102,7 @@ set dbu [$block getDbUnitsPerMicron]
 set kind_of_function {
   INV inverter  CKINVDC inverter  BUF buffer  NAND2 nand2  NOR2 nor2  NAND3 nand3  NOR3 nor3
   XOR2 xor2  XNOR2 xnor2  AOI22 aoi22  OAI22 oai22  AO21 ao21  OA21 oa21
-  SDFH scan_flop  TIELO tie_low  TIEHI tie_high
+  SDFH scan_flop  TIELO tie_low  TIEHI tie_high  ICG clock_gate
 }
 set kinds_needed {
   inverter 4  buffer 2  nand2 2  nor2 2  nand3 1  nor3 1  xor2 1  xnor2 1  aoi22 1  oai22 1
@@ -320,10 +333,12 @@ foreach inst $strays {
 
 # CLUSTER CONTENTS
 # Every input of a spare hangs on a tie-low net of its own cluster, which reaches nothing
-# else, and every output is open, but for the flops' clock pins.
+# else, and every output is open, but for the flops' clock pins. Spare clock gates are
+# judged further down, once the register sets are known.
 set cluster_rows [dict create]
 set cluster_problems [dict create]
 set cluster_flops [dict create]
+set cluster_gates [dict create]
 set cluster_short [dict create]
 set spare_flops {}
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
@@ -333,6 +348,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set rows {}
   set problems {}
   set flops {}
+  set gate_cells {}
   foreach inst $cells {
     set master [$inst getMaster]
     set kind [kind_of $master]
@@ -343,6 +359,10 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     }
     if {$cell_flavour ne $flavour} {
       lappend problems flavour "[$inst getName] is _$cell_flavour, not _$flavour"
+    }
+    if {$kind eq "clock_gate"} {
+      lappend gate_cells $inst
+      continue
     }
     set note {}
     set tied {}
@@ -384,7 +404,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
       }
       if {[drives_clock $net]} {
         lappend problems clock_buffer "[pin_name $iterm] drives the clock net [$net getName], so [$inst getName] is a spare clock buffer"
-      } elseif {$kind eq "tie_low"} {
+      } elseif {$kind in {tie_low tie_high}} {
         set strangers [lmap other $others {
           set name [[$other getInst] getName]
           if {[$other isInputSignal] && [dict exists $spare_names $name] && [dict get $spare_names $name] eq $cluster} {
@@ -394,7 +414,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
         }]
         set strangers [concat $strangers [lmap bterm [$net getBTerms] {$bterm getName}]]
         if {[llength $strangers]} {
-          lappend problems tie "tie-low net [$net getName] also reaches [lrange $strangers 0 4]"
+          lappend problems tie "tie net [$net getName] also reaches [lrange $strangers 0 4]"
         }
         lappend note "drives [llength $others] inputs on [$net getName]"
       } elseif {$kind eq "scan_flop"} {
@@ -405,53 +425,67 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     }
 
     # Spare flops
-    # A flop hangs directly on an ungated leaf that already clocks registers of the level.
+    # A flop hangs directly on an ungated leaf that already clocks registers of the level,
+    # or directly on a spare clock gate of its own cluster.
     if {$kind eq "scan_flop"} {
       set clock_pin [$inst findITerm CLK]
       set net [$clock_pin getNet]
       if {$net eq "NULL"} {
         lappend problems open "open clock [$inst getName]/CLK"
-        lappend flops [list $inst "" ""]
+        lappend flops [list $inst "" "" ""]
         lappend rows [list $inst $kind "clock open"]
         continue
       }
-      set others {}
-      set level_registers 0
-      foreach iterm [$net getITerms] {
-        if {$iterm eq $clock_pin || [$iterm isOutputSignal]} {
-          continue
-        }
-        set sink [[$iterm getInst] getMaster]
-        if {![is_register $sink] || [is_clock_gate $sink] || [[$iterm getMTerm] getName] ne "CLK"} {
-          lappend others "[pin_name $iterm] ([$sink getName])"
-        } elseif {![string match spare_* [[$iterm getInst] getName]]} {
-          incr level_registers
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] ne "INPUT"} {
-          lappend others "port [$bterm getName]"
-        }
-      }
-      if {[llength $others]} {
-        lappend problems clock "[$inst getName] clocked from [$net getName], a trunk or branch that also reaches [lrange $others 0 2]"
-      }
       set driver [net_driver $net]
-      if {$driver ne "" && [string match spare_* [[$driver getInst] getName]]} {
-        lappend problems clock_buffer "[$inst getName] clocked from [$net getName], which the spare [[$driver getInst] getName] drives"
-      }
-      if {$level_registers == 0} {
-        lappend problems clock "[$inst getName] clocked from [$net getName], which clocks no register of the level"
+      set spare_gate ""
+      if {$driver ne "" && [is_clock_gate [[$driver getInst] getMaster]] &&
+          [dict exists $spare_names [[$driver getInst] getName]]} {
+        set spare_gate [[$driver getInst] getName]
       }
       lassign [clock_root $net] port gates reason
+      if {$spare_gate ne ""} {
+        if {[dict get $spare_names $spare_gate] ne $cluster} {
+          lappend problems flop_gated "[$inst getName] clocked behind $spare_gate, a spare gate of another cluster"
+        }
+        set gates [lrange $gates 1 end]
+        lappend note "clock [$net getName] from [expr {$port eq "" ? "-" : $port}] behind $spare_gate"
+      } else {
+        set others {}
+        set level_registers 0
+        foreach iterm [$net getITerms] {
+          if {$iterm eq $clock_pin || [$iterm isOutputSignal]} {
+            continue
+          }
+          set sink [[$iterm getInst] getMaster]
+          if {![is_register $sink] || [is_clock_gate $sink] || [[$iterm getMTerm] getName] ne "CLK"} {
+            lappend others "[pin_name $iterm] ([$sink getName])"
+          } elseif {![string match spare_* [[$iterm getInst] getName]]} {
+            incr level_registers
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] ne "INPUT"} {
+            lappend others "port [$bterm getName]"
+          }
+        }
+        if {[llength $others]} {
+          lappend problems clock "[$inst getName] clocked from [$net getName], a trunk or branch that also reaches [lrange $others 0 2]"
+        }
+        if {$driver ne "" && [string match spare_* [[$driver getInst] getName]]} {
+          lappend problems clock_buffer "[$inst getName] clocked from [$net getName], which the spare [[$driver getInst] getName] drives"
+        }
+        if {$level_registers == 0} {
+          lappend problems clock "[$inst getName] clocked from [$net getName], which clocks no register of the level"
+        }
+        lappend note "clock [$net getName] from [expr {$port eq "" ? "-" : $port}], $level_registers registers of the level on it"
+      }
       if {[llength $gates]} {
-        lappend problems clock "[$inst getName] clocked behind the clock gate [lindex $gates 0]"
+        lappend problems flop_gated "[$inst getName] clocked behind the design clock gate [lindex $gates 0]"
       }
       if {$port eq ""} {
         lappend problems clock "[$inst getName] clock reaches no port: $reason"
       }
-      lappend flops [list $inst $port [$net getName]]
-      lappend note "clock [$net getName] from [expr {$port eq "" ? "-" : $port}], $level_registers registers of the level on it"
+      lappend flops [list $inst $port [$net getName] $spare_gate]
     }
     if {[llength $tied]} {
       set note [linsert $note 0 "tied low $tied"]
@@ -485,6 +519,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   dict set cluster_rows $cluster $rows
   dict set cluster_problems $cluster $problems
   dict set cluster_flops $cluster $flops
+  dict set cluster_gates $cluster $gate_cells
   dict set cluster_short $cluster $short
   lappend spare_flops {*}[lmap flop $flops {linsert $flop 1 $cluster}]
 }
@@ -704,7 +739,216 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   dict set cluster_short $cluster $short
 }
 
+# LOCAL SETS
+# The registers a fix near a cluster would join: the domain's registers within reach of
+# the cluster, or the nearest eight where fewer stand there.
+set domain_registers [dict create]
+foreach entry $registers {
+  dict lappend domain_registers [lindex $entry 1] $entry
+}
+set local_sets [dict create]
+
+proc local_set {cluster domain} {
+  global local_sets domain_registers reach_limit local_fewest
+  if {[dict exists $local_sets $cluster $domain]} {
+    return [dict get $local_sets $cluster $domain]
+  }
+  set ranked {}
+  if {[dict exists $domain_registers $domain]} {
+    foreach entry [dict get $domain_registers $domain] {
+      lassign $entry register - x y
+      lappend ranked [list [cluster_distance $cluster $x $y] $entry]
+    }
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set near [lmap pair $ranked {expr {[lindex $pair 0] <= $reach_limit ? [lindex $pair 1] : [break]}}]
+  set fallback [expr {[llength $near] < $local_fewest}]
+  if {$fallback} {
+    set near [lmap pair [lrange $ranked 0 [expr {$local_fewest - 1}]] {lindex $pair 1}]
+  }
+  dict set local_sets $cluster $domain [list $near $fallback]
+  return [list $near $fallback]
+}
+
+# A register is gated when the trace from any of its clock pins to the port passes a
+# clock gate. The memory macros' clock pins are named clk, wclk and rclk.
+proc is_gated {inst} {
+  global roots
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || !([$iterm getSigType] eq "CLOCK" || [regexp {^(CLK|[rw]?clk)$} $pin])} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {![dict exists $roots [$net getId]]} {
+      dict set roots [$net getId] [clock_root $net]
+    }
+    if {[llength [lindex [dict get $roots [$net getId]] 1]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc gated_count {entries} {
+  set count 0
+  foreach entry $entries {
+    incr count [is_gated [lindex $entry 0]]
+  }
+  return $count
+}
+
+# SPARE CLOCK GATES
+# A spare gate serves one domain of its cluster, where more than half of the local set
+# sits behind design clock gates. CLK taps a net that clocks a design gate within reach,
+# ENA and SE hang on the cluster's own tie-high and tie-low, and GCLK clocks the cluster's
+# spare flops and nothing else.
+set gate_rows {}
+set open_enables {}
+set cluster_served [dict create]
+foreach cluster [lsort -dictionary [dict keys $clusters]] {
+  set problems [dict get $cluster_problems $cluster]
+  set rows [dict get $cluster_rows $cluster]
+  set served [dict create]
+  foreach gate [dict get $cluster_gates $cluster] {
+    set name [$gate getName]
+    set faults {}
+    if {[[$gate getMaster] getName] ne $gate_cell} {
+      lappend faults gate_cell "$name is [[$gate getMaster] getName], not the design gate cell $gate_cell"
+    }
+
+    # Tap
+    set tap [[$gate findITerm CLK] getNet]
+    set domain ""
+    set design_gates {}
+    if {$tap eq "NULL"} {
+      lappend faults gate_tap "$name/CLK is open"
+    } else {
+      lassign [clock_root $tap] domain upstream reason
+      if {$domain eq ""} {
+        lappend faults gate_tap "$name/CLK on [$tap getName], which reaches no port: $reason"
+      }
+      if {[llength $upstream]} {
+        lappend faults gate_tap "$name/CLK on [$tap getName], behind the clock gate [lindex $upstream 0]"
+      }
+      set nearest Inf
+      foreach iterm [$tap getITerms] {
+        set sink [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_clock_gate [$sink getMaster]] || [[$iterm getMTerm] getName] ne "CLK" ||
+            [dict exists $spare_names [$sink getName]]} {
+          continue
+        }
+        set distance [cluster_distance $cluster {*}[centre $sink]]
+        set nearest [expr {min($nearest, $distance)}]
+        if {$distance <= $reach_limit} {
+          lappend design_gates [list [$sink getName] $distance]
+        }
+      }
+      if {![llength $design_gates]} {
+        lappend faults gate_tap "$name/CLK on [$tap getName], which clocks no design clock gate within $reach_limit um of $cluster\
+          ([expr {$nearest == Inf ? "none at all" : [format "nearest %.2f um" $nearest]}])"
+      }
+    }
+
+    # Enables
+    set ties {}
+    foreach {pin wanted} {ENA tie_high SE tie_low} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        lappend faults gate_open "$name/$pin is open"
+        continue
+      }
+      set driver [net_driver $net]
+      set ports [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] ne "OUTPUT" ? [$bterm getName] : [continue]}}]
+      if {[llength $ports]} {
+        lappend faults gate_live "$name/$pin on [$net getName], driven by the port [lindex $ports 0]"
+      } elseif {$driver eq ""} {
+        lappend faults gate_open "$name/$pin on [$net getName], which nothing drives"
+      } elseif {![dict exists $spare_names [[$driver getInst] getName]]} {
+        lappend faults gate_live "$name/$pin on [$net getName], driven by [pin_name $driver] ([[[$driver getInst] getMaster] getName])"
+      } else {
+        set source [$driver getInst]
+        set source_kind [kind_of [$source getMaster]]
+        if {$source_kind ne $wanted || [dict get $spare_names [$source getName]] ne $cluster} {
+          lappend faults gate_tie "$name/$pin on [$net getName] from [$source getName] ($source_kind of [dict get $spare_names [$source getName]]),\
+            not on the $wanted of $cluster"
+        } else {
+          lappend ties "$pin [string map {_ -} $wanted]"
+        }
+      }
+    }
+
+    # Load
+    set gclk [[$gate findITerm GCLK] getNet]
+    set behind {}
+    if {$gclk ne "NULL"} {
+      set strangers {}
+      foreach iterm [$gclk getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set sink [$iterm getInst]
+        if {[kind_of [$sink getMaster]] eq "scan_flop" && [[$iterm getMTerm] getName] eq "CLK" &&
+            [dict exists $spare_names [$sink getName]] && [dict get $spare_names [$sink getName]] eq $cluster} {
+          lappend behind [$sink getName]
+        } else {
+          lappend strangers "[pin_name $iterm] ([[$sink getMaster] getName])"
+        }
+      }
+      foreach bterm [$gclk getBTerms] {
+        lappend strangers "port [$bterm getName]"
+      }
+      if {[llength $strangers]} {
+        lappend faults gate_load "$name/GCLK on [$gclk getName] also reaches [lrange $strangers 0 2]"
+      }
+    }
+    if {![llength $behind]} {
+      lappend faults gate_empty "$name has no spare flop of $cluster behind it"
+    }
+
+    # Gating of the local set
+    set measure -
+    set fallback 0
+    if {$domain ne ""} {
+      lassign [local_set $cluster $domain] near fallback
+      set gated [gated_count $near]
+      set measure "$gated/[llength $near]"
+      if {2 * $gated <= [llength $near]} {
+        lappend faults gate_unneeded "$name taps $domain, but only $gated of the [llength $near] $domain registers near $cluster\
+          sit behind design clock gates"
+      }
+      if {[dict exists $served $domain]} {
+        lappend faults gate_extra "$name is a second spare gate of $domain in $cluster, after [dict get $served $domain]"
+      } else {
+        dict set served $domain $name
+      }
+    }
+
+    set accepted [expr {![llength $faults]}]
+    if {$accepted} {
+      lappend open_enables [$gate findITerm ENA]
+    }
+    set tap_name [expr {$tap eq "NULL" ? "-" : [$tap getName]}]
+    lappend gate_rows [list $name $cluster $tap_name [expr {$domain eq "" ? "-" : $domain}] $measure $fallback $behind $accepted]
+    set nearest_gate [lindex [lsort -real -index 1 $design_gates] 0]
+    lappend rows [list $gate clock_gate [join [list \
+      "tap $tap_name ([llength $design_gates] design gates within reach[expr {[llength $nearest_gate] ?
+        [format ", nearest %s at %.2f um" {*}$nearest_gate] : ""}])" \
+      "local set $measure gated[expr {$fallback ? " (nearest $local_fewest)" : ""}]" \
+      "tied [expr {[llength $ties] ? [join $ties {, }] : "-"}]" \
+      "flops [expr {[llength $behind] ? $behind : "-"}]"] ", "]]
+    lappend problems {*}$faults
+  }
+  dict set cluster_rows $cluster $rows
+  dict set cluster_problems $cluster $problems
+  dict set cluster_served $cluster $served
+}
+
 # CLUSTER REPORT
+set unserved_sets 0
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
   lassign [dict get $centroids $cluster] x y
   set class [dict get $cluster_class $cluster]
@@ -714,6 +958,18 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     [expr {[llength $short] ? "incomplete ([join $short {, }])" : "complete"}]]
   say "  kinds: [join [lmap {kind count} [lsort -stride 2 -index 0 [dict get $cluster_counts $cluster]] {string cat $kind " " $count}] {, }];\
     inverter drives [dict get $cluster_drives $cluster]"
+  foreach domain $class {
+    lassign [local_set $cluster $domain] near fallback
+    set gated [gated_count $near]
+    set served [dict get $cluster_served $cluster]
+    if {![dict exists $served $domain] && 2 * $gated > [llength $near]} {
+      incr unserved_sets
+    }
+    say [format "  local set of %s: %d registers%s, %d behind design clock gates, %s" $domain [llength $near] \
+      [expr {$fallback ? " (nearest $local_fewest)" : " within reach"}] $gated \
+      [expr {[dict exists $served $domain] ? "spare gate [dict get $served $domain]" :
+        2 * $gated > [llength $near] ? "mostly gated with no spare gate" : "no spare gate"}]]
+  }
   foreach row [lsort -index 1 [dict get $cluster_rows $cluster]] {
     lassign $row inst kind note
     say [format "  %-28s %-10s %-28s %-18s %s" [$inst getName] $kind [[$inst getMaster] getName] [place_of $inst] $note]
@@ -737,6 +993,19 @@ set domain_worst_arrival 0.0
 if {[llength $spare_flops]} {
   foreach corner $corners {
     read_spef -corner $corner [dict get $spefs $corner]
+  }
+
+  # Enables taken off their ties
+  # The timer carries the tie-high at ENA into the gate and disables its CLK to GCLK arc,
+  # which would leave every flop behind a spare gate without a rising arrival. ENA of each
+  # spare gate that passed its checks is therefore disconnected, in memory only, before the
+  # constraints are read. Later is too late, because the timer keeps the constants it has
+  # once propagated. A gate that failed keeps its connections, so its flops may go untimed
+  # and fail.
+  set accepted_gates {}
+  foreach iterm $open_enables {
+    lappend accepted_gates [[$iterm getInst] getName]
+    $iterm disconnect
   }
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
@@ -820,10 +1089,6 @@ if {[llength $spare_flops]} {
     return [list $means [lsort -unique $lacking]]
   }
 
-  set domain_registers [dict create]
-  foreach entry $registers {
-    dict lappend domain_registers [lindex $entry 1] $entry
-  }
   set domain_means [dict create]
   foreach domain [lsort [dict keys $domain_registers]] {
     if {$domain eq "-" || ![dict exists $clock_of_port $domain]} {
@@ -845,11 +1110,12 @@ if {[llength $spare_flops]} {
     near: within $reach_limit um of the cluster, or the nearest $local_fewest."
   say [format "  %-24s %-6s %-7s %5s %-8s %7s %7s %7s %7s %7s %7s %7s %7s" flop domain cluster count fallback \
     "SS" "SS near" "SS off" "SS dom" "FF" "FF near" "FF off" "FF dom"]
-  set local_sets [dict create]
+  set local_means_of [dict create]
+  set flop_cells [dict create]
   set local_misses 0
   set domain_misses 0
   foreach flop $spare_flops {
-    lassign $flop inst cluster port net_name
+    lassign $flop inst cluster port net_name spare_gate
     set name [$inst getName]
     if {$port eq "" || ![dict exists $clock_of_port $port]} {
       fail clock "$name: no clock of the constraints reaches it"
@@ -862,24 +1128,11 @@ if {[llength $spare_flops]} {
     }
 
     # Registers near the cluster
-    if {![dict exists $local_sets $cluster $port]} {
-      set ranked {}
-      if {[dict exists $domain_registers $port]} {
-        foreach entry [dict get $domain_registers $port] {
-          lassign $entry register domain x y
-          lappend ranked [list [cluster_distance $cluster $x $y] $entry]
-        }
-      }
-      set ranked [lsort -real -index 0 $ranked]
-      set near [lmap pair $ranked {expr {[lindex $pair 0] <= $reach_limit ? [lindex $pair 1] : [break]}}]
-      set fallback [expr {[llength $near] < $local_fewest}]
-      if {$fallback} {
-        set near [lmap pair [lrange $ranked 0 [expr {$local_fewest - 1}]] {lindex $pair 1}]
-      }
-      dict set local_sets $cluster $port [list $near $fallback [set_mean $near $clock]]
+    lassign [local_set $cluster $port] near fallback
+    if {![dict exists $local_means_of $cluster $port]} {
+      dict set local_means_of $cluster $port [set_mean $near $clock]
     }
-    lassign [dict get $local_sets $cluster $port] near fallback near_mean
-    lassign $near_mean local_means lacking
+    lassign [dict get $local_means_of $cluster $port] local_means lacking
     if {![llength $near]} {
       fail registers "$name: $port has no registers to take a mean over"
     } elseif {[llength $lacking]} {
@@ -889,7 +1142,8 @@ if {[llength $spare_flops]} {
     set cells {}
     foreach corner $corners {
       if {![dict exists $arrivals $corner]} {
-        fail arrival "$name: no $corner arrival of $clock"
+        fail arrival "$name: no $corner arrival of $clock[expr {$spare_gate ne "" && $spare_gate ni $accepted_gates ?
+          ", behind $spare_gate, which failed and keeps its enable on its net" : ""}]"
         lappend cells - - - -
         continue
       }
@@ -917,10 +1171,32 @@ if {[llength $spare_flops]} {
     }
     say [format "  %-24s %-6s %-7s %5d %-8s %7s %7s %7s %7s %7s %7s %7s %7s" $name $clock $cluster [llength $near] \
       [expr {$fallback ? "nearest" : "-"}] {*}$cells]
+    dict set flop_cells $name $cells
   }
   say [format "Arrivals of %d spare flops: worst %.1f ps from a local mean (%d corner misses), worst %.1f ps from a domain's mean (%d corner misses)" \
     [llength $spare_flops] $local_worst $local_misses $domain_worst_arrival $domain_misses]
   say ""
+
+  # Spare clock gates
+  if {[llength $gate_rows]} {
+    say "Spare clock gates, with the registers of the local set behind design clock gates, and the arrivals (ps) of\
+      the flops behind each gate against the local mean and the domain's mean"
+    say [format "  %-18s %-7s %-24s %-6s %-8s %-8s %-24s %7s %7s %7s %7s %7s %7s %7s %7s" gate cluster tap domain gated verdict \
+      flop "SS" "SS near" "SS off" "SS dom" "FF" "FF near" "FF off" "FF dom"]
+    foreach row $gate_rows {
+      lassign $row name cluster tap domain measure fallback behind accepted
+      set verdict [expr {$accepted ? "accepted" : "failed"}]
+      if {![llength $behind]} {
+        say [format "  %-18s %-7s %-24s %-6s %-8s %-8s %-24s" $name $cluster $tap $domain $measure $verdict -]
+      }
+      foreach flop $behind {
+        set cells [expr {[dict exists $flop_cells $flop] ? [dict get $flop_cells $flop] : [lrepeat 8 -]}]
+        say [format "  %-18s %-7s %-24s %-6s %-8s %-8s %-24s %7s %7s %7s %7s %7s %7s %7s %7s" $name $cluster $tap $domain \
+          $measure $verdict $flop {*}$cells]
+      }
+    }
+    say ""
+  }
 }
 
 # REACH
@@ -1019,8 +1295,11 @@ puts $stream [join $lines "\n"]
 close $stream
 
 set flop_clusters [llength [lmap cluster [dict keys $clusters] {expr {[llength [dict get $cluster_class $cluster]] ? $cluster : [continue]}}]]
-set note [format "%d clusters (%d complete, %d with flops), %d spare flops, worst reach %s um" \
-  [dict size $clusters] [llength $complete] $flop_clusters [llength $spare_flops] $figure]
+set note [format "%d clusters (%d complete, %d with flops), %d spare flops, %d spare clock gates, worst reach %s um" \
+  [dict size $clusters] [llength $complete] $flop_clusters [llength $spare_flops] [llength $gate_rows] $figure]
+if {$unserved_sets} {
+  append note ", $unserved_sets mostly gated local sets without a spare gate"
+}
 if {[llength $spare_flops]} {
   append note [format ", arrivals within %.1f ps of the local means and %.1f ps of the domain means" $local_worst $domain_worst_arrival]
 }

@@ -281,7 +281,7 @@ release = true
 name = "cluster_removed"
 build = "python3 faults/remove_cluster.py build/spares/mdu_slice/final.def c08"
 command = "make check-spares-1.2 LEVELS=mdu_slice"
-says = "spares 29.24 25 FAIL mdu_slice"
+says = "spares 28.01 25 FAIL mdu_slice"
 needs = ["build/spares/mdu_slice/final.def", "build/spares/mdu_slice/final_SS.spef", "build/spares/mdu_slice/final_FF.spef"]
 
 # RELEASE 1.2

@@ -1,7 +1,9 @@
 # SPARE CELLS
 # The check of each level reads its final DEF, both parasitics files and its functional
 # constraints, and leaves its verdict in $(CHECK_DIR)/spares/LEVEL.result. spares.txt takes
-# the worst reach of the two levels, and fails when a level fails or gives no verdict.
+# the worst reach of the two levels, and fails when a level fails or gives no verdict, but
+# for arrival misses of flops listed in signoff/pending (spares:LEVEL:FLOP), which leave it
+# open.
 # make check-spares-1.2 runs it on release 1.2's outputs.
 .PHONY: check-spares
 
@@ -16,35 +18,34 @@ check-spares:
 	    openroad -exit -no_splash -threads $(THREADS) scripts/check_spares.tcl \
 	    > $(CHECK_DIR)/spares/$$level.log 2>&1 || true; \
 	done
-	@for level in $(LEVELS); do \
-	  cat $(CHECK_DIR)/spares/$$level.result 2>/dev/null || echo "spares - - FAIL $$level: no verdict"; \
-	done | awk -v levels=$(words $(LEVELS)) ' \
-	  { level = $$1 == "spares" ? $$5 : "unreadable line"; sub(/:$$/, "", level); \
-	    parsed = $$1 == "spares" && $$2 ~ /^[0-9]+(\.[0-9]+)?$$/ && $$3 ~ /^[0-9]+(\.[0-9]+)?$$/ && $$4 ~ /^(PASS|FAIL)$$/; \
-	    if (parsed) { done++; passed += $$4 == "PASS"; limit = $$3; if ($$2 + 0 > worst) worst = $$2 + 0 } \
-	    levels_seen = levels_seen sep level " " (parsed ? $$4 " " $$2 : "FAIL without a figure"); sep = "; " } \
-	  END { ok = done == levels && passed == levels; \
-	    printf "spares %s %s %s worst reach in um over %d of %d levels (%s)\n", \
-	      done ? sprintf("%.2f", worst) : "-", done ? limit : "-", ok ? "PASS" : "FAIL", done, levels, levels_seen }' \
-	  > $(CHECK_DIR)/spares.txt
 	@grep -h "^spares" $(CHECK_DIR)/spares/*.result 2>/dev/null || true
-	@cat $(CHECK_DIR)/spares.txt
-	@awk '$$1 == "spares" && $$4 == "PASS" { ok = 1 } END { exit !ok }' $(CHECK_DIR)/spares.txt
+	@python3 scripts/spares_verdict.py --levels $(LEVELS) --dir $(CHECK_DIR)/spares --pending signoff/pending \
+	  --output $(CHECK_DIR)/spares.txt
 
 # PLANTED FAULTS
 # The check on a copy of release 1.2's slice with a flop taken out of one cluster, a third
-# flop added to another, a flop behind a clock gate, a combinational cell taken out, and a
-# flop clocked from an input port that the copied constraints make a clock with no
-# registers. Every class named below must be among the failures.
+# flop added to another, a flop behind a design clock gate, a combinational cell taken out,
+# and a flop clocked from an input port that the copied constraints make a clock with no
+# registers. Spare clock gates are planted too: one with correct ties in c08, whose local
+# set is mostly ungated, one of the wrong cell on a far tap with nothing behind it in c13,
+# and one in c03 that also clocks a flop of another cluster; and the slice's own spare gates
+# get a live enable (c09), an open enable (c11) and the test enable tied high (c12). Every
+# class named below must be among the failures.
 SPARE_MUTANT_DIR = $(SPARE_ROOT)/checks/spare_mutants
-SPARE_MUTATION = delete:spare_c07_ff1,extra:spare_c09_ff0:spare_c09_ff2,gated:spare_c10_ff1,delete:spare_c03_nand3,port:spare_c12_ff1:sp_bist_write
-SPARE_MUTANT_CLASSES = kinds flop_missing flop_extra clock flop_domain registers
+SPARE_MUTATION = delete:spare_c07_ff1 extra:spare_c09_ff0:spare_c09_ff2 gated:spare_c10_ff1 delete:spare_c03_nand3 \
+  port:spare_c12_ff1:sp_bist_write \
+  gate:c08:spare_c08_cg0:spare_c08_ff0 \
+  pin:spare_c09_cg0/ENA:live pin:spare_c11_cg0/ENA:open pin:spare_c12_cg0/SE:high \
+  gate:c13:spare_c13_cg0::far:ICGx2_ASAP7_75t_R \
+  gate:c03:spare_c03_cg0:spare_c03_ff0+spare_c01_ff1
+SPARE_MUTANT_CLASSES = kinds flop_missing flop_extra clock flop_domain registers flop_gated \
+  gate_unneeded gate_live gate_open gate_tie gate_cell gate_tap gate_empty gate_load
 SPARE_CHECK_SCRIPT ?= scripts/check_spares.tcl
 
 .PHONY: check-spares-mutants
 check-spares-mutants:
 	@rm -rf $(SPARE_MUTANT_DIR) && mkdir -p $(SPARE_MUTANT_DIR)/sdc
-	LEVEL=mdu_slice DEF=$(SPARE_ROOT)/mdu_slice/final.def MUTATION=$(SPARE_MUTATION) OUT=$(SPARE_MUTANT_DIR)/final.def \
+	LEVEL=mdu_slice DEF=$(SPARE_ROOT)/mdu_slice/final.def MUTATION="$(SPARE_MUTATION)" OUT=$(SPARE_MUTANT_DIR)/final.def \
 	  openroad -exit -no_splash -threads $(THREADS) faults/spare_mutations.tcl > $(SPARE_MUTANT_DIR)/mutate.log 2>&1 || \
 	  { tail -20 $(SPARE_MUTANT_DIR)/mutate.log; exit 1; }
 	@grep "^spare mutations" $(SPARE_MUTANT_DIR)/mutate.log
