@@ -2,25 +2,25 @@
 # release 1.2 database of mdu_slice and its extracted parasitics. Regenerate, do not edit.
 
 # c09: spare buffer ahead of 2 of the loads of _03150_, 0.4 um from its driver (detour 0.0 um).
-# Setup slack 109.6 ps at SS, hold slack 87.3 ps at FF, predicted delay 24.7 ps.
+# Setup slack 112.6 ps at SS, hold slack 88.5 ps at FF, predicted delay 24.7 ps.
 metal_new_net metal_c09_buf0
 metal_connect spare_c09_buf0 A _03150_
 metal_connect spare_c09_buf0 Y metal_c09_buf0
 metal_connect _14188_ A metal_c09_buf0
 metal_connect _13574_ CI metal_c09_buf0
 
-# c14: spare inverter pair ahead of 1 of the loads of _02710_, 0.3 um from its driver (detour 0.0 um).
-# Setup slack 732.7 ps at SS, hold slack 33.0 ps at FF, predicted delay 31.8 ps.
-metal_new_net metal_c14_inv0
-metal_new_net metal_c14_inv1
-metal_connect spare_c14_inv0 A _02710_
-metal_connect spare_c14_inv0 Y metal_c14_inv0
-metal_connect spare_c14_inv1 A metal_c14_inv0
-metal_connect spare_c14_inv1 Y metal_c14_inv1
-metal_connect hold2264 A metal_c14_inv1
+# c08: spare inverter pair ahead of 1 of the loads of _11297_, 0.2 um from its driver (detour 0.0 um).
+# Setup slack 928.2 ps at SS, hold slack 60.4 ps at FF, predicted delay 35.4 ps.
+metal_new_net metal_c08_inv0
+metal_new_net metal_c08_inv1
+metal_connect spare_c08_inv0 A _11297_
+metal_connect spare_c08_inv0 Y metal_c08_inv0
+metal_connect spare_c08_inv1 A metal_c08_inv0
+metal_connect spare_c08_inv1 Y metal_c08_inv1
+metal_connect _21669_ A1 metal_c08_inv1
 
 # c04: spare buffer ahead of 1 of the loads of _09632_, 0.5 um from its driver (detour 0.0 um).
-# Setup slack 202.0 ps at SS, hold slack 155.4 ps at FF, predicted delay 31.8 ps.
+# Setup slack 202.2 ps at SS, hold slack 154.8 ps at FF, predicted delay 31.8 ps.
 metal_new_net metal_c04_buf0
 metal_connect spare_c04_buf0 A _09632_
 metal_connect spare_c04_buf0 Y metal_c04_buf0
