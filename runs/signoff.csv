@@ -41,18 +41,18 @@ mdu_slice_metal,bench_cycles,1831
 mdu_slice_metal,bench_forward_rate,4
 mdu_slice_metal,bench_power_from_ns,1644.64
 mdu_slice_metal,bench_power_to_ns,2019.78
-mdu_slice_metal,cell_area_um2,2344.86
+mdu_slice_metal,cell_area_um2,2345.91
 mdu_slice_metal,core_area_um2,5207.54
 mdu_slice_metal,die_area_um2,5544.05
 mdu_slice_metal,excepted_endpoints,0
 mdu_slice_metal,exceptions,7
-mdu_slice_metal,hold_slack_ns,0.01101
+mdu_slice_metal,hold_slack_ns,0.011016
 mdu_slice_metal,period_ns,1.176
-mdu_slice_metal,power_mw,16.5572
-mdu_slice_metal,setup_slack_ns,0.060716
+mdu_slice_metal,power_mw,16.565
+mdu_slice_metal,setup_slack_ns,0.061384
 mdu_slice_metal,synth_cells,12911
 mdu_slice_metal,timed_endpoints,24352
-mdu_slice_metal,wire_length_um,111663
+mdu_slice_metal,wire_length_um,111676
 mdu_slice_spares,bench_bist_ahb_start_to_done,5152
 mdu_slice_spares,bench_bist_mode_cycles,5147
 mdu_slice_spares,bench_bist_tap_start_to_done,5167
@@ -60,18 +60,18 @@ mdu_slice_spares,bench_cycles,1831
 mdu_slice_spares,bench_forward_rate,4
 mdu_slice_spares,bench_power_from_ns,1644.64
 mdu_slice_spares,bench_power_to_ns,2019.78
-mdu_slice_spares,cell_area_um2,2344.86
+mdu_slice_spares,cell_area_um2,2345.91
 mdu_slice_spares,core_area_um2,5207.54
 mdu_slice_spares,die_area_um2,5544.05
 mdu_slice_spares,excepted_endpoints,0
 mdu_slice_spares,exceptions,7
-mdu_slice_spares,hold_slack_ns,0.01101
+mdu_slice_spares,hold_slack_ns,0.011018
 mdu_slice_spares,period_ns,1.176
-mdu_slice_spares,power_mw,16.5572
-mdu_slice_spares,setup_slack_ns,0.060716
+mdu_slice_spares,power_mw,16.565
+mdu_slice_spares,setup_slack_ns,0.061384
 mdu_slice_spares,synth_cells,12911
 mdu_slice_spares,timed_endpoints,24352
-mdu_slice_spares,wire_length_um,111662
+mdu_slice_spares,wire_length_um,111671
 mdu_top,bench_cycles,1831
 mdu_top,bench_forward_rate,4
 mdu_top,bench_power_from_ns,1644.64
