@@ -32,15 +32,30 @@ dict for {key entry} $insertions {
   }
 }
 
+# SPARE CLOCK GATES
+# A used flop behind a spare gate is timed with that gate's enable opened.
+set gates [metal_gates_of $insertions]
+set opened [metal_open_gates $gates]
+set gate_ties [lmap entry $opened {lindex $entry 1}]
+if {[llength $opened]} {
+  puts "metal: [join [lmap gate $gates {$gate getName}] {, }] opened for the timing"
+}
+
 # TIMING OF THE START
-foreach corner $repair_corners {
-  read_spef -corner $corner $start_dir/final_$corner.spef
+if {[llength $opened]} {
+  dict for {corner file} [metal_untouched_spefs $gate_ties $start_dir start] {
+    read_spef -corner $corner $file
+  }
+} else {
+  foreach corner $repair_corners {
+    read_spef -corner $corner $start_dir/final_$corner.spef
+  }
 }
 report_corner_slacks "metal start"
 set start [metal_timing $insertions]
 
 # PREDICTION
-lassign [metal_predict $change_list $insertions $touched $start_dir] without with
+lassign [metal_predict $change_list $insertions [lsort -unique [concat $touched $gate_ties]] $start_dir] without with
 set rows [metal_prediction_rows $insertions $start $without $with]
 set out [open $build_dir/metal_prediction.tsv w]
 puts $out [join {insertion group pin hop_um margin_ps delay_predicted_ps setup_start_ps
@@ -59,6 +74,7 @@ dict for {key entry} $insertions {
   }
 }
 metal_check_prediction $insertions $rows
+metal_tie_gates $opened
 
 # CHANGE
 # As in the flow's global route, M5 stays off the macros' signal pins while the router
@@ -88,7 +104,14 @@ if {$violations} {
 # EXTRACTED TIMING
 eco_extract metal_change
 report_corner_slacks "metal after"
+set opened [metal_open_gates $gates]
 set after [metal_timing $insertions]
+metal_tie_gates $opened
+if {[llength $opened]} {
+  foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/metal_change.spef
+  }
+}
 
 # One row for each group of an entry's pins, worst over the group: the sinks moved, the
 # live net's other loads, a spare flop's data inputs and the paths that start at it.

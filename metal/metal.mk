@@ -70,7 +70,14 @@ metal-long-hops:
 	$(MAKE) --no-print-directory METAL_ROOT=$(BUILD_ROOT)/metal-long METAL_CHANGE_mdu_top=metal/long_hops_mdu_top.tcl \
 	  $(BUILD_ROOT)/metal-long/mdu_top/13_eco.odb
 
-# Two changes that the stage must refuse, predicted on a copy of the top's database: the
+# A spare flop behind a spare clock gate, predicted and extracted on a copy of the top's
+# database: the stage times it with the gate's enable opened.
+.PHONY: metal-gated
+metal-gated:
+	$(MAKE) --no-print-directory METAL_ROOT=$(BUILD_ROOT)/metal-gated METAL_CHANGE_mdu_top=metal/gated_mdu_top.tcl \
+	  $(BUILD_ROOT)/metal-gated/mdu_top/13_eco.odb
+
+# Changes that the stage must refuse, predicted on a copy of the top's database: the
 # target passes only when the stage stops before the change and writes no database.
 .PHONY: metal-refusal
 metal-refusal:

@@ -218,7 +218,7 @@ proc metal_is_flop {inst} {
 }
 
 proc metal_is_tie {net} {
-  return [regexp {^spare_c\d+_lo$} [$net getName]]
+  return [regexp {^spare_c\d+_(lo|hi)$} [$net getName]]
 }
 
 proc metal_pair {iterm} {
@@ -444,6 +444,64 @@ proc metal_timing {insertions} {
     }
   }
   return $timing
+}
+
+# SPARE CLOCK GATES
+# The timer takes a clock gate whose enable is tied high as a constant and gives the flops
+# behind it no rising edge, though the gate always passes the clock. Where a list uses a
+# spare flop behind a spare gate, that gate's enable is opened in memory for the timing and
+# tied again before the change is made and before the database is written; the tie net is
+# then read like a touched tie net, the enable an inner node of its wire.
+proc metal_spare_gate {flop_name} {
+  set net [[[metal_inst $flop_name] findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [metal_driver $net]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return ""
+  }
+  set gate [$driver getInst]
+  if {![string match ICG* [[$gate getMaster] getName]] || ![metal_is_spare $gate]} {
+    return ""
+  }
+  return $gate
+}
+
+proc metal_gates_of {insertions} {
+  set gates {}
+  dict for {key entry} $insertions {
+    if {[string match "flop *" $key]} {
+      set gate [metal_spare_gate [lindex $key 1]]
+      if {$gate ne "" && $gate ni $gates} {
+        lappend gates $gate
+      }
+    }
+  }
+  return $gates
+}
+
+proc metal_open_gates {gates} {
+  set opened {}
+  foreach gate $gates {
+    set enable [$gate findITerm ENA]
+    set net [$enable getNet]
+    if {$net eq "NULL" || ![metal_is_tie $net]} {
+      error "metal: [$gate getName]/ENA is not on a tie net"
+    }
+    lappend opened [list $gate [$net getName] [$gate isDoNotTouch]]
+    $gate setDoNotTouch 0
+    $enable disconnect
+  }
+  return $opened
+}
+
+proc metal_tie_gates {opened} {
+  foreach entry $opened {
+    lassign $entry gate net protected
+    [$gate findITerm ENA] connect [metal_net $net]
+    $gate setDoNotTouch $protected
+  }
 }
 
 # PARASITICS FOR THE PREDICTION
