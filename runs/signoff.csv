@@ -136,16 +136,16 @@ mdu_top_spares,bench_cycles,1831
 mdu_top_spares,bench_forward_rate,4
 mdu_top_spares,bench_power_from_ns,1644.64
 mdu_top_spares,bench_power_to_ns,2019.78
-mdu_top_spares,cell_area_um2,4519.23
+mdu_top_spares,cell_area_um2,4520.7
 mdu_top_spares,core_area_um2,42609.3
 mdu_top_spares,die_area_um2,43594.3
 mdu_top_spares,excepted_endpoints,4624
 mdu_top_spares,exceptions,25
-mdu_top_spares,hold_slack_ns,0.008138
+mdu_top_spares,hold_slack_ns,0.008326
 mdu_top_spares,max_delays_ns,1.176
 mdu_top_spares,period_ns,1.176
-mdu_top_spares,power_mw,93.8706
-mdu_top_spares,setup_slack_ns,0.034665
+mdu_top_spares,power_mw,93.923
+mdu_top_spares,setup_slack_ns,0.034934
 mdu_top_spares,synth_cells,20854
 mdu_top_spares,timed_endpoints,59169
-mdu_top_spares,wire_length_um,323657
+mdu_top_spares,wire_length_um,323624
