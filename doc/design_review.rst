@@ -8,7 +8,9 @@ with a concrete failing case and was accepted. DR-1 to DR-12 were found before r
 1.2; all of them are fixed in the architecture and the specification. DR-22 was found when
 the release 1.2 spare stage first ran on the top; the plan's amendment for it, with DR-23 to
 DR-25 found in a review of that amendment, is built and checked. DR-26 was found when the
-amended stage ran on the top, and is open.
+amended stage ran on the top; a first answer to it was dropped on DR-27 to DR-29, and the
+plan's spare clock gates that replaced it are built and checked, with one cluster's miss
+listed as the rule allows.
 
 Bench runs are named by their ``+test`` argument. "make model" runs the protocol
 models described in "Protocol model check".
@@ -346,13 +348,62 @@ which the ECO is tried, and DR-16 sets which faults inside a word the bench must
    * - DR-26
      - In the south-east corner of the top's strip, 95% of the ``clk`` registers within
        25 um of a cluster are behind clock gates and arrive at 362 to 385 ps at SS (mean
-       372.3 ps about c11), while every ungated leaf within 60 um arrives at 380 to 388 ps. No place within 25 um of the
-       corner's cells (207 to 212 um east, under 7 um north) gives an estimated arrival
-       within 10 ps of the local mean with any margin. The rebuilt top's clusters c11 and
-       c18 there are 12.5 and 10.8 ps after their local means at SS.
+       372.3 ps about c11), while every ungated leaf within 60 um arrives at 380 to 388 ps.
+       No place within 25 um of the corner's cells gives an estimated arrival within 10 ps
+       of the local mean with any margin. The second 1.2 top's clusters c11 and c18 there
+       were 12.5 and 10.8 ps after their local means at SS.
      - high
-     - Open. A flop there within 10 ps of its neighbours needs a clock behind one of the
-       corner's clock gates, which the plan rules out, a new clock cell, or a local mean
-       that leaves the gated registers out.
-     - the spare-cluster check on the rebuilt 1.2 top: 4 failed items, all arrival against
-       the local mean (``runs/spares-01-clusters.rst``)
+     - Closed, with one listed miss. Where more than half of a domain's registers about a
+       flop cluster are gated, its flops hang behind a spare clock gate (the gate wrapper's
+       cell, enable tied high and test enable low by the cluster's ties) tapped from a net
+       that drives a design clock gate within 25 um. A flop that neither a tap nor an
+       ungated leaf brings within both bounds takes the closer and is listed with its
+       figure and cause. In the third 1.2 top, c17's gate brings the corner's flops 1.2 ps
+       before their local mean; c10 has no design gate within 25 um, and its two flops,
+       12.1 ps after their local mean at SS, are listed in ``signoff/pending``.
+     - the spare-cluster check on the third 1.2 layouts: slice pass with 4 spare gates; top
+       open on c10's two listed flops alone, 16 spare gates accepted; the amended check
+       fails the second build's top on c11 and c18; ``make check-spares-mutants`` plants
+       a gate where the set is mostly ungated, live and open enables, a tied-high test
+       enable and a flop behind a design gate, and sees each fail; whole sign-off of
+       ``mdu_top_spares`` (``runs/spares-01-clusters.rst``)
+   * - DR-27
+     - A local bound scaled at SS by the domain's ratio of SS to FF insertion (10 ps times
+       376.0/204.5, 18.4 ps) assumed offsets that stretch like insertion delay. Measured
+       offsets stretch by 1.32 and 1.38 (c18, c11) and leaf-load shifts by 1.59 to 2.27,
+       so the scaled bound never binds a flop that meets 10 ps at FF, while it loosens the
+       only bound on setup, which is timed at SS: a launch from ``spare_c11_ff0`` would
+       lose 22.7 ps against the corner's earliest register, with the top's worst setup at
+       +34.7 ps.
+     - medium
+     - The scaled bound was dropped. Both bounds stay at 10 ps against the local mean and
+       20 ps against the domain's mean, at SS and at FF.
+     - the spare-cluster check at both corners; ``make metal-refusal``, whose third case
+       launches from the level's latest spare flop, ``spare_c10_ff0``, onto the top's most
+       critical path and is refused at a predicted setup slack of -11.4 ps with nothing
+       changed
+   * - DR-28
+     - A bound on the local mean hides the spread: with a set 95% gated over 23 ps at SS,
+       ``spare_c11_ff0`` passed 10 ps at FF against the mean but stood about 14.6 ps after
+       the earliest register, which a fix moving that register's capture onto the spare
+       would lose in hold.
+     - medium
+     - The spare list gives each spare flop's skew to the earliest and the latest register
+       of its local set at SS and FF; the metal-only stage still judges each use against
+       its margin.
+     - the spare list (``spare_skew.tsv`` of each level): largest skew to the earliest
+       register +23.0 ps at SS and +14.9 ps at FF (c10 in the top), +16.9 and +6.7 ps in
+       the slice; the metal-only stage's predictions
+   * - DR-29
+     - The plan cited +10.9 ps of worst hold from 1.1, but on the second 1.2 top the worst
+       hold was +8.1 ps at FF, captured on ``clknet_leaf_153_clk``, the leaf whose 56 um
+       branch carried c11's flops and made its registers 2.4 ps later at FF. The spares
+       cost the live design hold, and no rule bounded that.
+     - medium
+     - Gated corners take spare clock gates where a tap stands in reach. The spare record
+       reports the top's worst hold and its capture leaf against 1.1 and the second
+       build, and the shift at every leaf and gate that gained spares. No new bound is set:
+       sign-off holds hold on every path, on the real post-spare arrivals.
+     - whole sign-off of ``mdu_top_spares``; ``spare_leaf_shift.txt`` and
+       ``spare_gate_shift.txt`` of each level (``runs/spares-01-clusters.rst``, "Before and
+       after")

@@ -23,19 +23,26 @@ metal and via layers alone. For the chip:
   pin order, the place of every 1.1 cell and the logic, with only the spare cells excepted.
 * The function and the port budgets are those of 1.1. The spares add no function: their
   inputs are tied low, their outputs are open and their flops are on no chain.
-* The slice holds 15 clusters (330 cells), the unit 51 of its own (1,114 cells) besides
+* The slice holds 15 clusters (334 cells), the unit 50 of its own (1,108 cells) besides
   the slices' 60. The unit's 18 clusters in the north band, the side bands and at the
   strip's west edge, where only port buffers stand, are logic clusters without flops. The
   hand-off list ``spare_cells.tsv`` names every spare cell with its cluster, the cluster's
   class (its clock domains, or ``logic``), kind, master, place, orientation and, for a
-  flop, its clock net; each cell of a logic cluster also names the nearest spare flop of
-  ``clk`` and its distance (31 to 125 um). Where the clusters stand is shown in the
-  specification ("Spare clusters").
-* Every spare flop hangs directly on an ungated leaf and arrives within 20 ps of its
-  domain's mean. All but the four flops of the two clusters in the south-east corner of
-  the strip (c11 and c18) also arrive within 10 ps of the mean of the registers about
-  their cluster; those four are 10.8 to 12.5 ps after it at SS (design review, DR-26). A
-  fix that uses one of them is timed with that clock, as every use of a spare flop is.
+  flop or a spare clock gate, its clock net; a flop behind a spare clock gate names the
+  gate, and the gate's clock net is its tap. Every flop has its clock skew to the earliest
+  and the latest register of its domain about its cluster, at SS and FF: what using it in
+  place of a neighbour costs in hold and in setup. Each cell of a logic cluster also names
+  the nearest spare flop of ``clk`` and its distance (31 to 125 um). Where the clusters
+  stand is shown in the specification ("Spare clusters").
+* A spare flop hangs on an ungated leaf, or, where the registers about its cluster are
+  mostly gated, behind a spare clock gate of its cluster: 4 gates in the slice and 16 in
+  the unit, each with its enable tied high and its test enable tied low by the cluster's
+  ties, so it never stops the clock. Every spare flop arrives within 20 ps of its domain's
+  mean, and all but two within 10 ps of the mean of the registers about their cluster;
+  those two (``spare_c10_ff0`` and ``_ff1`` of the unit, in the south-east corner of the
+  strip, where no design clock gate stands within reach to tap) arrive 12.1 ps after it
+  at SS, listed (design review, DR-26). A fix that uses one of them is timed with that
+  clock, as every use of a spare flop is.
 
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
@@ -66,7 +73,13 @@ changes metal and via layers alone:
    (``make metal-long-hops``, ``runs/metal-01-trial.rst``). The margin of a hop over
    25 um is therefore 10 ps plus 0.25 ps per um of the hop. A fix in a port band reaches
    the nearest ``clk`` flop 31 to 125 um away (``spare_cells.tsv``), so it needs 18 to
-   41 ps of predicted hold at that flop.
+   41 ps of predicted hold at that flop. On the rebuild with spare clock gates the nearest
+   ungated ``clk`` flops stand 100 to 141 um from the north and side bands' port nets, and
+   hold there came out 23 to 37 ps below the prediction, within margins of 35 to 45 ps.
+   The router's timer gives a flop behind a tied-high spare gate no rising clock, so the
+   stage opens that gate's enable in memory while it times a change that uses such a
+   flop, and ties it again before the change is made (``make metal-gated``: a flop behind
+   a spare gate of the south-east corner, hold at its D 3.7 ps under the prediction).
 3. Sign off with the level's metal configuration (``signoff/mdu_slice_metal.toml``,
    ``signoff/mdu_top_metal.toml``): its ``[frozen]`` table keeps ``base_layers`` (every
    cell, fill included, in its place), ``pins``, ``pin_order`` and ``outline`` of the 1.2

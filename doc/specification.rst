@@ -695,6 +695,17 @@ it arrives within 10 ps of the mean arrival of its domain's registers within 25 
 cluster (the eight nearest, where fewer stand there) and within 20 ps of the domain's mean,
 at SS and at FF.
 
+Where more than half of a domain's registers about a flop cluster sit behind the design's
+clock gates, the cluster's flops of that domain may hang behind a spare clock gate instead:
+one ``ICGx1`` cell, the design's gate wrapper cell, with its enable tied high and its test
+enable tied low by the cluster's own ties, clocked from a net of the domain's tree that
+already drives a design clock gate within 25 um, and driving only that cluster's flops of
+that domain. The gate never stops the clock, so its flops are ungated in function; a fix
+that needs a gated flop can move the enable on metal. A flop takes a spare gate where one
+meets both bounds, else a leaf that meets them, else whichever misses less; such a miss is
+listed with its figure and cause. The spare list gives every spare flop's clock skew to the
+earliest and the latest register of its domain about its cluster, at SS and FF.
+
 The clusters stand on a diamond lattice over each level's logic, moved to the nearest
 place with room whose leaves fit those bounds, with more where the lattice leaves a logic
 cell beyond 20 um; every logic cell then lies within 25 um of a complete cluster and of
@@ -702,20 +713,22 @@ spare flops of each of its domains. They keep out of the macros' halos, the hold
 bands and the channels between slices, except for one cluster in the channel between
 slices 0 and 1, beside a repair inverter there that nothing else reaches.
 
-* Slice: 15 clusters (330 cells, 30 flops on ``clk``) on a 13 um lattice, over the logic
-  below the macros and in the gap between them; the highest stands about 7 um below the
-  north edge. The spare cells are 1.78% of the slice's cell area.
-* Top: 51 clusters (1,114 cells) on an 18 um lattice. The 33 flop clusters cover the
-  south strip and the SSIT pair gaps and hold 66 flops on ``clk``, 16 on ``hclk`` and
-  12 on ``tck`` (those near the AHB-Lite block and the TAP hold flops of both sides). The
-  18 logic clusters stand in the north band above the slices, in the side bands beside
-  them and at the strip's west edge, where only port buffers stand. The spare cells are
-  3.11% of the top's cell area.
+* Slice: 15 clusters (334 cells, 30 flops on ``clk``, 4 spare clock gates with 8 of the
+  flops behind them) on a 13 um lattice, over the logic below the macros and in the gap
+  between them; the highest stands about 7 um below the north edge. The spare cells are
+  1.82% of the slice's cell area.
+* Top: 50 clusters (1,108 cells) on an 18 um lattice. The 32 flop clusters cover the
+  south strip and the SSIT pair gaps and hold 64 flops on ``clk``, 16 on ``hclk`` and
+  12 on ``tck`` (those near the AHB-Lite block and the TAP hold flops of both sides); 16
+  spare clock gates carry 32 of the ``clk`` flops. The 18 logic clusters stand in the north
+  band above the slices, in the side bands beside them and at the strip's west edge, where
+  only port buffers stand. The spare cells are 3.14% of the top's cell area.
 
 In the south-east corner of the strip the registers about the clusters are almost all
-behind clock gates and arrive 10 to 15 ps before any ungated leaf there, and the two
-clusters' flops there arrive 10.8 and 12.5 ps after their local means (design review,
-DR-26).
+behind clock gates. One cluster there (c17) holds a spare gate and its flops arrive with
+their neighbours; the other (c10) has no design gate within 25 um to tap, and its two
+flops arrive 12.1 ps after their local mean at SS, against the 10 ps allowed. That miss is
+listed (design review, DR-26).
 
 .. image:: images/mdu_slice.png
    :alt: Slice with its spare clusters in purple

@@ -212,6 +212,18 @@ table.
      - 0
      - 0
      - as 1.1; slice cells 2,344.9, top cells 4,519.2
+   * - ``spares-01-clusters`` (third build)
+     - both
+     - release 1.2 rebuilt with spare clock gates where a cluster's registers are mostly
+       gated (DR-26): slice 4 gates, top 16; the spare check passes on the slice and is
+       open on the top's c10 alone (listed miss); whole sign-off with ``--record`` of both
+       release 1.2 configurations, SIGNOFF PASS
+     - slice +61.4, top +34.9 (sign-off)
+     - 0
+     - slice +11.0, top +8.3 (sign-off)
+     - 0
+     - 0
+     - as 1.1; slice cells 2,345.9, top cells 4,520.7
    * - ``metal-01-trial``
      - both
      - release 1.2 metal-only trial on the rebuilt 1.2 databases: three spare insertions at
@@ -221,6 +233,17 @@ table.
      - slice +60.7, top +34.7 (sign-off)
      - 0
      - slice +11.0, top +8.1 (sign-off)
+     - \-
+     - 0 (router)
+     - as 1.2; no cell added or moved
+   * - ``metal-01-trial`` (third trial)
+     - both
+     - the trial's lists written again on the third 1.2 databases and made; six long hops
+       re-measured; three refused changes; a flop behind a spare clock gate predicted and
+       extracted; whole sign-off with ``--record`` of both metal configurations
+     - slice +61.4, top «METAL_TOP_SETUP» (sign-off)
+     - 0
+     - slice +11.0, top «METAL_TOP_HOLD» (sign-off)
      - \-
      - 0 (router)
      - as 1.2; no cell added or moved

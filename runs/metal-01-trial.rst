@@ -10,7 +10,147 @@ of each level's 1.2 database. The trial is not released. Its first run was on th
 1.2 layouts (commit 234ea9d); the stage was then given path-end timing of a used spare
 flop and its stop on a predicted slack under the margin (design review, DR-23), and the
 trial was run again on the rebuilt 1.2 layouts (commit 00856b6), with a spare flop added
-at the top. The sections below give the second trial unless they say otherwise.
+at the top. The sections below give the second trial unless they say otherwise; the third,
+on the 1.2 layouts with spare clock gates, has a section of its own.
+
+The trial on the third 1.2 layouts
+----------------------------------
+
+The spare stage of commit 97bc918 rebuilt both levels with spare clock gates (design
+review, DR-26; ``runs/spares-01-clusters.rst``). ``make metal-trial-lists`` wrote the lists
+again from those databases (commit d4505dd), and ``make metal-trial`` made them. Predicted
+and extracted, worst over each group (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - insertion
+     - hop (um)
+     - delay
+     - setup at SS
+     - hold at FF
+   * - slice
+     - ``spare_c09_buf0`` on ``_03150_``
+     - 0.4
+     - 24.7 / 26.1
+     - 94.7 / 92.3
+     - 96.3 / 97.3
+   * - slice
+     - ``spare_c08_inv0``, ``_inv1`` on ``_11297_``
+     - 0.1
+     - 35.4 / 35.8
+     - 895.2 / 894.8
+     - 72.3 / 72.5
+   * - slice
+     - ``spare_c04_buf0`` on ``_09632_``
+     - 0.3
+     - 31.8 / 33.2
+     - 173.0 / 171.4
+     - 165.5 / 166.1
+   * - top
+     - ``spare_c18_buf0`` on ``_14963_``
+     - 0.7
+     - 25.7 / 25.9
+     - 28.5 / 28.4
+     - 111.5 / 111.6
+   * - top
+     - ``spare_c12_inv0``, ``_inv1`` on ``_15482_``
+     - 0.1
+     - 26.2 / 26.2
+     - 242.0 / 242.0
+     - 69.7 / 69.6
+   * - top
+     - ``spare_c08_buf0`` on ``_12721_``
+     - 0.1
+     - 27.4 / 27.8
+     - 289.0 / 288.4
+     - 74.2 / 74.4
+   * - top
+     - ``spare_c36_ff0`` D on ``_08463_`` (north band), output open
+     - 96.1
+     - 27.9 / 9.8
+     - 253.3 / 296.0
+     - 155.5 / 133.3
+
+Short hops' delays came within 1.4 ps of their predictions and their slacks within 2.4 ps;
+the flop's hold at D came 22.2 ps
+under the prediction against its margin of 34.0 ps.
+
+``make metal-long-hops`` was rewritten for the rebuilt top, whose nearest ungated ``clk``
+flops stand 100 to 141 um from the bands' port nets (``metal/long_hops_mdu_top.tcl``). Of
+its seven nets, ``net7894`` was refused at a predicted hold of 32.6 ps against a margin of
+39.7 ps, and is left out. The other six came 23.1 to 37.3 ps under their predicted hold,
+within margins of 35.1 to 45.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - hop (um)
+     - hold predicted
+     - hold extracted
+     - under prediction
+     - margin
+   * - ``spare_c10_ff1``
+     - 100.3
+     - 118.1
+     - 95.0
+     - 23.1
+     - 35.1
+   * - ``spare_c36_ff1``
+     - 119.7
+     - 92.2
+     - 66.7
+     - 25.5
+     - 39.9
+   * - ``spare_c33_ff0``
+     - 126.7
+     - 104.0
+     - 72.2
+     - 31.8
+     - 41.7
+   * - ``spare_c23_ff1``
+     - 127.8
+     - 111.4
+     - 78.5
+     - 32.9
+     - 41.9
+   * - ``spare_c26_ff1``
+     - 129.3
+     - 112.5
+     - 80.3
+     - 32.2
+     - 42.3
+   * - ``spare_c10_ff0``
+     - 140.6
+     - 142.9
+     - 105.6
+     - 37.3
+     - 45.1
+
+``make metal-refusal`` gained a third case (DR-27): ``spare_c10_ff0``, the level's latest
+spare flop (12 ps after its local mean at SS), in place of the launch of the top's most
+critical path, sampling ``check_expect``'s data and driving every load of its output. The
+stage refused five predictions and wrote no database::
+
+   metal: refused: _30824_/D (spare_c48_buf0) setup slack -508.6 ps at SS predicted, margin 74.1 ps for a hop of 256.5 um
+   metal: refused: _30815_/B1 (spare_c48_buf0) setup slack -72.7 ps at SS predicted, margin 74.1 ps for a hop of 256.5 um
+   metal: refused: _30815_/A1 (spare_c48_buf0) setup slack -78.3 ps at SS predicted, margin 74.1 ps for a hop of 256.5 um
+   metal: refused: spare_c10_ff0/QN (flop spare_c10_ff0) setup slack -11.4 ps at SS predicted, margin 50.1 ps for a hop of 160.5 um
+   metal: refused: spare_c26_ff0/D (flop spare_c26_ff0) hold slack -8.1 ps at FF predicted, margin 20.5 ps for a hop of 42.1 um
+   metal refusal: PASS, 5 predictions refused, no database written
+
+A flop behind a spare clock gate had no rising clock in the router's timer, so the stage
+first found no timed path at it. The stage now opens the enable of each spare gate in
+front of a flop that the list uses, in memory and only for the timing, reads the tie-high
+net as a touched tie net meanwhile, and ties the enable again before it makes the change
+and before it writes the database; a list that uses no such flop runs as before, and the
+trial's DEFs and GDS of both levels came out byte for byte as they were. ``make
+metal-gated`` uses ``spare_c17_ff0``, behind ``spare_c17_cg0`` in the top's south-east
+corner, to sample a register's output 12.8 um away: predicted clock arrival 344.0 ps at SS,
+setup at D 932.5 ps predicted and 942.5 ps extracted, hold at FF 26.4 ps predicted and
+22.7 ps extracted (margin 10 ps).
 
 How the stage works
 -------------------
