@@ -236,3 +236,15 @@ table.
      - \-
      - 0 (router)
      - as 1.2; no cell added or moved
+   * - ``metal-01-trial`` (third trial)
+     - both
+     - the trial's lists written again on the third 1.2 databases and made; six long hops
+       re-measured; three refused changes; a flop behind a spare clock gate predicted and
+       extracted; whole sign-off with ``--record`` of both metal configurations, SIGNOFF
+       PASS
+     - slice +61.4, top +34.9 (sign-off)
+     - 0
+     - slice +11.0, top +8.3 (sign-off)
+     - \-
+     - 0 (router)
+     - as 1.2; no cell added or moved

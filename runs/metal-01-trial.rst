@@ -507,6 +507,19 @@ flop sampling ``_08463_`` in it.
 The first trial, on the first 1.2 layouts, was signed off the same way (``metal-02-slice``,
 ``metal-02-top``: SIGNOFF PASS, 29 and 30 passed, ten nets rerouted at each level).
 
+The third trial, on the third 1.2 layouts, was signed off the same way:
+
+- ``metal-04-slice`` (commit fc4ad16, with the lists of commit d4505dd): SIGNOFF PASS, 29
+  passed, setup +61.4 ps and hold +11.0 ps as on the 1.2 slice, 10 nets rerouted
+  (``runs/excerpts/metal-trial-slice.txt``)
+- ``metal-04-top`` (commit 9901ba9): SIGNOFF PASS, 30 passed, setup +34.9 ps and hold
+  +8.3 ps as on the 1.2 top, 12 nets rerouted, ``levels`` against the slice's third 1.2
+  run (``runs/excerpts/metal-trial-top.txt``)
+
+Both kept ``base_layers``, ``pins``, ``pin_order`` and ``outline`` ("0 changes") and added
+or moved no cell. The trial's DEFs and GDS that these runs judged were rebuilt by the
+metal-only stage of commit 0c27d50 byte for byte.
+
 What failed on the way
 ----------------------
 

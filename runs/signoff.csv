@@ -116,19 +116,19 @@ mdu_top_metal,bench_cycles,1831
 mdu_top_metal,bench_forward_rate,4
 mdu_top_metal,bench_power_from_ns,1644.64
 mdu_top_metal,bench_power_to_ns,2019.78
-mdu_top_metal,cell_area_um2,4519.23
+mdu_top_metal,cell_area_um2,4520.7
 mdu_top_metal,core_area_um2,42609.3
 mdu_top_metal,die_area_um2,43594.3
 mdu_top_metal,excepted_endpoints,4626
 mdu_top_metal,exceptions,25
-mdu_top_metal,hold_slack_ns,0.008138
+mdu_top_metal,hold_slack_ns,0.008326
 mdu_top_metal,max_delays_ns,1.176
 mdu_top_metal,period_ns,1.176
-mdu_top_metal,power_mw,93.8706
-mdu_top_metal,setup_slack_ns,0.034665
+mdu_top_metal,power_mw,93.923
+mdu_top_metal,setup_slack_ns,0.034934
 mdu_top_metal,synth_cells,20854
 mdu_top_metal,timed_endpoints,59173
-mdu_top_metal,wire_length_um,323758
+mdu_top_metal,wire_length_um,323724
 mdu_top_spares,bench_bist_ahb_start_to_done,5152
 mdu_top_spares,bench_bist_mode_cycles,5147
 mdu_top_spares,bench_bist_tap_start_to_done,5167
