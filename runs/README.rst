@@ -212,6 +212,17 @@ table.
      - 0
      - 0
      - as 1.1; slice cells 2,344.9, top cells 4,519.2
+   * - ``release-1.2``
+     - both
+     - clean build of 1.0, ECO and spare stage of both levels, release run of the spare
+       configurations (SIGNOFF PASS, 30 and 32 passed); own checks pass, the spare check
+       open on its one listed miss
+     - slice +61.4, top +34.9 (sign-off)
+     - 0
+     - slice +11.0, top +8.3 (sign-off)
+     - 0
+     - 0
+     - as 1.2; slice cells 2,345.9, top cells 4,520.7
    * - ``spares-01-clusters`` (third build)
      - both
      - release 1.2 rebuilt with spare clock gates where a cluster's registers are mostly

@@ -440,7 +440,12 @@ and IR at 1.25 times peak power 2.63% of VDD.
 Rebuild from a clean clone
 --------------------------
 
-A fresh clone of commit b3e022f with an empty build folder ran ``make build-1.0``, ``make
+The release run of commit 8127d8a (``release-1.2``), a fresh clone with an empty build
+folder, rebuilt releases 1.0, 1.1 and the third 1.2 build of both levels: its final DEFs
+of all three releases, the 1.2 GDS and timing views, the spare list and both spare skew
+tables equal those of the working build that the record runs judged, byte for byte.
+
+For the second build, a fresh clone of commit b3e022f with an empty build folder ran ``make build-1.0``, ``make
 eco``, ``make spares``, ``make metal-trial`` and ``make metal-long-hops`` in 690 s. Its
 final DEFs of releases 1.0, 1.1 and 1.2 at both levels, its release 1.2 GDS of both levels,
 its spare list, the metal trial's DEFs and GDS of both levels and the long hops' delay
