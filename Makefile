@@ -112,6 +112,7 @@ include eco/eco.mk
 include spares/spares.mk
 include spares/check.mk
 include metal/metal.mk
+include rev13/rev13.mk
 include release.mk
 
 # TARGETS
