@@ -7,7 +7,7 @@ set mode $::env(MODE)
 read_views
 read_db $build_dir/14_finish.odb
 set ::clock_tree_built 1
-read_sdc $root/constraints/$level/$mode.sdc
+read_sdc [file join [file dirname $::env(FLOW_SDC)] $mode.sdc]
 set_propagated_clock [all_clocks]
 file mkdir $build_dir/sdc
 write_sdc -no_timestamp $build_dir/sdc/$mode.sdc

@@ -27,6 +27,11 @@ dict for {key entry} $insertions {
     if {![llength [dict get $entry launches]]} {
       puts "metal: $key has its output open, so no path starts at it"
     }
+    foreach pin [dict get $entry static] {
+      lassign $pin inst mterm net
+      puts "metal: $inst/$mterm on the scan enable $net, not predicted: static but in shift\
+        mode, which sign-off times"
+    }
   } else {
     puts "metal: $key on [dict get $entry live], sinks [llength [dict get $entry sinks]], $hop"
   }

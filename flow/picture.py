@@ -24,6 +24,7 @@ STYLES = {
     "logic": (0x9ecae1, 0x6a9ec4, 0, 1),
     "registers": (0xf4a261, 0xd0783a, 0, 1),
     "spares": (0xd62ad6, 0x7a0f7a, 0, 2),
+    "used": (0x1a9e3a, 0x0b5c1f, 0, 2),
     "straps": (0xb4b4b4, 0xb4b4b4, 1, 1),
     "macros": (0xeeeeee, 0x000000, 0, 2),
     "labels": (0x000000, 0x000000, 0, 1),
@@ -211,6 +212,7 @@ def main():
     parser = argparse.ArgumentParser(description="Draw a level's placement, macros, straps and pins as a small PNG.")
     parser.add_argument("--build", required=True, help="the level's build folder, with final.def and gds_inputs.txt")
     parser.add_argument("--size", type=int, default=1200, help="long side of the picture in pixels")
+    parser.add_argument("--used", help="a metal-only change list, whose spares are drawn as used")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -247,12 +249,17 @@ def main():
     # picture is sized twice.
     key_height = 0
     has_spares = any(str(i.property("instance")).startswith("spare_") for i in top.each_inst())
+    used_names = set()
+    if args.used:
+        with open(args.used) as change_list:
+            used_names = set(re.findall(r"^\s*metal_connect\s+(spare_c\d+_\w+)", change_list.read(), re.M))
     for _ in range(2):
         micron = max(die.width(), die.height() + key_height) / (args.size - 2 * MARGIN)
         key = [
             ("logic", "logic"),
             ("registers", "registers"),
             *([("spares", "spare cells")] if has_spares else []),
+            *([("used", "spare cells in use")] if used_names else []),
             ("taps", "well taps"),
             ("macros", "macros"),
             ("straps", "straps " + ", ".join(name for name, _ in straps)),
@@ -270,6 +277,7 @@ def main():
     # CELLS AND MACROS
     macros = []
     spares = []
+    used = []
     for instance in top.each_inst():
         if instance.property("instance") is None:
             continue
@@ -285,6 +293,9 @@ def main():
             name = "macros"
         elif kind.startswith("CORE WELLTAP"):
             name = "taps"
+        elif str(instance.property("instance")) in used_names:
+            used.append(box)
+            continue
         elif str(instance.property("instance")).startswith("spare_"):
             spares.append(box)
             continue
@@ -298,6 +309,9 @@ def main():
     for box in spares:
         pad = round(2 * micron / layout.dbu)
         canvas.shapes(layers["spares"]).insert(box.enlarged(pad, pad))
+    for box in used:
+        pad = round(3 * micron / layout.dbu)
+        canvas.shapes(layers["used"]).insert(box.enlarged(pad, pad))
 
     for text, box in macros:
         for line in label(text, box, 24 * micron):

@@ -20,18 +20,22 @@ metal_run_pnr = @mkdir -p $(METAL_ROOT)/$(1)/logs && echo "$(1) metal: $(2)" && 
   $(PNR) > $(METAL_ROOT)/$(1)/logs/$(2).log 2>&1 || \
   { tail -40 $(METAL_ROOT)/$(1)/logs/$(2).log; exit 1; }
 
-metal_files = $(call backend_files,$(1),$(2)) eco/eco.tcl metal/metal.tcl
+# A change that reads constraints of its own (release 1.3) follows them too.
+metal_files = $(call backend_files,$(1),$(2)) eco/eco.tcl metal/metal.tcl \
+  $(if $(filter-out $(SDC_$(1)),$(FLOW_SDC_$(1))),$(wildcard $(dir $(FLOW_SDC_$(1)))*.sdc))
 
+# Each build folder keeps its own keys, so that the trial, its variants and release 1.3
+# do not redo each other's stages.
 define metal_rules
 # The change: predicted, made, routed and timed on extracted wires.
 $(METAL_ROOT)/$(1)/13_eco.odb: $(SPARES_ROOT)/$(1)/14_finish.odb $(VIEW_CORNERS:%=$(SPARES_ROOT)/$(1)/final_%.spef) \
-    $(METAL_VIEWS_$(1)) $(call key,metal/$(1),change,$(call metal_files,$(1),metal_change) $(METAL_CHANGE_$(1)))
+    $(METAL_VIEWS_$(1)) $(call key,$(patsubst $(BUILD_ROOT)/%,%,$(METAL_ROOT))/$(1),change,$(call metal_files,$(1),metal_change) $(METAL_CHANGE_$(1)))
 	$(call metal_run_pnr,$(1),metal_change)
 	@grep -E "^metal" $(METAL_ROOT)/$(1)/logs/metal_change.log
 
 $(METAL_ROOT)/$(1)/metal_prediction.tsv $(METAL_ROOT)/$(1)/metal_delays.tsv: $(METAL_ROOT)/$(1)/13_eco.odb
 
-$(METAL_ROOT)/$(1)/14_finish.odb: $(METAL_ROOT)/$(1)/13_eco.odb $(call key,metal/$(1),finish,$(call metal_files,$(1),finish))
+$(METAL_ROOT)/$(1)/14_finish.odb: $(METAL_ROOT)/$(1)/13_eco.odb $(call key,$(patsubst $(BUILD_ROOT)/%,%,$(METAL_ROOT))/$(1),finish,$(call metal_files,$(1),finish))
 	$(call metal_run_pnr,$(1),finish)
 	@grep -E "^(finish:|final (SS|FF):)" $(METAL_ROOT)/$(1)/logs/finish.log
 

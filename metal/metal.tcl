@@ -331,7 +331,7 @@ proc metal_insertions {} {
   }
 
   foreach name [lsort -unique $flops] {
-    set record [dict create sinks {} live "" driver "" hop "" others {} ends {} launches {}]
+    set record [dict create sinks {} live "" driver "" hop "" others {} ends {} launches {} static {}]
     foreach iterm [[metal_inst $name] getITerms] {
       set net [$iterm getNet]
       if {[$iterm getSigType] in {POWER GROUND CLOCK} || $net eq "NULL"} {
@@ -339,6 +339,13 @@ proc metal_insertions {} {
       }
       if {[$iterm getIoType] eq "INPUT"} {
         if {[metal_is_tie $net]} {
+          continue
+        }
+        # The scan enable is static in every mode but shift, where one tester clock drives
+        # all three, so the flow constraints cannot time its hold into an hclk or tck flop.
+        # Sign-off judges it in shift mode.
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+          dict lappend record static [list {*}[metal_pair $iterm] [$net getName]]
           continue
         }
         dict lappend record ends [metal_pair $iterm]
@@ -518,9 +525,16 @@ proc metal_spef_name {names token} {
 proc metal_untouched_spef {source target nets} {
   set dropped [dict create]
   set ties [dict create]
+  set unrouted [dict create]
   foreach name $nets {
     set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    # A net without wires, such as an unread input port's, may still stand in the file
+    # with its pin alone, and must go too, or it keeps no path to a new load.
+    if {[$net getWire] eq "NULL"} {
+      dict set unrouted $name 1
       continue
     }
     if {[metal_is_tie $net]} {
@@ -564,6 +578,10 @@ proc metal_untouched_spef {source target nets} {
       if {[dict exists $dropped $name]} {
         set mode skip
         incr found
+        continue
+      }
+      if {[dict exists $unrouted $name]} {
+        set mode skip
         continue
       }
       if {[dict exists $ties $name]} {

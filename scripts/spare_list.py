@@ -3,7 +3,9 @@
 each, read from the levels' final DEFs. A spare clock gate names its tap net, and a flop
 behind one names the gate. A logic cluster's cells also name the nearest spare flop of clk
 and its distance. With each level's skew table, every spare flop gets its skew to the
-earliest and the latest register about its cluster at each corner."""
+earliest and the latest register about its cluster at each corner. Given a level's
+metal-only change list, each spare that the list connects is marked with the group of the
+list it serves and the net it drives, and the spares left in each cluster are counted."""
 import argparse
 import glob
 import os
@@ -25,6 +27,10 @@ KINDS = {
 COLUMNS = ("level", "cluster", "class", "instance", "kind", "master", "x", "y", "orientation", "clock_net",
            "clock_gate", "nearest_clk_flop", "distance_um", "SS_to_earliest_ps", "SS_to_latest_ps",
            "FF_to_earliest_ps", "FF_to_latest_ps")
+USE_COLUMNS = ("use", "drives")
+OUTPUT_PINS = ("Y", "QN", "GCLK", "H", "L")
+GROUP = re.compile(r"^# ([A-Z][A-Z0-9 -]+)$")
+CONNECT = re.compile(r"^\s*metal_connect\s+(spare_c\d{2,}_\S+)\s")
 SKEW_CORNERS = ("SS", "FF")
 MAIN_CLOCK = "clk"
 
@@ -67,8 +73,12 @@ def spare_cells(path, sizes, skews):
     # Clock nets of the spare flops and gates, and the nets the gates drive
     clocks = {}
     gate_of = {}
+    drives = {}
     for statement in section(text, "NETS", path):
         net = statement.split()[1]
+        for instance, pin in re.findall(r"\(\s+(spare_c\d{2,}_\S+)\s+(\w+)\s+\)", statement):
+            if pin in OUTPUT_PINS:
+                drives[instance] = net
         for instance in re.findall(r"\(\s+(spare_c\d{2,}_\S+)\s+CLK\s+\)", statement):
             clocks[instance] = net
         for instance in re.findall(r"\(\s+(spare_c\d{2,}_\S+)\s+GCLK\s+\)", statement):
@@ -136,8 +146,27 @@ def spare_cells(path, sizes, skews):
                 raise ValueError(f"{instance} of {path} has no row in its skew table")
             skew = skews[instance]
         rows.append((level, cluster, group, instance, kind, master, f"{x:.3f}", f"{y:.3f}", orientation, clock,
-                     gate, nearest, distance) + skew)
+                     gate, nearest, distance) + skew + (drives.get(instance, ""),))
     return rows
+
+
+def read_change(path):
+    """The group of the change list that first connects each spare."""
+    uses, group = {}, ""
+    with open(path) as stream:
+        for line in stream:
+            header = GROUP.match(line.rstrip())
+            if header:
+                group = header[1].lower()
+                continue
+            connect = CONNECT.match(line)
+            if connect and connect[1] not in uses:
+                if not group:
+                    raise ValueError(f"{path}: {connect[1]} is connected before any group")
+                uses[connect[1]] = group
+    if not uses:
+        raise ValueError(f"{path} connects no spare")
+    return uses
 
 
 def read_skews(path):
@@ -171,6 +200,8 @@ def main():
     parser.add_argument("--lef", action="append", help="cell LEF for the sizes (default: the kit's cell LEFs)")
     parser.add_argument("--skew", action="append", required=True,
                         help="a level's spare skew table, one for each DEF in the same order")
+    parser.add_argument("--change", action="append", default=[], metavar="LEVEL=LIST",
+                        help="a level's metal-only change list, whose spares are marked as used")
     parser.add_argument("--output", help="list to write (default: standard output)")
     args = parser.parse_args()
 
@@ -183,17 +214,49 @@ def main():
         rows = []
         if len(args.skew) != len(args.defs):
             raise ValueError("give one skew table for each DEF")
+        changes = {}
+        for item in args.change:
+            level, _, path = item.partition("=")
+            if not path:
+                raise ValueError(f"--change {item}: give LEVEL=LIST")
+            changes[level] = read_change(path)
         for path, skew in zip(args.defs, args.skew):
             cells = spare_cells(path, sizes, read_skews(skew))
             if not cells:
                 raise ValueError(f"{path} holds no spare cell")
             rows.extend(sorted(cells, key=lambda row: (row[1], row[3])))
+        levels = {row[0] for row in rows}
+        for level, uses in changes.items():
+            if level not in levels:
+                raise ValueError(f"--change names {level}, which no DEF holds")
+            known = {row[3] for row in rows if row[0] == level}
+            unknown = sorted(set(uses) - known)
+            if unknown:
+                raise ValueError(f"the change list of {level} connects {unknown[0]}, no spare of its DEF")
+        # A used spare drives a net of the change, an unused one nothing.
+        marked = []
+        for row in rows:
+            use = changes.get(row[0], {}).get(row[3], "")
+            net = row[-1]
+            if use and not net and row[4] not in ("tie_low", "tie_high"):
+                raise ValueError(f"{row[3]} is in the change list of {row[0]} but drives no net")
+            marked.append(row[:-1] + ((use, net if use else "") if changes else ()))
+        rows = marked
     except (OSError, ValueError) as error:
         sys.exit(f"spare_list: {error}")
 
-    lines = [f"# Generated by scripts/spare_list.py from {' '.join(args.defs + args.skew)}; do not edit.",
-             "# skew: the flop's clock arrival less the earliest and the latest register of its domain about its cluster",
-             "\t".join(COLUMNS)]
+    sources = args.defs + args.skew + [item.partition("=")[2] for item in args.change]
+    lines = [f"# Generated by scripts/spare_list.py from {' '.join(sources)}; do not edit.",
+             "# skew: the flop's clock arrival less the earliest and the latest register of its domain about its cluster"]
+    if args.change:
+        lines.append("# use: the group of the metal-only change that the spare serves; drives: its output net")
+        for level, cluster in sorted({row[:2] for row in rows if row[0] in {i.partition('=')[0] for i in args.change}}):
+            members = [row for row in rows if row[:2] == (level, cluster)]
+            used = [row for row in members if row[-2]]
+            if used:
+                left = ", ".join(sorted(row[3].split("_", 2)[2] for row in members if not row[-2]))
+                lines.append(f"# left in {level} {cluster}: {len(members) - len(used)} of {len(members)} ({left})")
+    lines.append("\t".join(COLUMNS + (USE_COLUMNS if args.change else ())))
     lines += ["\t".join(row) for row in rows]
     text = "\n".join(lines) + "\n"
     if args.output:
