@@ -83,10 +83,17 @@ of one domain leaves the other two domains running:
   which ready is high is accepted. The AHB-Lite side keeps answering during a core
   reset: an access completes normally, a counter reads the last value copied across,
   and a BIST start request that is crossing when the core reset asserts is carried
-  out after it ends (the unit is idle then, so it is accepted).
+  out after it ends (the unit is idle then, so it is accepted). The ``train_dis``
+  register keeps its value and the core's copy of it starts at 0. ``trn_ready`` rises at
+  the third or fourth rising ``clk`` edge after ``rst_n`` rises, and with the bit set the
+  copy reaches 1 at the following edge. An event accepted at that edge, the first at
+  which ``trn_ready`` is high, is therefore queued and applied, and events accepted from
+  the next edge on are dropped.
 * **AHB reset alone.** The register block returns to its reset values and
-  ``ahb_ready_out`` is high. A BIST start written just before the reset is either
-  carried out whole or not at all. A run in progress is not affected.
+  ``ahb_ready_out`` is high. ``train_dis`` is then 0, and the core's copy follows it
+  within the time that a write takes (see `AHB-Lite registers`_), after which training
+  resumes. A BIST start written just before the reset is either carried out whole or
+  not at all. A run in progress is not affected.
 * **TAP reset alone.** The TAP goes to Test-Logic-Reset and the instruction becomes
   IDCODE, with or without ``tck`` edges. The TAP reset is released through its synchronizer, so the
   TAP stays in Test-Logic-Reset for the first two rising ``tck`` edges after ``trst_n``
@@ -241,7 +248,7 @@ Training
    * - ``trn_ready``
      - 1
      - out
-     - the event is queued (low when the four-entry queue is full)
+     - the event is accepted (low when the four-entry queue is full)
 
 An ordering violation gives the load and the store one store set. If both hit, both
 take the smaller SSID. If one hits, the other takes its SSID. If neither hits, both
@@ -258,6 +265,16 @@ all four copies. Lookups in those cycles return no hit. A group accepted on
 ``disp`` eight or more cycles after the event was accepted on ``trn`` with the queue
 empty sees the new entries. The order between an event and groups in flight is free
 otherwise.
+
+In release 1.3 ``ctrl.train_dis`` stops the training while prediction goes on. The core
+keeps its own copy of the bit, which follows a write as given under `AHB-Lite
+registers`_. An event accepted on ``trn`` while the copy is 1 is counted in
+``viol_count`` if it is of kind 0 and is then dropped. It is not queued, reads and
+writes no SSIT row and changes nothing else. An event accepted while the copy is 0 is
+queued and applied as above, even when the copy rises before the event leaves the
+queue. ``trn_ready`` keeps its rule, so with the copy at 1 the queue drains and stays
+empty, and ``trn_ready`` is high outside reset and memory BIST. Prediction, steering,
+the LFST and ``pred_en`` do not depend on the bit.
 
 Cluster ports
 -------------
@@ -586,14 +603,16 @@ response and changes nothing. Writes to read-only registers are ignored with OKA
    * - 0x00
      - ``id``
      - RO
-     - 0x4D445501
-     - identification
+     - 0x4D445502
+     - identification. Releases 1.0 to 1.2 read 0x4D445501.
    * - 0x04
      - ``ctrl``
      - RW
      - 0x1
      - bit 0 ``pred_en``: predictions allowed. Bit 1 ``cnt_clear``: write 1 to
-       clear the three counters, reads 0.
+       clear the three counters, reads 0. Bit 2 ``train_dis`` (release 1.3): training
+       events dropped, see `Training`_. Releases 1.0 to 1.2 ignore bit 2 and read it
+       as 0.
    * - 0x08
      - ``bist_ctrl``
      - WO, reads 0
@@ -625,8 +644,8 @@ side continuously. A read returns a copy no more than 12 ``hclk`` cycles old, ex
 during a core reset and for 16 ``clk`` plus 3 ``hclk`` cycles after it, when reads
 return the last copy taken before the reset. A counter clear and events of the same
 cycle are applied clear first, so that cycle's events are counted. The
-counters wrap at 2\ :sup:`32`. ``pred_en`` reaches the core within four ``clk`` cycles
-plus two ``hclk`` cycles of the write's data phase.
+counters wrap at 2\ :sup:`32`. ``pred_en`` and ``train_dis`` reach the core within four
+``clk`` cycles plus two ``hclk`` cycles of the write's data phase.
 
 TAP
 ---
@@ -643,7 +662,7 @@ instruction register has four bits and captures ``0001``.
      - data register
    * - 0001
      - IDCODE (after reset)
-     - 32 bits, 0x10AC5001
+     - 32 bits, 0x20AC5001. Releases 1.0 to 1.2 read 0x10AC5001.
    * - 1000
      - MBIST_CTRL
      - 1 bit: ``start``. Update-DR with 1 requests a run.
@@ -658,6 +677,10 @@ instruction register has four bits and captures ``0001``.
      - 1 bit
 
 Data registers shift least significant bit first.
+
+The metal revision is 1 in releases 1.0 to 1.2 and 2 in release 1.3. It is held in the
+version field of IDCODE (bits 31:28) and in the low byte of ``id``. Either field
+therefore tells which revision a die carries.
 
 Memory BIST
 -----------

@@ -85,7 +85,9 @@ not wait for window credits.
 Training is a read-modify-write, because the SSIT macro has no write mask. One cycle
 reads the load's and the store's rows from two copies, then one cycle per row writes
 the merged row into all four copies. Lookups in those cycles return no hit, and
-``trn_ready`` falls when the training queue is full.
+``trn_ready`` falls when the training queue is full. From release 1.3 an event accepted
+while the core's copy of ``ctrl.train_dis`` is 1 is counted if it is a violation and
+does not enter the queue.
 
 Spine
 -----
@@ -407,7 +409,8 @@ The crossings are few and all go through synchronizer wrappers.
 
 * ``clk`` to ``hclk``: the three counters and the BIST status, copied as snapshots
   through a handshake.
-* ``hclk`` to ``clk``: ``pred_en`` and the BIST start request.
+* ``hclk`` to ``clk``: ``pred_en``, ``train_dis`` (release 1.3) and the BIST start
+  request.
 * ``tck`` and ``clk``: the TAP's start request and the status for MBIST_STATUS.
 
 Requests use a four-phase handshake on levels. A toggle would be cleared by a reset
@@ -433,10 +436,14 @@ mechanisms behind it are these.
 * Core reset alone. The ``hclk`` side keeps running and answers from its last
   snapshot. A BIST start that is crossing is held as a request level on the ``hclk``
   side. The core side takes it when it leaves reset and accepts it, since the unit is
-  idle then.
+  idle then. The ``train_dis`` register keeps its value, and its synchronizer is reset
+  to 0 with the core. The first stage takes the register at the edge at which the
+  training queue leaves reset and raises ``trn_ready``, and the second stage one edge
+  later. The first event accepted after the reset is therefore trained whatever the bit.
 * AHB reset alone. The request level drops. The core side has either seen it, and
   runs in full, or has not, and does nothing. The core side's acknowledge is ignored
-  until it has fallen.
+  until it has fallen. The ``train_dis`` register returns to 0 and the core's copy
+  follows through the synchronizer.
 * TAP reset alone. The TAP's start request is gated with the output of the ``trst_n``
   synchronizer, which asserts without ``tck`` edges. A TAP whose clock is stopped
   cannot start a run.
@@ -779,6 +786,38 @@ power is the higher, the 2.4% at the workload's power is scaled down in proporti
 The SRAMs count 1.5 mW per ``fakeregfile_128x64`` and 2.5 mW per ``fakeram_256x64``,
 22 mW for the unit. These figures, and every power and IR result that includes them,
 are estimates, because the macro models are abstract.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the ``ctrl`` bit ``train_dis``, with which software keeps the trained
+state of the store-set predictor while prediction goes on, and raises the revision in
+``id`` and IDCODE from 1 to 2. The function and the new values are given in the
+interface. The slice is that of release 1.2, and the change lies in the top:
+
+* The AHB-Lite register block gains the bit, its write and its read-back.
+* The control block gains a two-flop synchronizer into ``clk`` for the bit, like that
+  of ``pred_en`` but reset to 0 by the core reset.
+* The training queue's push is split. The violation count sees every event accepted on
+  ``trn``, while the queue, its pointers, its count and its slot clock gates see only
+  those accepted with the core's copy at 0.
+* The constants of ``id`` and IDCODE change.
+
+The change is made on the metal and via layers of the finished release 1.2 top, from
+the spare cells in its base layers (see `Spare clusters`_). No cell is added, removed,
+resized or moved. Three spare flops are used:
+
+* The register bit is an ``hclk`` flop of a cluster near the register block. Every
+  spare clock gate of the top stands in a ``clk`` set, so the bit holds its value
+  between writes through a recirculating path of spare gates.
+* The two synchronizer stages are ``clk`` flops of one cluster near the control block's
+  synchronizers. The first stage drives only the second, over a short wire inside the
+  cluster.
+
+The write, the read-back, the push split and the constants are built from spare gates,
+and existing pins are reconnected. In the 1.3 netlist the new synchronizer is these two
+spare flops rather than a wrapper, and the constraints of release 1.3 name its first
+stage among the crossings into ``clk``.
 
 Main risks
 ----------

@@ -68,6 +68,12 @@ With ``test_mode`` high the reset synchronizers are bypassed, so their flops do 
 on the logic under test. The ``tdo`` register and the logic in front of it are observed
 only at ``tdo`` and are covered by the TAP sequences below, not by scan.
 
+The spare flops placed in release 1.2 are scan flops, and they stay on no chain until a
+change uses them. Release 1.3 puts three of them on the top's chains: the ``train_dis``
+register on ``hclk`` and the two stages of its synchronizer on ``clk``. Each is inserted
+by metal alone next to a flop of its own clock near it, with the first stage directly
+before the second, and no lockup latch is added.
+
 Tester timing
 ~~~~~~~~~~~~~
 
@@ -237,7 +243,7 @@ tester at the next rising edge and is 0 outside Shift-IR and Shift-DR.
    * - 0001
      - IDCODE
      - 32
-     - 0x10AC5001
+     - 0x10AC5001 in releases 1.0 to 1.2, 0x20AC5001 in release 1.3
      - nothing
    * - 1000
      - MBIST_CTRL
@@ -448,7 +454,9 @@ MBIST_STATUS between the repeats. The TAP is clocked only by ``tck``, so a slowe
 
 Before a run we recommend reading IDCODE once to check the TAP connection. From
 Run-Test/Idle after reset, ``tms`` 1 0 0 reaches Shift-DR, and 32 edges (``tms`` 0 for
-31 of them, then 1) shift out 0x10AC5001, least significant bit first.
+31 of them, then 1) shift out the IDCODE of the die's release (see `TAP
+instructions`_), least significant bit first. A test program that compares it must
+expect the value of that release.
 
 Release 1.1
 ~~~~~~~~~~~
