@@ -167,6 +167,7 @@ bench:
 
 ci: bench
 	$(MAKE) bench-1.1
+	$(MAKE) bench-1.3
 	$(MAKE) LEVEL=mdu_slice synth place equiv check-floorplan early
 	$(MAKE) LEVEL=mdu_top synth place check-floorplan early
 

@@ -90,7 +90,7 @@
       "+test=bist_ahb",
       "+test=backpressure",
       "+test=same_cycle",
-      "+test=fill",
+      "+test=fill +then=train_dis",
       "+test=random +seed=1"
     ]
   },
