@@ -118,6 +118,20 @@ if {[llength $opened]} {
   }
 }
 
+# One row for each pin, predicted and extracted.
+set out [open $build_dir/metal_pins.tsv w]
+puts $out [join {insertion group pin hop_um margin_ps delay_predicted_ps delay_extracted_ps
+  setup_predicted_ps setup_extracted_ps hold_predicted_ps hold_extracted_ps} \t]
+foreach row $rows {
+  lassign $row key group pair hop margin delay setup_start setup hold_start hold
+  set entry [dict get $insertions $key]
+  puts $out [join [list $key $group [metal_pin_name $pair] [metal_format $hop] [metal_format $margin] \
+    [metal_format $delay] [metal_format [metal_delay $entry $group $pair $start $after]] \
+    [metal_format $setup] [metal_format [lindex [dict get $after $pair] 1]] \
+    [metal_format $hold] [metal_format [lindex [dict get $after $pair] 2]]] \t]
+}
+close $out
+
 # One row for each group of an entry's pins, worst over the group: the sinks moved, the
 # live net's other loads, a spare flop's data inputs and the paths that start at it.
 set out [open $build_dir/metal_delays.tsv w]

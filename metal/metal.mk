@@ -33,7 +33,8 @@ $(METAL_ROOT)/$(1)/13_eco.odb: $(SPARES_ROOT)/$(1)/14_finish.odb $(VIEW_CORNERS:
 	$(call metal_run_pnr,$(1),metal_change)
 	@grep -E "^metal" $(METAL_ROOT)/$(1)/logs/metal_change.log
 
-$(METAL_ROOT)/$(1)/metal_prediction.tsv $(METAL_ROOT)/$(1)/metal_delays.tsv: $(METAL_ROOT)/$(1)/13_eco.odb
+$(METAL_ROOT)/$(1)/metal_prediction.tsv $(METAL_ROOT)/$(1)/metal_delays.tsv $(METAL_ROOT)/$(1)/metal_pins.tsv: \
+    $(METAL_ROOT)/$(1)/13_eco.odb
 
 $(METAL_ROOT)/$(1)/14_finish.odb: $(METAL_ROOT)/$(1)/13_eco.odb $(call key,$(patsubst $(BUILD_ROOT)/%,%,$(METAL_ROOT))/$(1),finish,$(call metal_files,$(1),finish))
 	$(call metal_run_pnr,$(1),finish)

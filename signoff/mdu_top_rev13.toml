@@ -231,6 +231,71 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
+# PLANTED FAULTS
+# Each own check of release 1.3 fails on a fault planted in a copy of the project.
+[[fault]]
+name = "reset_lost"
+patch = "faults/reset_lost.patch"
+command = "make check-reset-1.3"
+says = "reset - - FAIL"
+
+[[fault]]
+name = "slvt_everywhere"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/rev13/mdu_top/final.def"
+command = "make check-slvt-1.3"
+says = "28 FAIL"
+needs = ["build/rev13/mdu_top/final.def", "build/spares/mdu_slice/final.def"]
+
+[[fault]]
+name = "macro_moved"
+build = "python3 faults/move_macro.py build/spares/mdu_slice/placed.def u_forward.u_forward_buffer.u_macro 20000 40000"
+command = "make check-floorplans-1.3"
+says = "FAIL  halos"
+needs = ["build/spares/mdu_slice/placed.def", "build/rev13/mdu_top/final.def", "build/spares/mdu_slice/post_placement.txt", "build/spares/mdu_top/post_placement.txt"]
+
+[[fault]]
+name = "chain_open"
+build = "python3 faults/cut_scan.py build/spares/mdu_slice/placed.def bist_addr_q[1]"
+command = "make check-floorplans-1.3"
+says = "FAIL  scan_chains"
+needs = ["build/spares/mdu_slice/placed.def", "build/rev13/mdu_top/final.def", "build/spares/mdu_slice/post_placement.txt", "build/spares/mdu_top/post_placement.txt"]
+
+[[fault]]
+name = "core_clock_short"
+patch = "faults/core_clock_short.patch"
+command = "make check-flat-timing-1.3 FLAT_MODES=func FLAT_CORNERS=SS FLAT_TOP_NETLIST=build/rev13/mdu_top/final.v FLAT_TOP_SPEF=build/rev13/mdu_top/final_CORNER.spef FLAT_SLICE_NETLIST=build/spares/mdu_slice/final.v FLAT_SLICE_SPEF=build/spares/mdu_slice/final_CORNER.spef"
+says = "0 FAIL ps"
+needs = ["build/rev13/mdu_top/final.v", "build/rev13/mdu_top/final_SS.spef", "build/spares/mdu_slice/final.v", "build/spares/mdu_slice/final_SS.spef"]
+
+[[fault]]
+name = "bist_fail_stuck"
+build = "python3 faults/fail_stuck.py build/spares/mdu_slice/final.v u_check.u_address_bank"
+command = "make check-bist-1.3"
+says = "stuck:9:40:13:1: status 00000002, expected 02000006"
+needs = ["build/rev13/mdu_top/final.v", "build/spares/mdu_slice/final.v"]
+
+[[fault]]
+name = "scan_input_cut"
+build = "python3 faults/cut_scan.py build/spares/mdu_slice/final.v bist_addr_q[1]"
+command = "make check-scan-1.3"
+says = "0 FAIL 32 chains"
+needs = ["build/rev13/mdu_top/final.v", "build/spares/mdu_slice/final.v"]
+release = true
+
+[[fault]]
+name = "cluster_removed"
+build = "python3 faults/remove_cluster.py build/spares/mdu_slice/final.def c08"
+command = "make check-spares-1.3 LEVELS=mdu_slice"
+says = "spares 28.01 25 FAIL mdu_slice"
+needs = ["build/spares/mdu_slice/final.def", "build/spares/mdu_slice/final_SS.spef", "build/spares/mdu_slice/final_FF.spef"]
+
+[[fault]]
+name = "spare_unnamed"
+build = "LEVEL=mdu_top BUILD_ROOT=build/spares DEF=build/rev13/mdu_top/final.def MUTATION=pin:spare_c20_nand2_0/A:live OUT=build/rev13/mdu_top/final.def openroad -exit -no_splash -threads 4 faults/spare_mutations.tcl"
+command = "make check-spares-1.3 LEVELS=mdu_top"
+says = "25 FAIL worst reach"
+needs = ["build/rev13/mdu_top/final.def", "build/rev13/mdu_top/final_SS.spef", "build/rev13/mdu_top/final_FF.spef", "build/spares/mdu_top/final.def"]
+
 # RELEASE 1.3 METAL-ONLY CHANGE
 # The layout is release 1.2's finished top, with spares reconnected on the metal and via
 # layers alone to make the training disable bit and the revision fields. The slices are
