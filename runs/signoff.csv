@@ -129,6 +129,26 @@ mdu_top_metal,setup_slack_ns,0.034934
 mdu_top_metal,synth_cells,20854
 mdu_top_metal,timed_endpoints,59173
 mdu_top_metal,wire_length_um,323724
+mdu_top_rev13,bench_bist_ahb_start_to_done,5152
+mdu_top_rev13,bench_bist_mode_cycles,5147
+mdu_top_rev13,bench_bist_tap_start_to_done,5167
+mdu_top_rev13,bench_cycles,1831
+mdu_top_rev13,bench_forward_rate,4
+mdu_top_rev13,bench_power_from_ns,1644.64
+mdu_top_rev13,bench_power_to_ns,2019.78
+mdu_top_rev13,cell_area_um2,4520.7
+mdu_top_rev13,core_area_um2,42609.3
+mdu_top_rev13,die_area_um2,43594.3
+mdu_top_rev13,excepted_endpoints,4640
+mdu_top_rev13,exceptions,27
+mdu_top_rev13,hold_slack_ns,0.007303
+mdu_top_rev13,max_delays_ns,1.176
+mdu_top_rev13,period_ns,1.176
+mdu_top_rev13,power_mw,93.9232
+mdu_top_rev13,setup_slack_ns,0.034963
+mdu_top_rev13,synth_cells,20894
+mdu_top_rev13,timed_endpoints,59196
+mdu_top_rev13,wire_length_um,324153
 mdu_top_spares,bench_bist_ahb_start_to_done,5152
 mdu_top_spares,bench_bist_mode_cycles,5147
 mdu_top_spares,bench_bist_tap_start_to_done,5167
