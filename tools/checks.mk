@@ -47,9 +47,11 @@ check-slvt:
 # Shift power is measured at the corner of the sign-off power check, on its netlist and parasitics.
 POWER_CORNER ?= TT
 IR_REPORTS ?= $(SIGNOFF_DIR)/LEVEL/report.json
+SHIFT_SDC_mdu_slice ?= constraints/mdu_slice/shift.sdc
+SHIFT_SDC_mdu_top ?= constraints/mdu_top/shift.sdc
 
 shift_power = mkdir -p $(CHECK_DIR)/shift_power && \
-  LEVEL=$(1) CORNER=$(POWER_CORNER) THREADS=$(THREADS) SDC=constraints/$(1)/shift.sdc \
+  LEVEL=$(1) CORNER=$(POWER_CORNER) THREADS=$(THREADS) SDC=$(SHIFT_SDC_$(1)) \
   NETLIST=$(SIGNOFF_DIR)/$(1)/layout/final.v SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(POWER_CORNER).spef \
   BLOCK=$(2) BLOCK_NETLIST=$(if $(2),$(SIGNOFF_DIR)/$(2)/layout/final.v) \
   BLOCK_SPEF=$(if $(2),$(SIGNOFF_DIR)/$(2)/parasitics/$(POWER_CORNER).spef) \
@@ -143,11 +145,13 @@ check-reset:
 # 1.1 doubles the run and adds a coupling between neighbouring bits of one word, which only its
 # checkerboard pass finds. Its models and fault package come from the patched bench, and
 # BIST_WORD_KIND must name that class as the patched fault package does. The 1.1 run length was
-# counted on the patched RTL.
+# counted on the patched RTL. Release 1.3 also takes the testbench from its patched bench,
+# because the testbench reads the IDCODE before each run.
 BIST_TOP_NETLIST ?= $(BUILD_ROOT)/mdu_top/final.v
 BIST_SLICE_NETLIST ?= $(BUILD_ROOT)/mdu_slice/final.v
 BIST_MODELS ?= models/fakeram_256x64.v models/fakeregfile_128x64.v
 BIST_FAULT_PACKAGE ?= tb/mdu_fault_pkg.sv
+BIST_TESTBENCH ?= tb/mdu_bist_gate_tb.sv
 BIST_RELEASE ?= 1.0
 BIST_CYCLES_1.0 := 2586
 BIST_CYCLES_1.1 := 5147
@@ -192,6 +196,6 @@ BIST_SIMULATE = poppy sim -nospecify --threads $(THREADS) $(addprefix -D ,$(BIST
 check-bist:
 	@rm -rf $(CHECK_DIR)/bist.txt $(CHECK_DIR)/bist
 	$(CHECK_PYTHON) scripts/bist_gate_sim.py --top-netlist $(BIST_TOP_NETLIST) --slice-netlist $(BIST_SLICE_NETLIST) \
-	  --models $(BIST_MODELS) --fault-package $(BIST_FAULT_PACKAGE) --cycles $(BIST_CYCLES) \
+	  --models $(BIST_MODELS) --fault-package $(BIST_FAULT_PACKAGE) --testbench $(BIST_TESTBENCH) --cycles $(BIST_CYCLES) \
 	  --tolerance $(BIST_TOLERANCE) --timeout $(BIST_TIMEOUT) $(addprefix --fault ,$(BIST_FAULTS) $(BIST_FAULTS_$(BIST_RELEASE))) \
 	  --simulate '$(BIST_SIMULATE)' --out $(CHECK_DIR)/bist --result $(CHECK_DIR)/bist.txt
