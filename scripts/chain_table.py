@@ -11,6 +11,7 @@ SLICE_CELL = "mdu_slice"
 MAX_SPREAD = 5.0        # percent of the longest chain
 CLOCK_PORTS = ("clk", "hclk", "tck")
 STITCH_HEADER = ["chain", "position", "instance", "cell", "clock"]
+SPARE = re.compile(r"spare_c\d+_")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -33,6 +34,10 @@ def kind_of(cell):
     if cell.startswith("ICG"):
         return "gate"
     return None
+
+
+def is_spare(instance):
+    return SPARE.match(instance) is not None
 
 
 # Names in the stitching report escape brackets, names in the netlist are escaped identifiers.
@@ -341,41 +346,117 @@ def compare_stitching(path, chain, stitched, elements):
                      f"and {len(stitched[chain])} in the stitching order")
 
 
+# SPARE FLOPS
+# A spare flop that a metal change left alone has its data, scan and enable inputs on tie
+# cells and its output open. Every other spare flop is in use and must sit on a chain.
+def idle_spare(netlist, instance):
+    pins = netlist.pins[instance]
+    for pin in ("D", "SI", "SE"):
+        drivers = netlist.drivers.get(pins.get(pin, [""])[0], [])
+        if len(drivers) != 1 or drivers[0][0] == "port" or not netlist.cells[drivers[0][0]].startswith("TIE"):
+            return False
+    output = pins.get("QN", [None])[0]
+    return output is None or not netlist.loads.get(output)
+
+
+# A spare flop whose output reaches the data input of another spare flop on its clock,
+# through at most STAGE_DEPTH gates, is a first synchronizer stage. The chain must go from it
+# straight to that flop, so that its output has no load beside the second stage's.
+STAGE_DEPTH = 2
+
+
+def later_stages(netlist, instance, cache):
+    found = set()
+    nets = [(netlist.pins[instance].get("QN", [None])[0], 0)]
+    while nets:
+        net, depth = nets.pop()
+        for load, pin in netlist.loads.get(net, []):
+            if load == "port":
+                continue
+            kind = kind_of(netlist.cells[load])
+            if kind == "flop":
+                if pin == "D" and load != instance and is_spare(load):
+                    found.add(load)
+            elif kind is None or kind in ("buffer", "inverter"):
+                if depth < STAGE_DEPTH:
+                    nets += [(bits[0], depth + 1) for name, bits in netlist.pins[load].items()
+                             if name in OUTPUT_PINS and bits]
+    clock = clock_of(netlist, instance, cache)
+    return {stage for stage in found if clock_of(netlist, stage, cache) == clock}
+
+
+def check_spare_stages(path, chain, elements, netlist, cache):
+    for position, (instance, cell, _) in enumerate(elements):
+        if not is_spare(instance) or kind_of(cell) != "flop":
+            continue
+        following = elements[position + 1][0] if position + 1 < len(elements) else None
+        for stage in sorted(later_stages(netlist, instance, cache)):
+            if stage != following:
+                raise ChainError(f"{path}: chain {chain} goes from {instance} to {following}, "
+                                 f"though {instance} feeds the data input of {stage}")
+
+
 # LEVELS
-def load_level(directory, module, slice_level=None):
-    netlist_path = os.path.join(directory, "final.v")
-    stitch_path = os.path.join(directory, "scan_chains.tsv")
+def trace_level(netlist_path, module, slice_level=None):
     netlist = Netlist(netlist_path, module)
     child_ports = {SLICE_CELL: slice_level["netlist"].ports} if slice_level else {}
     netlist.connect(child_ports)
     for port in ("scan_in", "scan_out"):
         if netlist.widths.get(port) != CHAINS:
             raise ChainError(f"{netlist_path}: {port} has {netlist.widths.get(port, 0)} bits, expected {CHAINS}")
-    stitched = read_stitching(stitch_path)
-    if sorted(stitched) != list(range(CHAINS)):
-        raise ChainError(f"{stitch_path}: chains {sorted(stitched)}, expected 0 to {CHAINS - 1}")
-
     cache = {}
     chains = {}
     for chain in range(CHAINS):
         elements, inverted = trace(netlist, chain, slice_level, cache)
-        compare_stitching(stitch_path, chain, stitched, elements)
         summary = segment(netlist_path, chain, elements, slice_level is not None)
+        summary["elements"] = elements
         summary["length"] = summary["flops"]
         if slice_level:
             summary["length"] += SLICES * slice_level["chains"][chain]["flops"]
         summary["inverted"] = inverted
+        summary["spares"] = [instance for instance, cell, _ in elements if is_spare(instance)]
         chains[chain] = summary
-
-    flops = sum(1 for cell in netlist.cells.values() if kind_of(cell) == "flop")
-    chained = sum(summary["flops"] for summary in chains.values())
-    if flops != chained:
-        raise ChainError(f"{netlist_path}: {flops} scan flops, {chained} of them on the chains")
-    lengths = [summary["length"] for summary in chains.values()]
-    if 100.0 * (max(lengths) - min(lengths)) / max(lengths) > MAX_SPREAD:
-        raise ChainError(f"{netlist_path}: chains of {min(lengths)} to {max(lengths)} flops, "
-                         f"more than {MAX_SPREAD}% apart")
     return {"netlist": netlist, "chains": chains}
+
+
+# The traced order must be the stitching order. Where a metal change joined spare flops
+# to the chains, it must be the stitching order once they are taken out.
+def load_level(directory, module, slice_level=None, stitch_path=None, spares_joined=False):
+    netlist_path = os.path.join(directory, "final.v")
+    stitch_path = stitch_path or os.path.join(directory, "scan_chains.tsv")
+    level = trace_level(netlist_path, module, slice_level)
+    netlist = level["netlist"]
+    stitched = read_stitching(stitch_path)
+    if sorted(stitched) != list(range(CHAINS)):
+        raise ChainError(f"{stitch_path}: chains {sorted(stitched)}, expected 0 to {CHAINS - 1}")
+
+    for chain, summary in level["chains"].items():
+        elements = summary["elements"]
+        if spares_joined:
+            check_spare_stages(netlist_path, chain, elements, netlist, {})
+            elements = [element for element in elements if not is_spare(element[0])]
+        elif summary["spares"]:
+            raise ChainError(f"{netlist_path}: chain {chain} holds the spare {summary['spares'][0]}")
+        compare_stitching(stitch_path, chain, stitched, elements)
+
+    idle = [instance for instance, cell in netlist.cells.items()
+            if kind_of(cell) == "flop" and is_spare(instance) and idle_spare(netlist, instance)]
+    flops = sum(1 for cell in netlist.cells.values() if kind_of(cell) == "flop") - len(idle)
+    chained = sum(summary["flops"] for summary in level["chains"].values())
+    if flops != chained:
+        on_chains = {instance for summary in level["chains"].values() for instance, _, _ in summary["elements"]}
+        unchained = sorted(instance for instance, cell in netlist.cells.items()
+                           if kind_of(cell) == "flop" and instance not in on_chains and instance not in idle)
+        raise ChainError(f"{netlist_path}: {flops} scan flops in use, {chained} of them on the chains"
+                         + (f", {', '.join(unchained[:4])} on none" if unchained else ""))
+    return level
+
+
+def check_spread(level):
+    lengths = [summary["length"] for summary in level["chains"].values()]
+    if 100.0 * (max(lengths) - min(lengths)) / max(lengths) > MAX_SPREAD:
+        raise ChainError(f"{level['netlist'].path}: chains of {min(lengths)} to {max(lengths)} flops, "
+                         f"more than {MAX_SPREAD}% apart")
 
 
 # DOCUMENT
@@ -391,15 +472,20 @@ def yes_no(value):
     return "yes" if value else "no"
 
 
-def write_document(path, command, slice_level, top_level):
+def write_document(path, command, slice_level, top_level, base_level=None):
     slices = slice_level["chains"]
     tops = top_level["chains"]
     title = "Scan chains"
     lines = [title, "=" * len(title), ""]
+    if base_level:
+        source = ("which were traced from ``scan_in`` to ``scan_out``. The top's chains match the stitching "
+                  f"order of the top it was changed from ({base_level['netlist'].digest}) once the spare flops "
+                  "that the metal change joined to them are taken out.")
+    else:
+        source = "which were traced from ``scan_in`` to ``scan_out`` and found to match the stitching order."
     lines += [f"Generated by ``{command}`` (``scripts/chain_table.py``) from the final netlists of the "
               f"slice (SHA-256 {slice_level['netlist'].digest}) and the top ({top_level['netlist'].digest}), "
-              "which were traced from ``scan_in`` to ``scan_out`` and found to match the stitching order. "
-              "Do not edit.", ""]
+              f"{source} Do not edit.", ""]
     lines += ["Lengths count scan flops, which is also the number of shift cycles to load a chain, "
               "because a lockup latch adds no cycle. A chain marked inverted delivers at "
               "``scan_out`` the complement of the pattern shifted into ``scan_in``, because every "
@@ -446,28 +532,102 @@ def write_document(path, command, slice_level, top_level):
               "scan flops.", ""]
     lines += table(["chain", "flops", "clock", "end latch", "inverted"], rows, [10, 15, 15, 40, 20])
 
+    if base_level:
+        lines += spare_section(tops, base_level["chains"])
+
     with open(path, "w") as file:
         file.write("\n".join(lines).rstrip("\n") + "\n")
+
+
+def chain_names(chains):
+    return f"Chain {chains[0]}" if len(chains) == 1 else f"Chains {', '.join(chains)}"
+
+
+# Chains that the metal change lengthened, and the polarity of every chain against the top
+# it was changed from, since a die of either kind needs patterns of its own polarity.
+def spare_section(tops, bases):
+    rows = []
+    for chain in range(CHAINS):
+        top, base = tops[chain], bases[chain]
+        if not top["spares"]:
+            continue
+        joined = []
+        for position, (instance, _, clock) in enumerate(top["elements"]):
+            if instance in top["spares"]:
+                joined.append(f"``{instance}`` (``{clock}``) after ``{top['elements'][position - 1][0]}``")
+        rows.append([str(chain), ", ".join(joined), f"{base['length']} to {top['length']}",
+                     f"{yes_no(base['inverted'])} to {yes_no(top['inverted'])}"])
+    changed = [str(chain) for chain in range(CHAINS) if tops[chain]["inverted"] != bases[chain]["inverted"]]
+    lines = ["Spare flops on the chains", "-------------------------", ""]
+    if not rows:
+        return lines + ["The metal change joined no spare flop to a chain.", ""]
+    lines += ["Spare flops that the metal change put into use joined the chains below, each after the "
+              "element named beside it.", ""]
+    lines += table(["chain", "spare flops", "length", "inverted"], rows, [8, 62, 15, 15])
+    turned = [str(chain) for chain in range(CHAINS) if tops[chain]["inverted"] != tops[chain]["length"] % 2]
+    if turned:
+        lines += [f"{chain_names(turned)} {'passes' if len(turned) == 1 else 'pass'} an inverter on the scan "
+                  "path, so the polarity is not that of the flop count.", ""]
+    if changed:
+        lines += [f"{chain_names(changed)} {'delivers' if len(changed) == 1 else 'deliver'} the opposite "
+                  "polarity to the top before the change, so dies of the two revisions need patterns of "
+                  "their own there.", ""]
+    else:
+        lines += ["Every chain keeps the polarity of the top before the change.", ""]
+    return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of the final netlists and write their tables.")
     parser.add_argument("--slice", default="build/mdu_slice", help="folder of the slice's final.v and scan_chains.tsv")
     parser.add_argument("--top", default="build/mdu_top", help="folder of the top's final.v and scan_chains.tsv")
+    parser.add_argument("--base-top", help="folder of the top that a metal change started from, whose "
+                        "scan_chains.tsv gives the stitching order")
     parser.add_argument("--output", default="doc/scan_chains.rst")
+    parser.add_argument("--command", default="make chain-table", help="the command named in the document")
+    parser.add_argument("--result", help="also write a one-line verdict here")
     args = parser.parse_args()
 
+    base_level = None
     try:
         slice_level = load_level(args.slice, "mdu_slice")
-        top_level = load_level(args.top, "mdu_top", slice_level)
+        check_spread(slice_level)
+        if args.base_top:
+            base_level = load_level(args.base_top, "mdu_top", slice_level)
+            top_level = load_level(args.top, "mdu_top", slice_level,
+                                   os.path.join(args.base_top, "scan_chains.tsv"), spares_joined=True)
+        else:
+            top_level = load_level(args.top, "mdu_top", slice_level)
+        check_spread(top_level)
     except ChainError as error:
         print(f"chain_table: {error}", file=sys.stderr)
+        write_result(args.result, "-", "FAIL", str(error))
         return 1
 
-    write_document(args.output, "make chain-table", slice_level, top_level)
-    lengths = [summary["length"] for summary in top_level["chains"].values()]
+    write_document(args.output, args.command, slice_level, top_level, base_level)
+    tops = top_level["chains"]
+    lengths = [summary["length"] for summary in tops.values()]
+    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
     print(f"chain_table: {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, wrote {args.output}")
+    note = (f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops, inverted: "
+            f"{' '.join(str(chain) for chain in range(CHAINS) if tops[chain]['inverted']) or 'none'}")
+    for chain, summary in tops.items():
+        if summary["spares"]:
+            print(f"chain_table: chain {chain} holds {', '.join(summary['spares'])}, "
+                  f"{summary['length']} flops, {'inverted' if summary['inverted'] else 'not inverted'}")
+            note += f", chain {chain} holds {' '.join(summary['spares'])}"
+    if base_level:
+        changed = [str(chain) for chain in range(CHAINS)
+                   if tops[chain]["inverted"] != base_level["chains"][chain]["inverted"]]
+        note += f", polarity changed on {' '.join(changed) if changed else 'no chain'}"
+    write_result(args.result, f"{spread:.2f}", "PASS", note)
     return 0
+
+
+def write_result(path, figure, verdict, note):
+    if path:
+        with open(path, "w") as file:
+            file.write(f"chains {figure} {MAX_SPREAD:g} {verdict} {note}\n")
 
 
 if __name__ == "__main__":

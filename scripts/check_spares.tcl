@@ -13,6 +13,7 @@ set local_fewest 8          ;# registers in a local mean at least
 set flops_per_domain 2
 set corners {SS FF}
 set spefs [dict create SS $::env(SPEF_SS) FF $::env(SPEF_FF)]
+set change_list [expr {[info exists ::env(CHANGE_LIST)] ? $::env(CHANGE_LIST) : ""}]
 file mkdir [file dirname $::env(RESULT)] [file dirname $::env(REPORT)]
 
 # VERDICT
@@ -38,7 +39,8 @@ foreach corner $corners {
   dict set block_corner_libs $corner [lmap lib $block_libs {regsub {_SS\.lib$} $lib _$corner.lib}]
 }
 set missing {}
-foreach path [concat [list $::env(DEF) $::env(SDC)] [dict values $spefs] $block_lefs {*}[dict values $block_corner_libs]] {
+foreach path [concat [list $::env(DEF) $::env(SDC)] [dict values $spefs] $block_lefs {*}[dict values $block_corner_libs] \
+    [expr {$change_list eq "" ? {} : [list $change_list]}]] {
   if {![file isfile $path]} {
     lappend missing $path
   }
@@ -46,6 +48,44 @@ foreach path [concat [list $::env(DEF) $::env(SDC)] [dict values $spefs] $block_
 if {[llength $missing]} {
   result - FAIL "missing input [join $missing {, }]"
   exit 1
+}
+
+# CHANGE LIST
+# A metal-only change names every pin it moves. The list is run in a safe interpreter in
+# which its three commands only record the net that each pin is left on, the last move of
+# a pin counting. Any other command stops the check.
+set listed_pins [dict create]
+set listed_nets [dict create]
+
+proc list_new_net {name} {
+  dict set ::listed_nets $name 1
+}
+
+proc list_connect {inst pin net} {
+  dict set ::listed_pins [list $inst $pin] $net
+}
+
+proc list_disconnect {inst pin} {
+  dict set ::listed_pins [list $inst $pin] ""
+}
+
+if {$change_list ne ""} {
+  set reader [interp create -safe]
+  foreach {command recorder} {metal_new_net list_new_net metal_connect list_connect metal_disconnect list_disconnect} {
+    interp alias $reader $command {} $recorder
+  }
+  set stream [open $change_list]
+  set text [read $stream]
+  close $stream
+  if {[catch {$reader eval $text} message]} {
+    result - FAIL "change list $change_list not read: $message"
+    exit 1
+  }
+  interp delete $reader
+  if {![dict size $listed_pins]} {
+    result - FAIL "change list $change_list moves no pin"
+    exit 1
+  }
 }
 
 # Spare clock gates are of the cell that the design's gate wrapper instantiates
@@ -177,6 +217,49 @@ proc net_driver {net} {
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_listed {iterm} {
+  return [dict exists $::listed_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]]
+}
+
+proc listed_net {iterm} {
+  return [dict get $::listed_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]]
+}
+
+proc is_tie_net {net} {
+  set driver [net_driver $net]
+  return [expr {$driver ne "" && [string match spare_* [[$driver getInst] getName]] &&
+    [kind_of [[$driver getInst] getMaster]] in {tie_low tie_high}}]
+}
+
+proc net_text {name} {
+  return [expr {$name eq "" ? "no net" : $name}]
+}
+
+# A listed pin must stand on the net that the list leaves it on. A new net of the list may
+# reach only pins that the list puts on it, which is judged once, at its driver.
+proc listed_faults {iterm} {
+  set net [$iterm getNet]
+  set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+  set wanted [listed_net $iterm]
+  if {$actual ne $wanted} {
+    return [list "on [net_text $actual], the change list leaves it on [net_text $wanted]"]
+  }
+  if {$net eq "NULL" || ![dict exists $::listed_nets $actual] || ![$iterm isOutputSignal]} {
+    return {}
+  }
+  set strangers {}
+  foreach other [$net getITerms] {
+    if {$other ne $iterm && !([is_listed $other] && [listed_net $other] eq $actual)} {
+      lappend strangers [pin_name $other]
+    }
+  }
+  set strangers [concat $strangers [lmap bterm [$net getBTerms] {string cat "port " [$bterm getName]}]]
+  if {[llength $strangers]} {
+    return [list "the new net $actual also reaches [lrange $strangers 0 2], which the change list does not put on it"]
+  }
+  return {}
 }
 
 # CLOCK ROOTS
@@ -314,6 +397,48 @@ say [format "Spare cell area %.2f um2 against %.2f um2 of logic cells, %.2f%%" $
   [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0.0}]]
 say ""
 
+# SPARES IN USE
+# A spare is in use when the change list moves one of its pins or puts a pin on a net that
+# it drives. Pins of other cells that the list moves must stand where it leaves them.
+set used_spares [dict create]
+set listed_others 0
+dict for {key wanted} $listed_pins {
+  lassign $key name pin
+  set inst [$block findInst $name]
+  if {[dict exists $spare_names $name]} {
+    dict set used_spares $name 1
+  }
+  if {$inst eq "NULL"} {
+    fail list_differs "$name/$pin: the change list moves a pin of $name, which the layout does not hold"
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail list_differs "$name/$pin: the change list moves a pin that [$inst getName] ([[$inst getMaster] getName]) lacks"
+    continue
+  }
+  if {$wanted ne ""} {
+    set net [$block findNet $wanted]
+    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+    if {$driver ne "" && [dict exists $spare_names [[$driver getInst] getName]]} {
+      dict set used_spares [[$driver getInst] getName] 1
+    }
+  }
+  if {![dict exists $spare_names $name]} {
+    incr listed_others
+    foreach text [listed_faults $iterm] {
+      fail list_differs "$name/$pin: $text"
+    }
+  }
+}
+
+if {$change_list ne ""} {
+  say "Change list $change_list: [dict size $listed_pins] pins moved, $listed_others of them of design cells,\
+    [dict size $listed_nets] new nets"
+  say "Spares in use: [expr {[dict size $used_spares] ? [lsort -dictionary [dict keys $used_spares]] : "none"}]"
+  say ""
+}
+
 # SPARES OUTSIDE A CLUSTER
 foreach inst $strays {
   set name [$inst getName]
@@ -340,11 +465,30 @@ set cluster_problems [dict create]
 set cluster_flops [dict create]
 set cluster_gates [dict create]
 set cluster_short [dict create]
+set cluster_short_left [dict create]
 set spare_flops {}
+
+proc kinds_short {counts drives} {
+  global kinds_needed
+  set short {}
+  dict for {kind least} $kinds_needed {
+    set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    if {$have < $least} {
+      lappend short "$kind $have of $least"
+    }
+  }
+  if {[llength $drives] >= 4 && [lindex $drives end-1] <= [lindex $drives 1]} {
+    lappend short "inverters of one drive ($drives)"
+  }
+  return $short
+}
+
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set cells [dict get $clusters $cluster]
   set counts [dict create]
+  set counts_left [dict create]
   set inverter_drives {}
+  set drives_left {}
   set rows {}
   set problems {}
   set flops {}
@@ -357,6 +501,12 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     if {$kind eq "inverter"} {
       lappend inverter_drives $drive
     }
+    if {![dict exists $used_spares [$inst getName]]} {
+      dict incr counts_left $kind
+      if {$kind eq "inverter"} {
+        lappend drives_left $drive
+      }
+    }
     if {$cell_flavour ne $flavour} {
       lappend problems flavour "[$inst getName] is _$cell_flavour, not _$flavour"
     }
@@ -366,12 +516,24 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     }
     set note {}
     set tied {}
+    set moved {}
+    set live_class [expr {$change_list eq "" ? "" : [dict exists $used_spares [$inst getName]] ? "list_differs" : "unnamed"}]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
+      if {[is_listed $iterm]} {
+        foreach text [listed_faults $iterm] {
+          lappend problems list_differs "[pin_name $iterm]: $text"
+        }
+        if {[$iterm isOutputSignal] && [drives_clock $net]} {
+          lappend problems clock_buffer "[pin_name $iterm] drives the clock net [$net getName], so [$inst getName] is a spare clock buffer"
+        }
+        lappend moved "$pin [net_text [listed_net $iterm]]"
+        continue
+      }
       if {$kind eq "scan_flop" && $pin eq "CLK"} {
         continue
       }
@@ -390,6 +552,8 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
         }
         if {$own_tie} {
           lappend tied $pin
+        } elseif {$live_class ne "" && ![is_tie_net $net]} {
+          lappend problems $live_class "[pin_name $iterm] on the live net [$net getName], a connection that the change list does not make"
         } else {
           lappend problems tie "[pin_name $iterm] on [$net getName], not on a tie-low of $cluster"
         }
@@ -407,16 +571,21 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
       } elseif {$kind in {tie_low tie_high}} {
         set strangers [lmap other $others {
           set name [[$other getInst] getName]
-          if {[$other isInputSignal] && [dict exists $spare_names $name] && [dict get $spare_names $name] eq $cluster} {
+          if {([$other isInputSignal] && [dict exists $spare_names $name] && [dict get $spare_names $name] eq $cluster) ||
+              ([is_listed $other] && [listed_net $other] eq [$net getName])} {
             continue
           }
           pin_name $other
         }]
         set strangers [concat $strangers [lmap bterm [$net getBTerms] {$bterm getName}]]
         if {[llength $strangers]} {
-          lappend problems tie "tie net [$net getName] also reaches [lrange $strangers 0 4]"
+          lappend problems [expr {$live_class eq "" ? "tie" : $live_class}] \
+            "tie net [$net getName] also reaches [lrange $strangers 0 4]"
         }
         lappend note "drives [llength $others] inputs on [$net getName]"
+      } elseif {$live_class ne ""} {
+        lappend problems $live_class "output [pin_name $iterm] drives [llength $others] [expr {[llength $others] == 1 ? "pin" : "pins"}] on [$net getName],\
+          a connection that the change list does not make"
       } elseif {$kind eq "scan_flop"} {
         lappend problems chain "[pin_name $iterm] reaches [llength $others] pins on [$net getName], so the flop sits on a chain"
       } else {
@@ -490,21 +659,16 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     if {[llength $tied]} {
       set note [linsert $note 0 "tied low $tied"]
     }
+    if {[llength $moved]} {
+      set note [linsert $note 0 "in use, listed [join $moved {, }]"]
+    }
     lappend rows [list $inst $kind [join $note ", "]]
   }
 
   # Combinational kinds and ties
-  set short {}
-  dict for {kind least} $kinds_needed {
-    set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
-    if {$have < $least} {
-      lappend short "$kind $have of $least"
-    }
-  }
   set drives [lsort -real $inverter_drives]
-  if {[llength $drives] >= 4 && [lindex $drives end-1] <= [lindex $drives 1]} {
-    lappend short "inverters of one drive ($drives)"
-  }
+  set short [kinds_short $counts $drives]
+  dict set cluster_short_left $cluster [kinds_short $counts_left [lsort -real $drives_left]]
   if {[llength $short]} {
     lappend problems kinds "missing kinds: [join $short {, }]"
   }
@@ -550,7 +714,8 @@ proc cluster_distance {cluster x y {bound Inf}} {
 # and data pins, takes the domains of both ends, so a cell on a crossing has both. A port or
 # a hardened block ends a path without a domain, and a cell that has no register on its
 # launch side or none on its capture side takes none. A register whose clock reaches no
-# port ends a path with the domain "-".
+# port ends a path with the domain "-". Spares in use are passed by as well, so that the
+# domains, and the classes that rest on them, stay those of the layout before the change.
 set captured_memo [dict create]
 set launched_memo [dict create]
 
@@ -683,8 +848,10 @@ say ""
 
 # CLASS
 # A cluster holds two spare flops of each domain that a logic cell within reach of it has,
-# and a cluster without such a cell holds none.
+# and a cluster without such a cell holds none. These rules hold on every spare, in use or
+# not, and a cluster whose spares in use leave it short is reported as no longer complete.
 set complete {}
+set complete_left {}
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set class {}
   foreach entry $cell_domains {
@@ -737,6 +904,24 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   }
   dict set cluster_problems $cluster $problems
   dict set cluster_short $cluster $short
+
+  # What the cluster keeps once its spares in use are left out
+  set short_left [dict get $cluster_short_left $cluster]
+  foreach domain $class {
+    set have 0
+    if {[dict exists $by_domain $domain]} {
+      foreach inst [dict get $by_domain $domain] {
+        incr have [expr {![dict exists $used_spares [$inst getName]]}]
+      }
+    }
+    if {$have < $flops_per_domain} {
+      lappend short_left "$domain flops $have of $flops_per_domain"
+    }
+  }
+  dict set cluster_short_left $cluster $short_left
+  if {![llength $short] && ![llength $short_left]} {
+    lappend complete_left $cluster
+  }
 }
 
 # LOCAL SETS
@@ -857,6 +1042,13 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set ties {}
     foreach {pin wanted} {ENA tie_high SE tie_low} {
       set net [[$gate findITerm $pin] getNet]
+      if {[is_listed [$gate findITerm $pin]]} {
+        foreach text [listed_faults [$gate findITerm $pin]] {
+          lappend faults list_differs "$name/$pin: $text"
+        }
+        lappend ties "$pin listed"
+        continue
+      }
       if {$net eq "NULL"} {
         lappend faults gate_open "$name/$pin is open"
         continue
@@ -953,9 +1145,11 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   lassign [dict get $centroids $cluster] x y
   set class [dict get $cluster_class $cluster]
   set short [dict get $cluster_short $cluster]
+  set short_left [dict get $cluster_short_left $cluster]
   say [format "Cluster %s: %d cells, centroid (%.2f, %.2f), %s, %s" $cluster [llength [dict get $clusters $cluster]] $x $y \
     [expr {[llength $class] ? "flop cluster of [join $class {, }]" : "logic cluster"}] \
-    [expr {[llength $short] ? "incomplete ([join $short {, }])" : "complete"}]]
+    [expr {[llength $short] ? "incomplete ([join $short {, }])" :
+      [llength $short_left] ? "no longer complete after the change ([join $short_left {, }])" : "complete"}]]
   say "  kinds: [join [lmap {kind count} [lsort -stride 2 -index 0 [dict get $cluster_counts $cluster]] {string cat $kind " " $count}] {, }];\
     inverter drives [dict get $cluster_drives $cluster]"
   foreach domain $class {
@@ -1203,45 +1397,55 @@ if {[llength $spare_flops]} {
 # Every logic cell reaches a complete cluster of either class, and a spare flop of each of
 # its domains. Taps, fill, decaps, macros, hardened blocks and the spares themselves are no
 # logic cells.
+proc reach_over {complete flops_of} {
+  global cell_domains reach_limit
+  set cluster_worst [list -1 "" ""]
+  set domain_worst [dict create]
+  set domain_fewest [dict create]
+  set far_cells 0
+  foreach entry $cell_domains {
+    lassign $entry inst domains x y
+    set best Inf
+    foreach cluster $complete {
+      set best [expr {min($best, [cluster_distance $cluster $x $y $best])}]
+    }
+    if {$best > [lindex $cluster_worst 0]} {
+      set cluster_worst [list $best [$inst getName] [list $x $y]]
+    }
+    set far [expr {$best > $reach_limit}]
+    foreach domain $domains {
+      set nearest Inf
+      set within 0
+      if {[dict exists $flops_of $domain]} {
+        foreach point [dict get $flops_of $domain] {
+          set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+          set nearest [expr {min($nearest, $distance)}]
+          incr within [expr {$distance <= $reach_limit}]
+        }
+      }
+      if {![dict exists $domain_worst $domain] || $nearest > [lindex [dict get $domain_worst $domain] 0]} {
+        dict set domain_worst $domain [list $nearest [$inst getName] [list $x $y]]
+      }
+      if {![dict exists $domain_fewest $domain] || $within < [lindex [dict get $domain_fewest $domain] 0]} {
+        dict set domain_fewest $domain [list $within [$inst getName]]
+      }
+      set far [expr {$far || $nearest > $reach_limit}]
+    }
+    incr far_cells $far
+  }
+  return [list $cluster_worst $domain_worst $domain_fewest $far_cells]
+}
+
 set flops_of [dict create]
+set flops_left [dict create]
 foreach flop $spare_flops {
   lassign $flop inst cluster port
   dict lappend flops_of $port [centre $inst]
+  if {![dict exists $used_spares [$inst getName]]} {
+    dict lappend flops_left $port [centre $inst]
+  }
 }
-set cluster_worst [list -1 "" ""]
-set domain_worst [dict create]
-set domain_fewest [dict create]
-set far_cells 0
-foreach entry $cell_domains {
-  lassign $entry inst domains x y
-  set best Inf
-  foreach cluster $complete {
-    set best [expr {min($best, [cluster_distance $cluster $x $y $best])}]
-  }
-  if {$best > [lindex $cluster_worst 0]} {
-    set cluster_worst [list $best [$inst getName] [list $x $y]]
-  }
-  set far [expr {$best > $reach_limit}]
-  foreach domain $domains {
-    set nearest Inf
-    set within 0
-    if {[dict exists $flops_of $domain]} {
-      foreach point [dict get $flops_of $domain] {
-        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-        set nearest [expr {min($nearest, $distance)}]
-        incr within [expr {$distance <= $reach_limit}]
-      }
-    }
-    if {![dict exists $domain_worst $domain] || $nearest > [lindex [dict get $domain_worst $domain] 0]} {
-      dict set domain_worst $domain [list $nearest [$inst getName] [list $x $y]]
-    }
-    if {![dict exists $domain_fewest $domain] || $within < [lindex [dict get $domain_fewest $domain] 0]} {
-      dict set domain_fewest $domain [list $within [$inst getName]]
-    }
-    set far [expr {$far || $nearest > $reach_limit}]
-  }
-  incr far_cells $far
-}
+lassign [reach_over $complete $flops_of] cluster_worst domain_worst domain_fewest far_cells
 
 proc reach_text {entry} {
   lassign $entry distance name point
@@ -1269,6 +1473,31 @@ foreach domain [lsort [dict keys $domain_worst]] {
   }
 }
 say "  cells out of reach: $far_cells"
+
+# Reach after the change
+# Only the clusters that the spares in use leave complete, and the spare flops not in use,
+# count here. The reach they give is reported and not held to the limit.
+set after_note ""
+if {$change_list ne ""} {
+  lassign [reach_over $complete_left $flops_left] left_worst left_domain_worst left_fewest left_far
+  set no_longer [lmap cluster $complete {expr {$cluster in $complete_left ? [continue] : $cluster}}]
+  say ""
+  say "Reach after the change, over the spares not in use"
+  say "  to a complete cluster ([llength $complete_left] of [dict size $clusters]): [reach_text $left_worst]"
+  say "  clusters no longer complete: [expr {[llength $no_longer] ? [join $no_longer {, }] : "none"}]"
+  set left_reach [lindex $left_worst 0]
+  foreach domain [lsort [dict keys $left_domain_worst]] {
+    set count [expr {[dict exists $flops_left $domain] ? [llength [dict get $flops_left $domain]] : 0}]
+    lassign [dict get $left_fewest $domain] fewest fewest_name
+    say "  to a spare flop of $domain ($count flops): [reach_text [dict get $left_domain_worst $domain]];\
+      fewest $domain flops within reach $fewest ($fewest_name)"
+    set left_reach [expr {max($left_reach, [lindex [dict get $left_domain_worst $domain] 0])}]
+  }
+  say "  cells out of reach: $left_far"
+  set after_note [format "after the change: %d spares in use, %d clusters complete, no longer complete %s, worst reach %s um, %d cells out of reach" \
+    [dict size $used_spares] [llength $complete_left] [expr {[llength $no_longer] ? [join $no_longer " "] : "none"}] \
+    [expr {$left_reach < 0 || $left_reach == Inf ? "-" : [format %.2f $left_reach]}] $left_far]
+}
 
 # REPORT
 set reach [lindex $cluster_worst 0]
@@ -1302,6 +1531,9 @@ if {$unserved_sets} {
 }
 if {[llength $spare_flops]} {
   append note [format ", arrivals within %.1f ps of the local means and %.1f ps of the domain means" $local_worst $domain_worst_arrival]
+}
+if {$after_note ne ""} {
+  append note "; $after_note"
 }
 if {$count} {
   set tally [join [lmap {class number} $classes {string cat $class " " $number}] ", "]

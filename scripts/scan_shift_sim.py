@@ -7,6 +7,8 @@ import re
 import subprocess
 import sys
 
+from chain_table import ChainError, trace_level
+
 CELL_MODELS = "platforms/asap7/verilog/stdcell"
 VT_FLAVOURS = ("R", "L", "SL")
 PERIOD_NS = 10
@@ -35,6 +37,21 @@ def read_chains(path):
     for chain in chains:
         chains[chain].sort()
     return chains
+
+
+# With --trace the lengths and polarities come from the netlists themselves, traced from
+# scan_in to scan_out, for chains that a metal change altered after stitching.
+def traced_chains(level, files, cache):
+    try:
+        if "mdu_slice" not in cache:
+            cache["mdu_slice"] = trace_level(files["mdu_slice"]["netlist"], "mdu_slice")
+        if level not in cache:
+            cache[level] = trace_level(files[level]["netlist"], level, cache["mdu_slice"])
+    except ChainError as error:
+        raise CheckError(str(error)) from None
+    chains = cache[level]["chains"]
+    return ({chain: summary["length"] for chain, summary in chains.items()},
+            {chain: summary["inverted"] for chain, summary in chains.items()})
 
 
 def chain_lengths(level, files):
@@ -116,8 +133,9 @@ def write_cell_models(flow_home, folder):
 # TESTBENCH
 # Every clock port takes the one tester clock. Chain k is fed with a walking one, a walking zero
 # and then 0011 repeated. scan_out[k] must give the same stream LENGTH[k] cycles later, inverted
-# where the chain holds an odd number of flops, since the scan flop has only QN.
-def write_testbench(path, top, ports, design, lengths, vcd):
+# where the chain inverts. Without a trace that is where it holds an odd number of flops, since
+# the scan flop has only QN.
+def write_testbench(path, top, ports, design, lengths, inverted, vcd):
     clocks = {clock["port"] for clock in design.get("clocks") or []}
     resets = [design["reset"]] if design.get("reset") else []
     resets += design.get("more_resets") or []
@@ -149,6 +167,7 @@ def write_testbench(path, top, ports, design, lengths, vcd):
 
     port_list = ",\n    ".join(connections)
     length_list = ", ".join(str(lengths[chain]) for chain in range(chains))
+    inverted_list = ", ".join(str(int(inverted[chain])) for chain in range(chains))
     dump = ""
     if vcd:
         dump = f"""
@@ -165,6 +184,7 @@ module scan_shift_tb;
   localparam int CYCLES = {cycles};
   localparam int POWER_CYCLES = {POWER_CYCLES};
   localparam int LENGTH [CHAINS] = '{{{length_list}}};
+  localparam bit INVERTED [CHAINS] = '{{{inverted_list}}};
 
   reg tester_clock = 1'b1;
   reg [CHAINS-1:0] scan_in = '0;
@@ -203,7 +223,7 @@ module scan_shift_tb;
           if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1) begin
             unknown[chain]++;
             if (first_error[chain] < 0) first_error[chain] = cycle;
-          end else if (scan_out[chain] !== (pattern(chain, cycle - LENGTH[chain]) ^ LENGTH[chain][0])) begin
+          end else if (scan_out[chain] !== (pattern(chain, cycle - LENGTH[chain]) ^ INVERTED[chain])) begin
             errors[chain]++;
             if (first_error[chain] < 0) first_error[chain] = cycle;
           end
@@ -231,13 +251,17 @@ endmodule
 
 
 # LEVEL
-def run_level(level, files, args):
+def run_level(level, files, args, traced):
     folder = os.path.join(args.out, level)
     os.makedirs(folder, exist_ok=True)
     for old in ("shift.vcd", "sim.log"):
         if os.path.exists(os.path.join(folder, old)):
             os.remove(os.path.join(folder, old))
-    lengths = chain_lengths(level, files)
+    if args.trace:
+        lengths, inverted = traced_chains(level, files, traced)
+    else:
+        lengths = chain_lengths(level, files)
+        inverted = {chain: length % 2 for chain, length in lengths.items()}
     ports, text = read_ports(files[level]["netlist"], level)
     widths = {name: width for _, name, width in ports}
     if sorted(lengths) != list(range(widths.get("scan_in", 0))):
@@ -258,7 +282,7 @@ def run_level(level, files, args):
         design = json.load(stream)
     testbench = os.path.join(folder, "scan_shift_tb.sv")
     vcd = os.path.abspath(os.path.join(folder, "shift.vcd")) if args.vcd else ""
-    write_testbench(testbench, level, ports, design, lengths, vcd)
+    write_testbench(testbench, level, ports, design, lengths, inverted, vcd)
     models = write_cell_models(args.flow_home, os.path.join(args.out, "cells"))
     file_list = os.path.join(folder, "files.f")
     with open(file_list, "w") as stream:
@@ -299,6 +323,8 @@ def main():
     parser.add_argument("--out", default="build/checks/scan")
     parser.add_argument("--result", default="build/checks/scan.txt")
     parser.add_argument("--vcd", action="store_true", help="also write the activity of the last 0011 cycles")
+    parser.add_argument("--trace", action="store_true",
+                        help="take the chains from the netlists rather than from the stitching reports")
     args = parser.parse_args()
 
     files = {}
@@ -310,10 +336,10 @@ def main():
             level, path = item.split("=", 1)
             files.setdefault(level, {})[key] = path
 
-    verdict, bad, chains = "PASS", 0, 0
+    verdict, bad, chains, traced = "PASS", 0, 0, {}
     for level in args.levels:
         try:
-            passed, level_bad, level_chains = run_level(level, files, args)
+            passed, level_bad, level_chains = run_level(level, files, args, traced)
         except (CheckError, OSError, ValueError) as error:
             print(f"{level}: {error}")
             passed, level_bad, level_chains = False, 1, 0
@@ -324,6 +350,8 @@ def main():
 
     os.makedirs(os.path.dirname(args.result) or ".", exist_ok=True)
     line = f"scan {bad} 0 {verdict} {chains} chains in {' '.join(args.levels)}"
+    if args.trace:
+        line += ", traced in the netlists"
     with open(args.result, "w") as stream:
         stream.write(line + "\n")
     print(line)

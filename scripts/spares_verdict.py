@@ -12,6 +12,7 @@ import sys
 
 RESULT = re.compile(r"^spares (\S+) (\S+) (PASS|FAIL) (\S+): (.*)$")
 ITEM = re.compile(r"^  ([a-z_]+): (\S+?): ")
+AFTER = re.compile(r"after the change: ([^;]*)")
 LISTABLE = {"arrival_local", "arrival_domain"}
 
 
@@ -59,7 +60,7 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    problems, seen, worst, limit, listed = [], [], None, "-", []
+    problems, seen, worst, limit, listed, changes = [], [], None, "-", [], []
     try:
         rows = pending_rows(args.pending)
     except (OSError, ValueError) as error:
@@ -78,6 +79,9 @@ def main():
             continue
         figure, limit, verdict = float(match[1]), match[2], match[3]
         worst = figure if worst is None else max(worst, figure)
+        after = AFTER.search(match[5])
+        if after:
+            changes.append(f"{level} {after[1]}")
         if verdict == "PASS":
             seen.append(f"{level} PASS {match[1]}")
             continue
@@ -103,6 +107,8 @@ def main():
     note = f"worst reach in um over {len(args.levels)} levels ({'; '.join(seen)})"
     if listed:
         note += f"; {len(listed)} listed misses: {', '.join(listed)}"
+    if changes:
+        note += f"; after the change, reported only: {'; '.join(changes)}"
     if problems:
         note += f"; {'; '.join(problems)}"
     line = f"spares {f'{worst:.2f}' if worst is not None else '-'} {limit} {verdict} {note}"

@@ -5,19 +5,25 @@
 # for arrival misses of flops listed in signoff/pending (spares:LEVEL:FLOP), which leave it
 # open.
 # make check-spares-1.2 runs it on release 1.2's outputs.
+# After a metal-only change, SPARE_CHANGE_LIST_LEVEL names the level's change list, and the
+# check holds the spares in use to it. SPARE_SDC_LEVEL names other functional constraints.
+# make check-spares-1.3 runs it on release 1.3's outputs with the top's change list.
 .PHONY: check-spares
+SPARE_SDC_mdu_slice ?= constraints/mdu_slice/func.sdc
+SPARE_SDC_mdu_top ?= constraints/mdu_top/func.sdc
+SPARE_CHANGE_LIST_mdu_slice ?=
+SPARE_CHANGE_LIST_mdu_top ?=
 
 check-spares:
 	@rm -rf $(CHECK_DIR)/spares.txt $(CHECK_DIR)/spares
 	@mkdir -p $(CHECK_DIR)/spares
-	@for level in $(LEVELS); do \
-	  echo "spare check: $$level"; \
-	  LEVEL=$$level DEF=$(BUILD_ROOT)/$$level/final.def SDC=constraints/$$level/func.sdc \
-	    SPEF_SS=$(BUILD_ROOT)/$$level/final_SS.spef SPEF_FF=$(BUILD_ROOT)/$$level/final_FF.spef \
-	    REPORT=$(CHECK_DIR)/spares/$$level.txt RESULT=$(CHECK_DIR)/spares/$$level.result \
+	@$(foreach level,$(LEVELS),echo "spare check: $(level)"; \
+	  LEVEL=$(level) DEF=$(BUILD_ROOT)/$(level)/final.def SDC=$(SPARE_SDC_$(level)) \
+	    SPEF_SS=$(BUILD_ROOT)/$(level)/final_SS.spef SPEF_FF=$(BUILD_ROOT)/$(level)/final_FF.spef \
+	    CHANGE_LIST=$(SPARE_CHANGE_LIST_$(level)) \
+	    REPORT=$(CHECK_DIR)/spares/$(level).txt RESULT=$(CHECK_DIR)/spares/$(level).result \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/check_spares.tcl \
-	    > $(CHECK_DIR)/spares/$$level.log 2>&1 || true; \
-	done
+	    > $(CHECK_DIR)/spares/$(level).log 2>&1 || true;)
 	@grep -h "^spares" $(CHECK_DIR)/spares/*.result 2>/dev/null || true
 	@python3 scripts/spares_verdict.py --levels $(LEVELS) --dir $(CHECK_DIR)/spares --pending signoff/pending \
 	  --output $(CHECK_DIR)/spares.txt
