@@ -10,7 +10,8 @@ the release 1.2 spare stage first ran on the top; the plan's amendment for it, w
 DR-25 found in a review of that amendment, is built and checked. DR-26 was found when the
 amended stage ran on the top; a first answer to it was dropped on DR-27 to DR-29, and the
 plan's spare clock gates that replaced it are built and checked, with one cluster's miss
-listed as the rule allows.
+listed as the rule allows. DR-30 to DR-36 were found in the plan of release 1.3, the first
+metal-only change, and each is answered in the 1.3 build.
 
 Bench runs are named by their ``+test`` argument. "make model" runs the protocol
 models described in "Protocol model check".
@@ -407,3 +408,81 @@ which the ECO is tried, and DR-16 sets which faults inside a word the bench must
      - whole sign-off of ``mdu_top_spares``; ``spare_leaf_shift.txt`` and
        ``spare_gate_shift.txt`` of each level (``runs/spares-01-clusters.rst``, "Before and
        after")
+   * - DR-30
+     - The 1.2 constraints set no clock groups and except a crossing only where its first
+       stage is named, so the stage would time the path from the spare ``hclk`` register
+       bit to the spare first stage as one clock (a 4 ps setup window between the 2,500
+       and 1,176 ps periods) and refuse it, and sign-off ``crossings`` names only design
+       registers.
+     - high
+     - A constraint set of release 1.3 (``constraints/mdu_top_rev13``) sources the 1.2
+       constraints of each mode and adds ``spare_c13_ff0/D`` to the crossings into
+       ``clk``, with the same 1,176 ps bound and no hold check. The stage's flow mode, all
+       four modes of ``mdu_top_rev13`` and the flat timing check read it, and the
+       configuration has a synchronizer row from ``spare_c12_ff2`` to ``spare_c13_ff0``.
+     - the stage's prediction (``spare_c13_ff0/D`` setup 463.2 ps predicted, 464.5 ps
+       extracted); sign-off ``slack``, ``crossings``, ``sdc`` and ``exceptions`` of
+       ``mdu_top_rev13``; flat timing on the 1.3 outputs
+   * - DR-31
+     - A change list written from the difference of the 1.2 netlist and the 1.3 reference
+       cannot work: synthesis restructures far beyond a small edit, and copied reference
+       cones use any library cell, where a metal-only change has only the spare kinds.
+     - medium
+     - ``metal/rev13_mdu_top.tcl`` is written by endpoint: the bit's D, both stages' D, the
+       tail pointer, count and slot gate enables, ``ahb_rdata[2:0]`` and the TAP capture
+       of bits 28 and 29. Each cone is mapped by hand onto spare kinds, and each group of
+       the list names the RTL change it implements.
+     - sign-off ``equiv`` of ``mdu_top_rev13`` (the changed top against the synthesized
+       1.3 RTL, first run passed); the 1.3 bench; the gate-level BIST runs on the 1.3
+       netlists
+   * - DR-32
+     - The gate-level BIST testbench reads IDCODE before each run and hard-codes
+       0x10AC5001, and the main bench compared both revision fields with the package
+       constants that the 1.3 patch itself changes, so a wrong constant would pass.
+     - medium
+     - The 1.3 bench patch (``eco/bench13.patch``) compares ``id`` and IDCODE with the
+       literal 1.3 values in every testbench that reads them, the gate-level BIST
+       testbench included, which runs from the patched copy.
+     - the 1.3 bench; the own BIST check on the 1.3 netlists
+   * - DR-33
+     - ``ahb_wdata[2]`` has no load in 1.2, so it has no port buffer and no hold padding,
+       and the new register bit's D would see the port's 0 ps hold budget directly.
+     - medium
+     - ``spare_c01_buf0``, 4 um from the pin, is the port buffer. Six spare cells of c12
+       beside the flop pad the data and give its complement (two buffers, an XOR with the
+       tie-low, then a NAND3, a NOR2 and an XNOR used as inverters). A first list with one
+       inverter there was refused at -28.4 ps of hold predicted at the bit's D; the padded
+       list was predicted at +28.6 ps.
+     - the stage's prediction and extraction (``metal_pins.tsv``); sign-off ``slack`` and
+       ``electrical`` of ``mdu_top_rev13``
+   * - DR-34
+     - After a core reset alone with the bit set, the training queue is ready one edge
+       before the synchronized copy is 1, so the first event accepted after the reset is
+       trained, and a bench expecting it dropped would fail.
+     - low
+     - The interface and the specification state the cycles: the first clock edge after
+       a core reset at which ``trn_ready`` is high accepts an event that is queued and
+       applied, and events are dropped from the next edge on.
+     - the bench's reset cases of the 1.3 bench
+   * - DR-35
+     - Every spare clock gate of the top stands in a ``clk`` set, so the ``hclk`` register
+       bit cannot be held by a spare gate, and a gate with a live enable and its test
+       enable on the tie-low would stop a chained flop's clock in shift.
+     - medium
+     - The bit is held by recirculation: its own output returns through the AOI22 that
+       selects the write data. None of the three used flops is behind a spare gate
+       (c12's ``hclk`` flops and c13's ``clk`` flops hang on ungated leaves), so no gate's
+       test enable had to move.
+     - the scan shift check on the 1.3 netlists; sign-off ``equiv``
+   * - DR-36
+     - The spare flops have an inverted output only, so a chain that gains an odd number
+       of them inverts, and a first synchronizer stage anywhere in a chain would drive a
+       second load besides its second stage.
+     - medium
+     - The register bit joins chain 15 between the AHB-Lite error flops with the spare
+       inverter ``spare_c12_inv1`` after it, which keeps that chain's polarity. Both
+       stages join chain 11 in order between ``u_ssit.written[0]`` and ``written[64]``,
+       an even count, so the first stage's output drives only the second stage's D
+       (through its reset gate) and SI.
+     - the scan shift check and the chain table on the 1.3 netlists; sign-off
+       ``crossings``

@@ -11,6 +11,37 @@ memory-dependence unit". Scan and BIST access are in "Test access" and "Scan cha
 Figures that come from a run name it. The runs are listed in the run table ("Runs"), and
 a later clean run will replace their figures.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of the unit's top, made on the finished release 1.2
+layout from its spare cells. The slices are release 1.2's, unchanged. For the chip:
+
+* The outline, the pins and their order, the base layers and the port budgets are those of
+  1.2. Only metal and via layers of the unit's top differ, so a 1.3 die shares every base
+  mask with 1.2.
+* ``ctrl`` bit 2 is ``train_dis``. Software that writes ``ctrl`` must keep bit 2 at 0
+  unless it means to stop training; software written for 1.2 that wrote ones into the
+  upper bits of ``ctrl`` now stops training. Its function and reset cycles are given in
+  "Interface of the memory-dependence unit" under Training and AHB-Lite registers.
+* The revision fields read 2: ``id`` is 0x4D445502 and IDCODE 0x20AC5001. A 1.2 die reads
+  0x4D445501 and 0x10AC5001, so either field tells the two apart.
+* Three spare flops join the top's scan chains: the ``hclk`` register bit joins chain 15
+  with a spare inverter after it, and the two ``clk`` synchronizer stages join chain 11,
+  so no chain changes polarity. Both chains are longer than in 1.2 (chain 15 by one flop,
+  chain 11 by two), so 1.2 and 1.3 dies need patterns of their own. "Scan chains" gives
+  the lengths and polarities of 1.3.
+* The 1.3 constraints are those of 1.2 with one more crossing into ``clk``, the spare first
+  stage ``spare_c13_ff0``. The hand-off constraints of each mode carry it.
+* The hand-off list of 1.3 (``spare_cells.tsv``) marks each of the 25 used spares with the
+  part of the change it serves and the net it drives, and counts what is left in each of
+  the four clusters used (c01, c12, c13 and c21). 46 of the top's 50 clusters are still
+  complete, and the spare check reports a worst reach of 30.2 um from them after the
+  change (``runs/metal-02-rev13.rst``).
+* The hand-off views (``make handoff``) are the changed top's GDS, LEF, Liberty at SS, TT
+  and FF, netlist, SPEF and constraints, with the slice's release 1.2 views. ``make
+  handoff-1.2`` still gathers release 1.2's.
+
 Release 1.2
 -----------
 

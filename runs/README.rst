@@ -259,3 +259,15 @@ table.
      - \-
      - 0 (router)
      - as 1.2; no cell added or moved
+   * - ``metal-02-rev13``
+     - top
+     - release 1.3 made on the metal layers of the third 1.2 top: 25 spares of c01, c12,
+       c13 and c21 reconnected by a list written by endpoint; one refusal on the register
+       bit's hold answered with spare padding; whole sign-off of ``mdu_top_rev13`` with
+       ``--record``, SIGNOFF PASS, equivalence with the 1.3 RTL proved
+     - +35.0 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - \-
+     - 0 (router)
+     - as 1.2; no cell added or moved
