@@ -274,11 +274,13 @@ command = "make check-bist-1.3"
 says = "stuck:9:40:13:1: status 00000002, expected 02000006"
 needs = ["build/rev13/mdu_top/final.v", "build/spares/mdu_slice/final.v"]
 
+# The 1.3 scan check traces every chain in the netlists before it shifts, so the cut is
+# found there, at the net that fed the cut scan input, and the shift is not reached.
 [[fault]]
 name = "scan_input_cut"
 build = "python3 faults/cut_scan.py build/spares/mdu_slice/final.v bist_addr_q[1]"
 command = "make check-scan-1.3"
-says = "0 FAIL 32 chains"
+says = "chain 14 is open at net _00992_"
 needs = ["build/rev13/mdu_top/final.v", "build/spares/mdu_slice/final.v"]
 release = true
 
