@@ -271,3 +271,15 @@ table.
      - \-
      - 0 (router)
      - as 1.2; no cell added or moved
+   * - ``release-1.3``
+     - both
+     - clean build of 1.0, ECO, spare stage and the 1.3 metal-only change; release run of
+       ``mdu_slice_spares`` and ``mdu_top_rev13`` (SIGNOFF PASS, 30 and 32 passed, faults 9
+       of 9); own checks pass, the spare check open on the c10 miss of 1.2. A first
+       declaration at b05e124 failed the release-only scan fault's expected line
+     - slice +61.4, top +35.0 (sign-off)
+     - 0
+     - slice +11.0, top +7.3 (sign-off)
+     - \-
+     - 0
+     - as 1.2; no cell added or moved
