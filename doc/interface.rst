@@ -64,7 +64,7 @@ Clocks and resets
      - AHB-Lite reset, active low
    * - ``tck``
      - in
-     - test clock, 20 ns (50 MHz)
+     - test clock, 20 ns (50 MHz), no slower than 25 ns
    * - ``trst_n``
      - in
      - TAP reset, active low, acts without ``tck``
@@ -203,10 +203,12 @@ Steering rules, applied to the lanes in order:
    and later groups.
 3. Everything else, including a load that rule 1 refuses, goes to cluster
    (lane + *r*) mod 4, where *r* is 0 after reset and counts accepted groups
-   modulo 4, flushed groups included.
+   modulo 4, flushed groups included. BIST does not reset *r*.
 
 An LFST entry is live from its store's dispatch until that SID commits, a flush
-arrives, BIST ends or the core is reset. While ``ctrl.pred_en`` is 0 no load is
+arrives, BIST ends or the core is reset. A commit sampled at edge *c* ends the entry for
+every group that enters D5 at *c* + 2 or later (accepted at *c* − 2 or later while
+``steer_ready`` is high). A group that enters D5 earlier still sees it live. While ``ctrl.pred_en`` is 0 no load is
 predicted and no LFST entry is written.
 
 Store-set table (SSIT)
@@ -252,7 +254,8 @@ Training
 
 An ordering violation gives the load and the store one store set. If both hit, both
 take the smaller SSID. If one hits, the other takes its SSID. If neither hits, both
-take the next SSID of a 7-bit counter that starts at 0 after reset. Both fields are
+take the next SSID of a 7-bit counter that starts at 0 after reset. The first new set
+takes SSID 0, and BIST keeps the counter. Both fields are
 written valid with their own tags and confidence 3. A wrong forward lowers the
 confidence of the load's field by one, to no less than 0, when it hits, and writes
 nothing otherwise. The other three fields of a row keep their values, or read as
@@ -261,7 +264,10 @@ store fall in one row, both fields are updated. When they fall in one field, the
 store's entry is written.
 
 Each event takes one cycle to read both rows and one cycle per row to write it to
-all four copies. Lookups in those cycles return no hit. A group accepted on
+all four copies. An event leaves the queue every five cycles, four when it writes one
+row. Lookups return no hit in its read cycle and its write cycles. A group looks up the
+SSIT as it leaves D1, at *n* + 1 while ``steer_ready`` is high and later behind a steer
+stall. A group accepted on
 ``disp`` eight or more cycles after the event was accepted on ``trn`` with the queue
 empty sees the new entries. The order between an event and groups in flight is free
 otherwise.
@@ -412,10 +418,11 @@ search must cover stores that commit between a forward and its load's check. Whe
 oldest ready entry and ``fwd<k>_ready`` is high, a store transferred on
 ``exe<k>_st`` at edge *e* gives ``fwd<k>_valid`` high after edge *e* + 3, and the
 release transfers at edge *e* + 4. Forwarded data is the store's data
-from byte 0, cut to the load's size. While ``fwd<k>_ready`` is low, ready entries
+from byte 0, cut to the load's size. For a load larger than its store, the bytes above
+the store's size are undefined, and the address check replays the load. While ``fwd<k>_ready`` is low, ready entries
 wait in the window. The load's allocation leaves the top when its group enters the last
-dispatch stage, so while ``steer_ready`` is low a release on ``fwd<k>`` can come
-before the load's transfer on ``steer``. The core accepts it.
+dispatch stage, so a release on ``fwd<k>`` can come before the load's group is
+presented on ``steer``. The core accepts it.
 
 Address check
 ~~~~~~~~~~~~~
@@ -430,7 +437,9 @@ when all of these hold, and replay otherwise:
 * the load's size is no larger than the store's.
 
 With ``rpl<k>_ready`` high and the FIFO empty, ``rpl<k>_valid`` rises no later than
-the fifth cycle after the load's transfer. Each slice holds ten verdict credits,
+the fifth cycle after the load's transfer. Behind other verdicts, ``rpl<k>`` gives one
+verdict a cycle while ``rpl<k>_ready`` is high, and each squashed verdict still in the
+FIFO takes one cycle at its head. Each slice holds ten verdict credits,
 one for each entry of its cluster's verdict FIFO at the top. A credit is taken at the
 load's transfer and comes back when its verdict leaves the FIFO: the credit of a
 verdict transferred on ``rpl<k>`` at edge *e* can raise ``exe<k>_ld_ready`` after edge
@@ -533,7 +542,8 @@ Fill bus
 The bus has no ready. A beat taken from ``fill_in`` at edge *n* (by slice 0's flop)
 is on ``fill_out`` after edge *n* + 3 for exactly one cycle, four cycles after it was
 presented. ``fill_out_data`` keeps the last beat's data when
-``fill_out_valid`` is low. After a core reset ``fill_out_valid`` is 0.
+``fill_out_valid`` is low. After a core reset ``fill_out_valid`` is 0. A core reset
+leaves ``fill_out_data`` undefined until the next beat.
 
 AHB-Lite registers
 ------------------
@@ -588,9 +598,9 @@ An AHB-Lite slave on ``hclk`` with 32-bit data and an 8-bit address.
      - out
      - HRDATA
 
-Only word accesses (``ahb_size`` = 2) at word addresses are valid. Any other
-non-idle transfer, and any access to an unlisted address, gets the two-cycle ERROR
-response and changes nothing. Writes to read-only registers are ignored with OKAY.
+Only word accesses (``ahb_size`` = 2) at word addresses are valid. Any other NONSEQ or
+SEQ transfer, and any access to an unlisted address, gets the two-cycle ERROR response
+and changes nothing. IDLE and BUSY get a zero-wait OKAY. Writes to read-only registers are ignored with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -612,7 +622,7 @@ response and changes nothing. Writes to read-only registers are ignored with OKA
      - bit 0 ``pred_en``: predictions allowed. Bit 1 ``cnt_clear``: write 1 to
        clear the three counters, reads 0. Bit 2 ``train_dis`` (release 1.3): training
        events dropped, see `Training`_. Releases 1.0 to 1.2 ignore bit 2 and read it
-       as 0.
+       as 0. Other bits are ignored and read 0.
    * - 0x08
      - ``bist_ctrl``
      - WO, reads 0

@@ -280,7 +280,10 @@ at which the slices receive the word.
      - cleared
    * - verdict FIFOs
      - *t* + 1
-     - squashed entries and a squashed verdict in the output register removed
+     - squashed entries marked, and a squashed verdict in the output register removed.
+       A marked entry is dropped when it reaches the head, one a cycle. Behind other
+       verdicts, ``rpl<k>`` gives one verdict a cycle while ``rpl<k>_ready`` is high, and
+       each squashed verdict still in the FIFO takes one cycle at its head.
    * - top spine-in
      - *t*, *t* + 1, *t* + 2
      - squashed verdicts loaded at these edges are not written into the FIFO
@@ -425,10 +428,12 @@ two-stage synchronizer (asynchronous assertion, synchronous release) behind a wr
 In ``test_mode`` the synchronizer is bypassed and the port drives its domain.
 
 The slices take the synchronized core reset from the spine, so it reaches them two
-edges after the top. The top holds its own ready outputs low for those two edges too,
-so that no transfer is accepted before the slices have left reset. The release reaches
-the slices at the fourth or fifth edge after ``rst_n`` rises, inside the sixth edge
-that the interface allows.
+edges after the top. The release reaches the slices at the fourth or fifth edge after
+``rst_n`` rises, inside the sixth edge that the interface allows. ``disp_ready`` and
+``trn_ready`` rise after the third ``clk`` edge after ``rst_n`` rises, one register after
+the top's own reset ends, and the cluster readies after the fourth. A group accepted
+before the slices leave reset loses nothing, because its first spine word acts in the
+slices six edges after its acceptance, and training stays in the top.
 
 What each reset does alone is stated under "Clocks and resets" in the interface. The
 mechanisms behind it are these.

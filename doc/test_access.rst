@@ -449,8 +449,12 @@ column means the value is not used.
 The run request leaves the TAP at the edge that ends Update-DR, in step 7. Steps 12 to
 14 are repeated until the status reads finished or refused, as in the table under
 `Reading the result`_, with ``refused_tap`` as bit 4. The instruction stays
-MBIST_STATUS between the repeats. The TAP is clocked only by ``tck``, so a slower
-``tck`` needs fewer wait cycles in step 8, never less than 3.4 us.
+MBIST_STATUS between the repeats. The TAP is clocked only by ``tck``, so a ``tck``
+period between 20 ns and the 25 ns that the interface allows needs fewer wait cycles
+in step 8, never less than 3.4 us. A slower ``tck`` is not allowed, because the TAP's copy
+of the BIST status is reloaded 64 ``clk`` cycles after a core reset and must stay still
+for three ``tck`` cycles after a toggle moves, which only a ``tck`` of 40 MHz or faster
+ensures.
 
 Before a run we recommend reading IDCODE once to check the TAP connection. From
 Run-Test/Idle after reset, ``tms`` 1 0 0 reaches Shift-DR, and 32 edges (``tms`` 0 for
