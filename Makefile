@@ -113,6 +113,7 @@ include spares/spares.mk
 include spares/check.mk
 include metal/metal.mk
 include rev13/rev13.mk
+include rev14/rev14.mk
 include release.mk
 
 # TARGETS
@@ -168,6 +169,9 @@ bench:
 ci: bench
 	$(MAKE) bench-1.1
 	$(MAKE) bench-1.3
+	$(MAKE) bench-1.4
+	$(MAKE) check-cell-models
+	$(MAKE) check-cell-models-mutants
 	$(MAKE) LEVEL=mdu_slice synth place equiv check-floorplan early
 	$(MAKE) LEVEL=mdu_top synth place check-floorplan early
 

@@ -1,11 +1,12 @@
 # SIGN-OFF
-# Release 1.3 is signed off: every level of release 1.0 from a clean build to GDS, release
-# 1.1's ECO of each level on it, release 1.2's spare stage on that, release 1.3's metal-only
-# change of the top, then the sign-off command on the slice's release 1.2 configuration and
-# the top's release 1.3 configuration, and the project's own checks on the 1.3 outputs.
-# signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases alone. A whole run
+# Release 1.4 is signed off: every level of release 1.0 from a clean build to GDS, release
+# 1.1's ECO of each level on it, release 1.2's spare stage on that, the metal-only changes
+# of the top of releases 1.3 and 1.4, then the sign-off command on the slice's release 1.2
+# configuration and the top's release 1.4 configuration, and the project's own checks on the
+# 1.4 outputs. signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier
+# releases alone. A whole run
 # of a level can take most of the machine's memory, so the levels run one after the other.
-.PHONY: build-1.0 signoff signoff-1.2 signoff-1.1 signoff-1.0 handoff handoff-1.2 handoff-1.1 handoff-1.0
+.PHONY: build-1.0 signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 handoff handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 
 # SIGNOFF_FLAGS passes --release or --record to both runs.
 SIGNOFF_FLAGS ?=
@@ -15,6 +16,15 @@ build-1.0:
 	$(MAKE) LEVEL=mdu_top synth place route gds picture scan-report
 
 signoff: build-1.0
+	$(MAKE) eco
+	$(MAKE) spares
+	$(MAKE) rev13
+	$(MAKE) rev14
+	signoff run signoff/mdu_slice_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SPARE_ROOT)/signoff/mdu_slice
+	signoff run signoff/mdu_top_rev14.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(REV14_ROOT)/signoff/mdu_top
+	$(MAKE) own-checks-1.4
+
+signoff-1.3: build-1.0
 	$(MAKE) eco
 	$(MAKE) spares
 	$(MAKE) rev13
@@ -52,9 +62,11 @@ signoff-1.0: build-1.0
 	$(MAKE) own-checks
 
 # HAND-OFF VIEWS
-# handoff gathers release 1.3's views: the changed top's, the slice's of release 1.2 and the
-# spare list of 1.3. handoff-1.2, handoff-1.1 and handoff-1.0 gather the earlier releases'.
+# handoff gathers release 1.4's views: the changed top's, the slice's of release 1.2 and the
+# spare list of 1.4. handoff-1.3, handoff-1.2, handoff-1.1 and handoff-1.0 gather the
+# earlier releases'.
 HANDOFF := $(BUILD_ROOT)/handoff
+HANDOFF_1.3 := $(BUILD_ROOT)/handoff-1.3
 HANDOFF_1.2 := $(BUILD_ROOT)/handoff-1.2
 HANDOFF_1.1 := $(BUILD_ROOT)/handoff-1.1
 HANDOFF_1.0 := $(BUILD_ROOT)/handoff-1.0
@@ -76,13 +88,22 @@ define gather_handoff
 	@echo "hand-off views in $(2): $$(find $(2) -type f | wc -l) files"
 endef
 
-# The top of 1.3 is built in a make of its own (rev13), so its views are gathered from there.
+# The tops of 1.3 and 1.4 are built in makes of their own (rev13, rev14), so their views are
+# gathered from there.
 handoff: $(call handoff_views,$(SPARE_ROOT))
 	$(MAKE) rev13
+	$(MAKE) rev14
 	@rm -rf $(HANDOFF)
-	$(call gather_handoff,$(REV13_ROOT),$(HANDOFF),$(SPARE_ROOT))
-	cp $(REV13_ROOT)/spare_cells.tsv $(HANDOFF)/
+	$(call gather_handoff,$(REV14_ROOT),$(HANDOFF),$(SPARE_ROOT))
+	cp $(REV14_ROOT)/spare_cells.tsv $(HANDOFF)/
 	@echo "hand-off views in $(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
+
+handoff-1.3: $(call handoff_views,$(SPARE_ROOT))
+	$(MAKE) rev13
+	@rm -rf $(HANDOFF_1.3)
+	$(call gather_handoff,$(REV13_ROOT),$(HANDOFF_1.3),$(SPARE_ROOT))
+	cp $(REV13_ROOT)/spare_cells.tsv $(HANDOFF_1.3)/
+	@echo "hand-off views in $(HANDOFF_1.3): $$(find $(HANDOFF_1.3) -type f | wc -l) files"
 
 handoff-1.2: $(call handoff_views,$(SPARE_ROOT)) $(SPARE_ROOT)/spare_cells.tsv
 	$(call gather_handoff,$(SPARE_ROOT),$(HANDOFF_1.2))

@@ -61,7 +61,7 @@ Clocks and resets
      - AHB-Lite clock, 2.5 ns (400 MHz)
    * - ``hresetn``
      - in
-     - AHB-Lite reset, active low
+     - AHB-Lite reset, active low, released after a rising ``hclk`` edge
    * - ``tck``
      - in
      - test clock, 20 ns (50 MHz), no slower than 25 ns
@@ -80,7 +80,9 @@ of one domain leaves the other two domains running:
   ``rst_n`` falls until the core reset ends. The core reset ends no later than the
   sixth rising ``clk`` edge after ``rst_n`` rises. From then on every ready that
   has no other reason to be low is high, and a transfer offered in the first cycle in
-  which ready is high is accepted. The AHB-Lite side keeps answering during a core
+  which ready is high is accepted. A beat, commit or flush presented before the core
+  reset ends may be ignored. From the sixth rising ``clk`` edge after ``rst_n`` rises each
+  is taken. The AHB-Lite side keeps answering during a core
   reset: an access completes normally, a counter reads the last value copied across,
   and a BIST start request that is crossing when the core reset asserts is carried
   out after it ends (the unit is idle then, so it is accepted). The ``train_dis``
@@ -90,7 +92,11 @@ of one domain leaves the other two domains running:
   which ``trn_ready`` is high, is therefore queued and applied, and events accepted from
   the next edge on are dropped.
 * **AHB reset alone.** The register block returns to its reset values and
-  ``ahb_ready_out`` is high. ``train_dis`` is then 0, and the core's copy follows it
+  ``ahb_ready_out`` is high. The block leaves reset at the second rising ``hclk`` edge
+  after ``hresetn`` rises, and a transfer whose address phase is at that edge, the first
+  that a manager can start, is carried out with zero wait states. Releases 1.0 to 1.3
+  end that transfer with OKAY without carrying it out, so there the first transfer must
+  have its address phase at the third edge or later. ``train_dis`` is then 0, and the core's copy follows it
   within the time that a write takes (see `AHB-Lite registers`_), after which training
   resumes. A BIST start written just before the reset is either carried out whole or
   not at all. A run in progress is not affected.

@@ -422,8 +422,11 @@ of the requesting side and look like a second request.
 Resets
 ------
 
-Every register has a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. Each of ``rst_n``, ``hresetn`` and ``trst_n`` enters through its own
+Every register that needs a reset has a synchronous one, because no ASAP7 scan flop has
+an asynchronous one. The AHB-Lite address-phase registers have none. The manager drives
+IDLE during ``hresetn``, so they hold no transfer from the first ``hclk`` edge in reset,
+and they take the first address phase after ``hresetn`` rises, at the second edge, while
+the synchronized reset still holds the registers behind them. Each of ``rst_n``, ``hresetn`` and ``trst_n`` enters through its own
 two-stage synchronizer (asynchronous assertion, synchronous release) behind a wrapper.
 In ``test_mode`` the synchronizer is bypassed and the port drives its domain.
 

@@ -12,11 +12,15 @@ METAL_VIEWS_mdu_top := $(SPARES_ROOT)/mdu_slice/mdu_slice.lef \
 METAL_GDS_mdu_slice :=
 METAL_GDS_mdu_top := $(SPARES_ROOT)/mdu_slice/final.gds
 
+# A later change starts from an earlier change's finished top (release 1.4 from 1.3's).
+METAL_BASE_mdu_slice ?= $(SPARES_ROOT)/mdu_slice
+METAL_BASE_mdu_top ?= $(SPARES_ROOT)/mdu_top
+
 # The top reads the slice's release 1.2 views, which stand beside the slice's database
 # under $(SPARES_ROOT).
 metal_run_pnr = @mkdir -p $(METAL_ROOT)/$(1)/logs && echo "$(1) metal: $(2)" && \
   LEVEL=$(1) BUILD_ROOT=$(SPARES_ROOT) BUILD_DIR=$(METAL_ROOT)/$(1) FLOW_SDC=$(FLOW_SDC_$(1)) STAGE=$(2) \
-  START_DB=$(SPARES_ROOT)/$(1)/14_finish.odb METAL_CHANGE=$(METAL_CHANGE_$(1)) $(3) \
+  START_DB=$(METAL_BASE_$(1))/14_finish.odb METAL_CHANGE=$(METAL_CHANGE_$(1)) $(3) \
   $(PNR) > $(METAL_ROOT)/$(1)/logs/$(2).log 2>&1 || \
   { tail -40 $(METAL_ROOT)/$(1)/logs/$(2).log; exit 1; }
 
@@ -28,7 +32,7 @@ metal_files = $(call backend_files,$(1),$(2)) eco/eco.tcl metal/metal.tcl \
 # do not redo each other's stages.
 define metal_rules
 # The change: predicted, made, routed and timed on extracted wires.
-$(METAL_ROOT)/$(1)/13_eco.odb: $(SPARES_ROOT)/$(1)/14_finish.odb $(VIEW_CORNERS:%=$(SPARES_ROOT)/$(1)/final_%.spef) \
+$(METAL_ROOT)/$(1)/13_eco.odb: $(METAL_BASE_$(1))/14_finish.odb $(VIEW_CORNERS:%=$(METAL_BASE_$(1))/final_%.spef) \
     $(METAL_VIEWS_$(1)) $(call key,$(patsubst $(BUILD_ROOT)/%,%,$(METAL_ROOT))/$(1),change,$(call metal_files,$(1),metal_change) $(METAL_CHANGE_$(1)))
 	$(call metal_run_pnr,$(1),metal_change)
 	@grep -E "^metal" $(METAL_ROOT)/$(1)/logs/metal_change.log
