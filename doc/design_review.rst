@@ -11,7 +11,8 @@ DR-25 found in a review of that amendment, is built and checked. DR-26 was found
 amended stage ran on the top; a first answer to it was dropped on DR-27 to DR-29, and the
 plan's spare clock gates that replaced it are built and checked, with one cluster's miss
 listed as the rule allows. DR-30 to DR-36 were found in the plan of release 1.3, the first
-metal-only change, and each is answered in the 1.3 build.
+metal-only change, and each is answered in the 1.3 build. DR-37 and DR-38 were found in
+releases 1.0 to 1.3 and are answered in release 1.4.
 
 Bench runs are named by their ``+test`` argument. "make model" runs the protocol
 models described in "Protocol model check".
@@ -486,3 +487,27 @@ which the ECO is tried, and DR-16 sets which faults inside a word the bench must
        (through its reset gate) and SI.
      - the scan shift check and the chain table on the 1.3 netlists; sign-off
        ``crossings``
+   * - DR-37
+     - The AHB-Lite address-phase registers had a synchronous reset on the synchronized
+       AHB-Lite reset, which still acts at the second ``hclk`` edge after ``hresetn`` rises.
+       A manager's first transfer has its address phase at that edge, so it ended OKAY
+       without effect: a write was lost and a read of ``id`` returned 0.
+     - high
+     - The address-phase registers have no reset. The manager drives IDLE with HREADY high
+       in reset, so they hold no transfer from the first edge in reset. On the layout,
+       eight pins of design cells move on the metal layers of the 1.3 top (release 1.4).
+     - bench ``test=resets`` (a write and read of ``ctrl`` and a read of ``id`` at the
+       second edge), which fails on the 1.3 RTL; sign-off ``equiv`` of ``mdu_top_rev14``
+   * - DR-38
+     - One of the two simulators evaluated two of the kit's DFFASRHQNx1 in series as one
+       stage, so every reset synchronizer ended one edge early in the RTL bench runs, and
+       the reset cases, which counted from the readies rather than from the reset ports,
+       passed on timing that the netlist does not have.
+     - medium
+     - That simulator runs the RTL with behavioural models of the kit's sequential cells,
+       checked by a cell-model testbench in both simulators. The reset cases count every
+       edge from the reset port: readies low up to the third ``clk`` edge and high by the
+       sixth, the ``train_dis`` copy's cycles, two held ``tck`` edges of the TAP, and the
+       first AHB-Lite transfer at the second ``hclk`` edge.
+     - ``make check-cell-models`` and ``check-cell-models-mutants``; bench ``test=resets``,
+       which fails in every run with the kit's sequential models in that simulator

@@ -11,6 +11,29 @@ memory-dependence unit". Scan and BIST access are in "Test access" and "Scan cha
 Figures that come from a run name it. The runs are listed in the run table ("Runs"), and
 a later clean run will replace their figures.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change of the unit's top, made on the finished release 1.3
+layout. The slices are release 1.2's, unchanged. For the chip:
+
+* The AHB-Lite block takes the first transfer after ``hresetn`` rises. A manager may start
+  it in the first cycle after it sees ``hresetn`` high, so its address phase is at the
+  second rising ``hclk`` edge after the rise, and it is carried out with zero wait
+  states. This needs ``hresetn`` released after a rising ``hclk`` edge, as AMBA 3
+  AHB-Lite has it. A release near the first edge can leave the block in reset for one more
+  edge, and the first transfer is then safe only from the third edge on. On 1.0 to 1.3 dies
+  a transfer at the second edge ends OKAY without effect, so their software or manager must
+  wait one more cycle.
+* The revision fields are those of 1.3 (``id`` 0x4D445502, IDCODE 0x20AC5001), so software
+  cannot tell a 1.4 die from a 1.3 die by them.
+* The outline, pins, pin order, base layers, port budgets, scan chains and constraints are
+  those of 1.3. Only metal and via layers of the unit's top differ: eight pins of design
+  cells moved, no cell added, moved or resized, and no spare used, so the spare list and
+  the spares left are those of 1.3.
+* The hand-off views (``make handoff``) are the changed top's with the slice's release 1.2
+  views. ``make handoff-1.3`` still gathers release 1.3's.
+
 Release 1.3
 -----------
 
@@ -244,8 +267,9 @@ slice's netlist.
 Resets
 ------
 
-``rst_n``, ``hresetn`` and ``trst_n`` are active low and may assert and release at any
-time. Each asserts asynchronously and is released through its own two-stage synchronizer
+``rst_n``, ``hresetn`` and ``trst_n`` are active low and may assert at any time.
+``rst_n`` and ``trst_n`` may also release at any time, and ``hresetn`` releases after a
+rising ``hclk`` edge, as AMBA 3 AHB-Lite has it. Each asserts asynchronously and is released through its own two-stage synchronizer
 on its own clock, and each domain needs its reset before use. ``trst_n`` must be asserted
 at power-up even where the TAP is never used. The TAP's BIST start request comes from
 ``tck`` flops, which hold any value until ``tck`` runs, and only the TAP reset masks it.
