@@ -92,14 +92,14 @@ of one domain leaves the other two domains running:
   which ``trn_ready`` is high, is therefore queued and applied, and events accepted from
   the next edge on are dropped.
 * **AHB reset alone.** The register block returns to its reset values and
-  ``ahb_ready_out`` is high. The block leaves reset at the second rising ``hclk`` edge
-  after ``hresetn`` rises, and a transfer whose address phase is at that edge, the first
-  that a manager can start, is carried out with zero wait states. Releases 1.0 to 1.3
-  end that transfer with OKAY without carrying it out, so there the first transfer must
-  have its address phase at the third edge or later. ``train_dis`` is then 0, and the core's copy follows it
+  ``ahb_ready_out`` is high. ``train_dis`` is then 0, and the core's copy follows it
   within the time that a write takes (see `AHB-Lite registers`_), after which training
   resumes. A BIST start written just before the reset is either carried out whole or
-  not at all. A run in progress is not affected.
+  not at all. A run in progress is not affected. The block leaves reset at the second rising ``hclk``
+  edge after ``hresetn`` rises, and a transfer whose address phase is at that edge, the
+  first that a manager can start, is carried out with zero wait states. Releases 1.0 to
+  1.3 end that transfer with OKAY without carrying it out, so there the first transfer
+  must have its address phase at the third edge or later.
 * **TAP reset alone.** The TAP goes to Test-Logic-Reset and the instruction becomes
   IDCODE, with or without ``tck`` edges. The TAP reset is released through its synchronizer, so the
   TAP stays in Test-Logic-Reset for the first two rising ``tck`` edges after ``trst_n``

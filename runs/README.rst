@@ -283,3 +283,16 @@ table.
      - \-
      - 0
      - as 1.2; no cell added or moved
+   * - ``metal-03-rev14``
+     - top
+     - release 1.4 made on the metal layers of the 1.3 top: eight pins of design cells
+       moved on five nets, no spare used; whole sign-off of ``mdu_top_rev14`` with
+       ``--record`` (30 passed, ``faults`` failed on 1.3's reset fault, replaced and passed
+       alone) and of ``mdu_slice_spares`` (SIGNOFF PASS), equivalence with the 1.4 RTL
+       proved
+     - +35.0 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - \-
+     - 0 (router)
+     - as 1.2; no cell added or moved

@@ -137,3 +137,35 @@ take most of it.
 Not covered: no store is offered through a core reset, the edge 1 to 3 check covers
 ``disp_ready`` and ``trn_ready`` only, and the block never inserts a wait state, so the
 bench's wait-state path is not exercised.
+
+Sign-off
+--------
+
+Whole runs on the build of commit 49c9346, one after the other as far as memory allowed
+(the slice's and the start of the top's overlapped):
+
+* ``mdu_slice_spares``: SIGNOFF PASS, 30 passed (34 min), for the top's ``levels`` check.
+* ``mdu_top_rev14`` with ``--record``: 30 checks passed, among them ``equiv`` (the changed
+  top against the synthesized 1.4 RTL), ``frozen`` 4 of 4 against the 1.3 top, ``goals``
+  (0 cells added or moved, 5 nets rerouted), ``crossings`` 19 of 19, ``bench`` 17 of 17,
+  ``coverage`` (98.7% of lines, 95.0% of branches) and ``mutants`` (30 of 30, 18 of 20 of
+  the control draw, the survivors 101 and 108 of earlier releases). Setup +35.0 ps and
+  hold +7.3 ps, as in 1.3. ``faults`` failed 7 of 8: release 1.3's ``reset_lost`` fault
+  takes the reset off ``error_first``, which 1.4 does by design, so its patch no longer
+  applies after ``eco/rtl14.patch``. The configuration now plants ``rpl_reset_lost``
+  instead (the verdict FIFOs' output valid without reset), which the reset check was seen
+  to fail on (48 cycles with unknown control outputs), and ``--only faults`` was run again
+  on the same build.
+
+::
+
+   FAIL  faults       7 of 8 items passed, 430 s
+           fail reset_lost: the command exited with 2 and did not print 'reset - - FAIL'
+   figures: ... synth_cells=20902 die_area_um2=43594 ... setup_slack_ns=0.034963 hold_slack_ns=0.007303 ...
+   SIGNOFF FAIL mdu_top_rev14 (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, record
+
+Every own check passes on the 1.4 outputs (``make check-NAME-1.4``): scan through 32
+chains traced in the netlists, SLVT 0.58%, flat timing worst +9.8 ps (hold, capture, FF),
+floorplans, the four-state reset check, BIST (32 runs, 28 planted faults), chains (897 to
+905 flops, no polarity change), IR at 1.25 times peak 2.63% VDD, and the spare check,
+which is open on the two c10 rows of 1.2 alone and reports 25 spares in use, as after 1.3.

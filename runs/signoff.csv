@@ -149,6 +149,26 @@ mdu_top_rev13,setup_slack_ns,0.034963
 mdu_top_rev13,synth_cells,20894
 mdu_top_rev13,timed_endpoints,59196
 mdu_top_rev13,wire_length_um,324153
+mdu_top_rev14,bench_bist_ahb_start_to_done,5152
+mdu_top_rev14,bench_bist_mode_cycles,5147
+mdu_top_rev14,bench_bist_tap_start_to_done,5167
+mdu_top_rev14,bench_cycles,1831
+mdu_top_rev14,bench_forward_rate,4
+mdu_top_rev14,bench_power_from_ns,1644.64
+mdu_top_rev14,bench_power_to_ns,2019.78
+mdu_top_rev14,cell_area_um2,4520.7
+mdu_top_rev14,core_area_um2,42609.3
+mdu_top_rev14,die_area_um2,43594.3
+mdu_top_rev14,excepted_endpoints,4612
+mdu_top_rev14,exceptions,27
+mdu_top_rev14,hold_slack_ns,0.007303
+mdu_top_rev14,max_delays_ns,1.176
+mdu_top_rev14,period_ns,1.176
+mdu_top_rev14,power_mw,93.9232
+mdu_top_rev14,setup_slack_ns,0.034963
+mdu_top_rev14,synth_cells,20902
+mdu_top_rev14,timed_endpoints,59196
+mdu_top_rev14,wire_length_um,324112
 mdu_top_spares,bench_bist_ahb_start_to_done,5152
 mdu_top_spares,bench_bist_mode_cycles,5147
 mdu_top_spares,bench_bist_tap_start_to_done,5167

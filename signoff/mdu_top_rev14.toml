@@ -233,9 +233,11 @@ to_ns = "power_to_ns"
 
 # PLANTED FAULTS
 # Each own check of release 1.4 fails on a fault planted in a copy of the project.
+# The AHB-Lite error flag of 1.3's fault has no reset in 1.4, so the reset check's fault
+# takes the reset off the verdict FIFOs' output valid instead.
 [[fault]]
-name = "reset_lost"
-patch = "faults/reset_lost.patch"
+name = "rpl_reset_lost"
+patch = "faults/rpl_reset_lost.patch"
 command = "make check-reset-1.4"
 says = "reset - - FAIL"
 
