@@ -296,3 +296,14 @@ table.
      - \-
      - 0 (router)
      - as 1.2; no cell added or moved
+   * - ``release-1.4``
+     - both
+     - clean build of 1.0, ECO, spare stage and the metal-only changes of 1.3 and 1.4;
+       release run of ``mdu_slice_spares`` and ``mdu_top_rev14`` (SIGNOFF PASS, 29 and 31
+       passed, faults 9 of 9); own checks pass, the spare check open on the c10 miss of 1.2
+     - slice +61.4, top +35.0 (sign-off)
+     - 0
+     - slice +11.0, top +7.3 (sign-off)
+     - \-
+     - 0
+     - as 1.2; no cell added or moved
