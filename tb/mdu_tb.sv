@@ -2454,6 +2454,55 @@ module mdu_tb;
       credit_probe(k, "after a flush of a load held in D5");
     end
 
+    // DISPATCH PIPELINE FULL AT THE FLUSH
+    // With steer_ready low the groups fill D5's head and skid entries and then D4 to D1, and disp_ready
+    // falls. The flush comes at edge t with disp_ready low at t and t + 1, so the pipeline holds a group in
+    // every stage, D1 included, in the cycle in which the flush acts on it. Once steer_ready rises, every
+    // steer transfer must belong to a group dispatched after the flush: the model fails any other. The
+    // stalled groups are four lanes wide in the first round and one lane wide in the second.
+    for (int round = 0; round < 2; round++) begin
+      int width;
+      int after[3];
+      int waited;
+      logic ready_at_flush;
+      logic ready_after_flush;
+      width = round == 0 ? 4 : 1;
+      dispatch_marker(point);
+      steer_ready_pct = 0;
+      for (int g = 0; g < 8; g++) begin
+        int ids[4];
+        for (int lane = 0; lane < 4; lane++) ids[lane] = lane < width ? new_other(random_pc()) : -1;
+        push_group(ids[0], ids[1], ids[2], ids[3], 0);
+      end
+      waited = 0;
+      while (!(disp_offer && disp_ready === 1'b0)) begin
+        step();
+        waited++;
+        if (waited > 40) begin
+          bench_error($sformatf("full pipeline, width %0d: no dispatch refused within 40 cycles", width));
+          break;
+        end
+      end
+      request_flush(point);
+      ready_at_flush = disp_ready;
+      step();
+      ready_after_flush = disp_ready;
+      if (ready_at_flush !== 1'b0 || ready_after_flush !== 1'b0)
+        bench_error($sformatf("full pipeline, width %0d: disp_ready %b at the flush edge and %b after it, not low",
+                              width, ready_at_flush, ready_after_flush));
+      step(FLUSH_QUIET);
+      steer_ready_pct = 100;
+      foreach (after[i]) begin
+        after[i] = new_other(random_pc());
+        push_one(after[i], i);
+      end
+      wait_steered(after[2]);
+      drain();
+      foreach (after[i])
+        if (model.instrs[after[i]].squashed || !model.instrs[after[i]].steered)
+          bench_error($sformatf("full pipeline, width %0d: group dispatched after the flush not steered", width));
+    end
+
     // WHOLE WINDOW FLUSHED
     // One flush squashes every entry of a full window. The flush point is store A, and the youngest load,
     // written last into entry 9, is 254 tags after it and across the tag wrap, the farthest that fewer than
