@@ -307,3 +307,13 @@ table.
      - \-
      - 0
      - as 1.2; no cell added or moved
+   * - ``bench-05-flush-stall``
+     - top
+     - a flush with the dispatch pipeline full back to D1 added to ``test=flush``; fails on
+       D1 left valid by such a flush, passes in the 1.0, 1.1, 1.3 and 1.4 benches
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - no layout change
