@@ -75,6 +75,11 @@ four lanes wide, met where the first group after the flush was expected::
 
 The same copy with the bench of commit 24bc924 passed all twelve runs in Verilator.
 
+The case's own conditions were seen to fail on two throwaway copies of the bench, run on
+the design in Verilator: with ``steer_ready`` left high while the groups are queued, "no
+dispatch refused within 40 cycles" in both rounds; with ``steer_ready`` raised in the cycle
+of the flush, "disp_ready 0 at the flush edge and 1 after it, not low" in both rounds.
+
 Coverage and mutants
 --------------------
 
